@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and worked only from the requirements and the plan. They worked concrete
+cases through it and reported faults that they could show. A second review
+of the plan added cases C1 to C5. Each row gives the failing case, its
+severity, the fix now in the specification, and the test or run that is to
+cover it. The state of each test is kept in the README and in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A toggle handshake reset by one domain replays a CTRL start after a core reset, or acks an even-numbered request with OKAY that was never performed
+     - high
+     - Four-phase request and acknowledge, idle 0 on both sides. Each reset reaches the other domain as a registered level, both ends idle while either is in reset, AXI ready low until both are out of reset, SLVERR for a request caught by a core reset, an AXI reset drops a request the core has not sampled
+     - bench runs ``reset_core`` and ``reset_axi``, and the unit bench ``axi_regs_tb``
+   * - R2
+     - Numerator 3*2^40 over denominator 2^41 normalizes to a mantissa ratio above 1, the radix-2 recurrence saturates and a delay of 3.0 samples reads about 2.0
+     - high
+     - Numerator normalized one place below the denominator, 33 quotient digits, sign applied after
+     - model check, ``bin_path_tb`` ratios near 1 and 2, bench run ``sweep``
+   * - R3
+     - With all banks of a signal in one row, the cut at x = 900 um needs about 700 of 650 horizontal tracks and the central channel holds 68% density
+     - high
+     - Banks grouped by signal around their butterfly, two in each row; register file, AXI, feedback capture and sequencer in widened north channels; central channel at most 60%
+     - placement and global route of the full design on the 44% outline, congestion map and cut count in ``runs/``
+   * - R4
+     - The south row leaves about 180 um for five channels that need about 207 um at half the met2 and met4 tracks
+     - high
+     - Mirrored neighbours so each channel faces one port-0 and one port-1 edge; channel widths from pin counts; about 60% track use accepted, proved by a trial global route
+     - trial global route of the 44% outline in ``runs/``
+   * - R5
+     - Plain scan flops on a gated clock cannot build the B1 sticky fit-invalid flag that resets and clears by a write
+     - high
+     - Spare flops near the fit and the register file on ungated ``clk`` leaves, wide gates in every cluster; all control flops reset synchronously, so the flag's reset is logic on D
+     - B1 rehearsal on the first routed A0 database
+   * - R6
+     - round(32768 cos 0) wraps to -1.0, so W^0 = -1 and every transform is wrong
+     - medium
+     - cos 0 stored as 0x7FFF, multiply skipped for indices 0 and 256, saturating negation
+     - ``butterfly_tb``, bench runs ``tones`` and ``unity``
+   * - R7
+     - With the feedback 40 samples late, pairs 984 to 1023 carry wrapped feedback samples with the same valid
+     - medium
+     - ``out_edge`` marks every pair within the integer delay plus four guard samples of the wrap
+     - bench run ``sweep`` with +40 and -25 samples
+   * - R8
+     - The macro Liberty has no hold arc on read data after the next rising edge, so STA shows 6 ns of false hold slack
+     - medium
+     - Each macro's clock arrives 0 to 300 ps after its capture flops' clocks, checked on the routed database
+     - project script on the routed database (first full pass)
+   * - R9
+     - A 16x16 product in one stage takes about 10.9 ns at ss
+     - medium
+     - Eight fixed edges, first multiply stage ends in carry-save form, write from the output register through the crossbar
+     - RTL assertion on every read-to-write-back, placed timing of the butterfly paths at ss
+   * - R10
+     - At ss no cell meets the 0.04 ns slew limit of the macros' address and mask pins, and repair stops with RSZ-0090
+     - medium
+     - Pins listed under ``[[timing.macro_pin]]``, transition limit in the SDC, run-time copy of the views for the flow
+     - electrical check of a full sign-off run
+   * - R11
+     - A full-scale bin turned by 45 degrees or multiplied by 0.9 - j0.9 wraps in 16 bits
+     - medium
+     - The equalize pass halves its input, adds one to the feedback exponent and saturates on write-back
+     - bench run ``tones``, ``bin_path_tb``
+   * - C1
+     - No unit applies the block exponents, so two equal signals leave at four and two times their input level
+     - medium
+     - ``out_stream`` scales each signal by its final exponent minus 10, with rounding and saturation
+     - bench run ``unity`` and every data run
+   * - C2
+     - An asynchronous reset assertion in one domain changes the other domain's write enable inside its setup window
+     - high
+     - Both assertion and release pass a two-stage synchronizer, and every control flop resets synchronously, so each change is timed
+     - bench runs ``reset_core`` and ``reset_axi``; timing of the registered reset levels in every run
+   * - C3
+     - The read-data hold check accepts 0 ps, and 5% variation on 1.0 ns of unshared latency with 50 ps of hold uncertainty leaves read data invalid 150 ps before capture
+     - medium
+     - Open: to be settled with the clock tree (first full pass) as the earliest derated macro clock after the latest derated capture-flop clock by the flop's hold time plus 50 ps
+     - project script on the routed database
+   * - C4
+     - Capture units armed separately start on their own valids, so a late feedback stream shifts the measured delay
+     - medium
+     - Both units start in the first cycle after arming in which both valids are high; unequal valids discard the block and set CAPTURE_ERROR
+     - bench run ``capture``
+   * - C5
+     - The pipeline adds before it multiplies, so a decimation-in- time inverse cannot run on it
+     - medium
+     - The inverse runs the same decimation-in-frequency butterfly on bit-reversed addresses with conjugated twiddles
+     - ``butterfly_tb``, bench data runs
