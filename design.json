@@ -13,6 +13,7 @@
     "rtl/butterfly.sv",
     "rtl/xspec.sv",
     "rtl/cordic.sv",
+    "rtl/divider.sv",
     "rtl/fit.sv",
     "rtl/eq_pass.sv",
     "rtl/bin_path.sv",
@@ -22,24 +23,64 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.0, "target_ns": 12.0},
-    {"port": "axi_clk", "period_ns": 24.0, "target_ns": 24.0}
+    {
+      "port": "clk",
+      "period_ns": 12.0,
+      "target_ns": 12.0
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 24.0,
+      "target_ns": 24.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "aligner_tb",
-    "files": ["tb/aligner_tb.sv"],
+    "files": [
+      "tb/aligner_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/aligner_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_pair_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Simulating computer division in Python, from non-restoring to radix-2 SRT"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pair_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Simulating computer division in Python, from non-restoring to radix-2 SRT"
+    ]
+  }
 }

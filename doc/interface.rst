@@ -79,7 +79,7 @@ pair 1023. ``out_valid`` is low while the core is in reset.
 
 Pair n holds the reference sample n and the feedback sample n after
 alignment, both at input scale. With delay register value d and
-G = (|d| >> 16) + 4, ``out_edge`` is high on pair n when n >= 1024 - G for
+G = (abs(d) >> 16) + 4, ``out_edge`` is high on pair n when n >= 1024 - G for
 d >= 0, or n < G for d < 0.
 
 Through bus
@@ -92,10 +92,13 @@ AXI4-Lite
 ---------
 
 The slave serves one access at a time. Address and data of a write may
-arrive in either order and are held until both are present. When a
-complete write and a read address are both present in one ``axi_clk``
-cycle, the write is served first. The ready signals are low while either
-domain is in reset and while an access is in progress. Addresses are byte
+arrive in either order and are held until both are present. An access is
+in progress from the cycle after its last part is accepted (the later of
+write address and write data, or the read address) until its response is
+accepted, and all three ready signals are low during that time and while
+either domain is in reset. A read address can still be accepted while only
+one part of a write is held. When a complete write and a read address are
+accepted in the same cycle, the write is served first. Addresses are byte
 addresses, and bits 1:0 are ignored. Every access is answered OKAY except
 those listed as SLVERR below.
 

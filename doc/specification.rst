@@ -243,10 +243,10 @@ computer division in Python, from non-restoring to radix-2 SRT, sections 2
 and 3). Let msb(v) be the index of the highest one bit of v > 0.
 
 * D_m = floor(D 2^(31 - msb(D))), in [2^31, 2^32),
-* N_m = floor(|N| 2^(30 - msb(|N|))), in [2^30, 2^31), one place below the
+* N_m = floor(abs(N) 2^(30 - msb(abs(N)))), in [2^30, 2^31), one place below the
   divisor, so the partial remainder stays below the divisor,
 * q = floor(N_m 2^33 / D_m), 33 quotient digits at one a cycle,
-* sh = msb(|N|) - msb(D) - 22, mag = q << sh for sh >= 0, q >> -sh otherwise,
+* sh = msb(abs(N)) - msb(D) - 22, mag = q << sh for sh >= 0, q >> -sh otherwise,
   clamped to 2^31 - 1,
 * the new delay is -mag for N > 0, +mag for N < 0 and 0 for N = 0.
 
@@ -289,7 +289,7 @@ feedback sample in bits 31:0, and ``out_last`` marks pair 1023.
 
 The alignment is a circular shift of the block, so the pairs next to the
 wrap carry feedback samples that came around the block end. With
-G = (|d| >> 16) + 4, ``out_edge`` marks pair n if n >= 1024 - G for d >= 0,
+G = (abs(d) >> 16) + 4, ``out_edge`` marks pair n if n >= 1024 - G for d >= 0,
 or n < G for d < 0, where d is the delay register during the output.
 
 Clocks and resets

@@ -6,4 +6,11 @@ module clock_gate (
   output logic gated_clk
 );
 
+  sky130_fd_sc_hd__sdlclkp_1 gate_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clk)
+  );
+
 endmodule

@@ -5,4 +5,15 @@ module fwd_pipe (
   output logic [191:0] fwd_out
 );
 
+  // Placed at one third and two thirds of the width
+  logic [191:0] stage_a;
+  logic [191:0] stage_b;
+
+  always_ff @(posedge clk) begin
+    stage_a <= fwd_in;
+    stage_b <= stage_a;
+  end
+
+  assign fwd_out = stage_b;
+
 endmodule

@@ -6,4 +6,15 @@ module reset_sync (
   output logic reset_n                // synchronous reset of the domain
 );
 
+  logic first_stage;
+  logic second_stage;
+
+  // No asynchronous clear, so assertion also lands on a clock edge
+  always_ff @(posedge clk) begin
+    first_stage  <= rst_n_in;
+    second_stage <= first_stage;
+  end
+
+  assign reset_n = test_mode ? rst_n_in : second_stage;
+
 endmodule
