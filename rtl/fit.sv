@@ -1,0 +1,402 @@
+// Weighted regression of unwrapped phase over the bins of a block, solved for the delay.
+module fit (
+  input  logic        clk,                 // gated clock of this unit
+  input  logic        reset_n,             // synchronous, core domain
+
+  input  logic        in_valid,            // vectoring results in frequency order
+  input  logic        in_last,
+  input  logic [15:0] in_magnitude,
+  input  logic [15:0] in_phase,
+
+  output logic        fit_done,
+  output logic        fit_den_zero,
+  output logic [31:0] delay,               // Q16.16
+
+  output logic        busy
+);
+
+  typedef enum logic [2:0] {
+    ACCUMULATE,
+    FLUSH,
+    WEIGHT,
+    MULTIPLY,
+    MAGNITUDE,
+    NORMALIZE,
+    DIVIDE
+  } state_t;
+
+  state_t state;
+
+  // UNWRAP
+  // The unwrapped phase u agrees with p in its low 16 bits, so only its
+  // upper part, the whole turns, is kept. A step p - p_prev above 32767
+  // takes one turn off, and one below -32768 adds one, which equals adding
+  // sext16(p - p_prev).
+  logic               first_pending;
+  logic               step_valid;
+  logic               step_first;
+  logic               step_last;
+  logic [15:0]        step_weight;
+  logic [15:0]        step_phase;
+  logic [15:0]        phase_previous;
+  logic [16:0]        phase_step;
+  logic               turn_down;
+  logic               turn_up;
+
+  assign phase_step = {1'b0, in_phase} - {1'b0, phase_previous};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      first_pending <= 1'b1;
+      step_valid <= 1'b0;
+      step_first <= 1'b0;
+      step_last <= 1'b0;
+    end else begin
+      step_valid <= in_valid;
+      step_first <= in_valid && first_pending;
+      step_last <= in_valid && in_last;
+      if (in_valid) begin
+        first_pending <= in_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      phase_previous <= in_phase;
+    end
+    step_weight <= in_magnitude;
+    step_phase <= in_phase;
+    turn_down <= phase_step[16:15] == 2'b01;
+    turn_up <= phase_step[16:15] == 2'b10;
+  end
+
+  logic              unwrap_valid;
+  logic              unwrap_first;
+  logic              unwrap_last;
+  logic [15:0]       weight;
+  logic [15:0]       unwrap_phase;
+  logic signed [9:0] turns;
+  logic signed [25:0] unwrapped;           // |u| <= 2^25 over 1,024 bins
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      unwrap_valid <= 1'b0;
+      unwrap_first <= 1'b0;
+      unwrap_last <= 1'b0;
+    end else begin
+      unwrap_valid <= step_valid;
+      unwrap_first <= step_first;
+      unwrap_last <= step_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    weight <= step_weight;
+    unwrap_phase <= step_phase;
+    if (step_valid) begin
+      if (step_first) begin
+        turns <= {10{step_phase[15]}};
+      end else if (turn_up) begin
+        turns <= turns + 10'sd1;
+      end else if (turn_down) begin
+        turns <= turns - 10'sd1;
+      end
+    end
+  end
+
+  assign unwrapped = {turns, unwrap_phase};
+
+  // WEIGHTED PHASE PRODUCT
+  logic               product_valid;
+  logic               product_first;
+  logic               product_last;
+  logic [15:0]        product_weight;
+  logic signed [28:0] product_high;        // w u[25:13]
+  logic [28:0]        product_low;         // w u[12:0]
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      product_valid <= 1'b0;
+      product_first <= 1'b0;
+      product_last <= 1'b0;
+    end else begin
+      product_valid <= unwrap_valid;
+      product_first <= unwrap_first;
+      product_last <= unwrap_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_weight <= weight;
+    product_high <= $signed({1'b0, weight}) * $signed(unwrapped[25:13]);
+    product_low <= weight * unwrapped[12:0];
+  end
+
+  logic               term_valid;
+  logic               term_first;
+  logic               term_last;
+  logic [15:0]        term_weight;
+  logic signed [41:0] weighted_phase;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      term_valid <= 1'b0;
+      term_first <= 1'b0;
+      term_last <= 1'b0;
+    end else begin
+      term_valid <= product_valid;
+      term_first <= product_first;
+      term_last <= product_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    term_weight <= product_weight;
+    weighted_phase <= (product_high <<< 13) + $signed({1'b0, product_low});
+  end
+
+  // SUMS
+  // The sums over x are built as running sums of running sums, so that w u
+  // is the only product per bin. After the last bin and one flush step,
+  // with x = f:
+  //   weight_sum     = S0
+  //   weight_moment  = sum w (512 - x)               = 512 S0 - S1
+  //   weight_moment2 = sum w (512 - x) (511 - x) / 2
+  //   phase_sum      = Sp
+  //   phase_moment   = sum w u (512 - x)             = 512 Sp - S1p
+  // Substituting gives N = weight_moment Sp - S0 phase_moment and
+  // D = S0 (2 weight_moment2 + weight_moment) - weight_moment^2, equal to
+  // S0 S1p - S1 Sp and S0 S2 - S1^2 exactly.
+  logic [25:0]        weight_sum;
+  logic [35:0]        weight_moment;
+  logic [45:0]        weight_moment2;      // holds 2 weight_moment2 + weight_moment from WEIGHT on
+  logic signed [51:0] phase_sum;
+  logic signed [61:0] phase_moment;
+
+  always_ff @(posedge clk) begin
+    if (term_valid) begin
+      if (term_first) begin
+        weight_sum <= 26'(term_weight);
+        phase_sum <= weighted_phase;
+      end else begin
+        weight_sum <= weight_sum + 26'(term_weight);
+        phase_sum <= phase_sum + weighted_phase;
+      end
+    end
+
+    if (term_valid && term_first) begin
+      weight_moment <= '0;
+      weight_moment2 <= '0;
+      phase_moment <= '0;
+    end else if (term_valid || state == FLUSH) begin
+      weight_moment <= weight_moment + 36'(weight_sum);
+      weight_moment2 <= weight_moment2 + 46'(weight_moment);
+      phase_moment <= phase_moment + phase_sum;
+    end else if (state == WEIGHT) begin
+      weight_moment2 <= (weight_moment2 << 1) + 46'(weight_moment);
+    end
+  end
+
+  // SOLVE
+  // N and D are formed by a shift-and-add multiply over the bits of
+  // weight_moment and weight_sum, highest first. The registers wrap modulo
+  // 2^88 and 2^70 on the way, which is harmless because |N| < 2^86 and
+  // D < 2^69 at the end.
+  logic [5:0]         bit_index;
+  logic [35:0]        weight_sum_bits;
+  logic               moment_bit;
+  logic               sum_bit;
+  logic signed [87:0] numerator;
+  logic signed [87:0] numerator_add;
+  logic signed [87:0] numerator_subtract;
+  logic [69:0]        denominator;
+  logic [69:0]        denominator_add;
+  logic [69:0]        denominator_subtract;
+  logic               numerator_negative;
+  logic [6:0]         numerator_shift;
+  logic [6:0]         denominator_shift;
+  logic [4:0]         numerator_step;
+  logic [4:0]         denominator_step;
+  logic               numerator_zero;
+  logic               denominator_zero;
+  logic               normalized;
+
+  assign weight_sum_bits = 36'(weight_sum);
+  assign moment_bit = weight_moment[bit_index];
+  assign sum_bit = weight_sum_bits[bit_index];
+
+  always_comb begin
+    numerator_add = '0;
+    numerator_subtract = '0;
+    denominator_add = '0;
+    denominator_subtract = '0;
+    if (moment_bit) begin
+      numerator_add = phase_sum;
+      denominator_subtract = 70'(weight_moment);
+    end
+    if (sum_bit) begin
+      numerator_subtract = phase_moment;
+      denominator_add = 70'(weight_moment2);
+    end
+  end
+
+  assign numerator_zero = numerator == '0;
+  assign denominator_zero = denominator == '0;
+  assign normalized = numerator[87] && denominator[69];
+
+  // NORMALIZATION STEPS
+  always_comb begin
+    if (numerator[87]) begin
+      numerator_step = 5'd0;
+    end else if (numerator[87:72] == '0) begin
+      numerator_step = 5'd16;
+    end else if (numerator[87:84] == '0) begin
+      numerator_step = 5'd4;
+    end else begin
+      numerator_step = 5'd1;
+    end
+
+    if (denominator[69]) begin
+      denominator_step = 5'd0;
+    end else if (denominator[69:54] == '0) begin
+      denominator_step = 5'd16;
+    end else if (denominator[69:66] == '0) begin
+      denominator_step = 5'd4;
+    end else begin
+      denominator_step = 5'd1;
+    end
+  end
+
+  // DIVISION
+  logic              divide_start;
+  logic signed [7:0] divide_digits;
+  logic              divide_done;
+  logic [32:0]       quotient;
+  logic [31:0]       magnitude;
+
+  // 29 + denominator_shift - numerator_shift equals 33 + sh, the number of
+  // quotient digits that survive the shift by sh.
+  assign divide_start = state == NORMALIZE && !numerator_zero && !denominator_zero && normalized;
+  assign divide_digits = 8'sd29 + $signed({1'b0, denominator_shift}) - $signed({1'b0, numerator_shift});
+
+  divider division (
+    .clk      (clk),
+    .reset_n  (reset_n),
+    .start    (divide_start),
+    .dividend (numerator[87:57]),
+    .divisor  (denominator[69:38]),
+    .digits   (divide_digits),
+    .done     (divide_done),
+    .quotient (quotient)
+  );
+
+  assign magnitude = quotient[32:31] != 2'b00 ? 32'h7FFF_FFFF : {1'b0, quotient[30:0]};
+
+  // SEQUENCE
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      state <= ACCUMULATE;
+      bit_index <= '0;
+      numerator_shift <= '0;
+      denominator_shift <= '0;
+      fit_done <= 1'b0;
+      fit_den_zero <= 1'b0;
+      delay <= '0;
+    end else begin
+      fit_done <= 1'b0;
+      fit_den_zero <= 1'b0;
+      case (state)
+        ACCUMULATE: begin
+          if (term_valid && term_last) begin
+            state <= FLUSH;
+          end
+        end
+        FLUSH: begin
+          state <= WEIGHT;
+        end
+        WEIGHT: begin
+          bit_index <= 6'd35;
+          state <= MULTIPLY;
+        end
+        MULTIPLY: begin
+          bit_index <= bit_index - 6'd1;
+          if (bit_index == '0) begin
+            state <= MAGNITUDE;
+          end
+        end
+        MAGNITUDE: begin
+          numerator_shift <= '0;
+          denominator_shift <= '0;
+          state <= NORMALIZE;
+        end
+        NORMALIZE: begin
+          if (denominator_zero) begin
+            fit_done <= 1'b1;
+            fit_den_zero <= 1'b1;
+            state <= ACCUMULATE;
+          end else if (numerator_zero) begin
+            fit_done <= 1'b1;
+            delay <= '0;
+            state <= ACCUMULATE;
+          end else if (normalized) begin
+            state <= DIVIDE;
+          end else begin
+            numerator_shift <= numerator_shift + 7'(numerator_step);
+            denominator_shift <= denominator_shift + 7'(denominator_step);
+          end
+        end
+        DIVIDE: begin
+          if (divide_done) begin
+            fit_done <= 1'b1;
+            delay <= numerator_negative ? magnitude : -magnitude;
+            state <= ACCUMULATE;
+          end
+        end
+        default: begin
+          state <= ACCUMULATE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (state)
+      WEIGHT: begin
+        numerator <= '0;
+        denominator <= '0;
+      end
+      MULTIPLY: begin
+        numerator <= (numerator <<< 1) + numerator_add - numerator_subtract;
+        denominator <= (denominator << 1) + denominator_add - denominator_subtract;
+      end
+      MAGNITUDE: begin
+        numerator_negative <= numerator[87];
+        if (numerator[87]) begin
+          numerator <= -numerator;
+        end
+      end
+      NORMALIZE: begin
+        case (numerator_step)
+          5'd16: numerator <= numerator <<< 16;
+          5'd4: numerator <= numerator <<< 4;
+          5'd1: numerator <= numerator <<< 1;
+          default: begin
+          end
+        endcase
+        case (denominator_step)
+          5'd16: denominator <= denominator << 16;
+          5'd4: denominator <= denominator << 4;
+          5'd1: denominator <= denominator << 1;
+          default: begin
+          end
+        endcase
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign busy = state != ACCUMULATE || step_valid || unwrap_valid || product_valid || term_valid || fit_done;
+
+endmodule
