@@ -57,7 +57,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=2",
+      "+test=sweep +seed=3",
+      "+test=tones +seed=4",
+      "+test=zero_den +seed=5",
+      "+test=unity +seed=6",
+      "+test=regs +seed=7",
+      "+test=capture +seed=8",
+      "+test=reset_core +seed=9",
+      "+test=reset_axi +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
