@@ -161,7 +161,7 @@ CONTINUOUS cleared during a block                  the block completes and the s
 STATUS write-one-to-clear in the cycle of a set    the set wins, the flag stays 1
 Block ends while firmware reads STATUS             the read returns the value before or after, either is valid
 Write and read address present in one cycle        the write is served first
-Core reset during an accepted access               SLVERR; a window write may or may not have been performed
+Core reset during an accepted access               SLVERR, a read returns 0, a window write may or may not land
 Core reset before an access is accepted            the access waits, ready stays low until the core is out of reset
 AXI reset during an accepted access                no response; the access is performed if the core had sampled it
 Access in the first cycle after either reset ends  accepted once ready is high, and served normally

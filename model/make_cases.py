@@ -21,6 +21,11 @@ CHANNEL_GAIN = 1.2
 CHANNEL_PHASE = 0.45           # radians
 CHANNEL_TAP = 0.06 + 0.04j     # taps b* and b beside the main tap, zero phase
 
+HALF_TURN_DELAY = 511.94       # a phase step of 32,762 units a bin
+COMB_FIRST = 200
+COMB_BINS = 32
+COMB_PEAK = 20000.0
+
 
 # SIGNALS
 
@@ -68,6 +73,29 @@ def tone(amplitude, bin_index, phase, delay=0):
     return quantize(amplitude * np.exp(1j * (2 * np.pi * bin_index * n / model.POINTS + phase)))
 
 
+def circular_delay(spectrum, delay):
+    """Block of one period whose spectrum is given by natural bin, and its circular delay."""
+    index = np.arange(model.POINTS)
+    nu = np.where(index >= model.POINTS // 2, index - model.POINTS, index) / model.POINTS
+    return np.fft.ifft(spectrum), np.fft.ifft(spectrum * np.exp(-2j * np.pi * nu * delay))
+
+
+def comb_pair(seed, delay):
+    """Tones of equal level and random phase on adjacent bins, and their circular delay."""
+    rng = np.random.default_rng(seed)
+    spectrum = np.zeros(model.POINTS, complex)
+    spectrum[COMB_FIRST:COMB_FIRST + COMB_BINS] = np.exp(2j * np.pi * rng.uniform(size=COMB_BINS))
+    ref, fb = circular_delay(spectrum, delay)
+    scale = COMB_PEAK / np.max(np.abs(np.concatenate([ref.real, ref.imag, fb.real, fb.imag])))
+    return quantize(ref * scale), quantize(fb * scale)
+
+
+def half_turn_steps(solution):
+    """Steps of the unwrap within 8 units of a half turn."""
+    phase = solution["phase"]
+    return sum(abs(model.sext16(b - a)) >= 32760 for a, b in zip(phase, phase[1:]))
+
+
 # COEFFICIENTS
 
 def coefficient(c):
@@ -103,6 +131,8 @@ def aligned_error(result):
     margin = model.edge_guard(result["delay"]) + 64
     index = np.arange(model.POINTS)
     keep = np.array([not edge for _, edge, _ in pairs]) & (index >= margin) & (index < model.POINTS - margin)
+    if not keep.any():
+        return None
     power = np.mean(np.abs(ref[keep]) ** 2)
     if power == 0:
         return None
@@ -125,6 +155,20 @@ def clean_noise(seed, delay, channel, table, band=BAND):
         measured = measure(ref, fb, table)["delay"]
         if measured is not None and abs(measured / 65536 - delay) <= TOLERANCE:
             return ref, fb, seed
+        seed += 1
+
+
+def clean_comb(seed, delay, table):
+    """First seed from `seed` whose comb measures within TOLERANCE of its delay.
+
+    Near a half turn a bin's phase error can push its step across, and the
+    unwrap then slips by a turn, so the seed is advanced past such blocks.
+    """
+    while True:
+        ref, fb = comb_pair(seed, delay)
+        solution = measure(ref, fb, table)
+        if solution["delay"] is not None and abs(solution["delay"] / 65536 - delay) <= TOLERANCE:
+            return ref, fb, seed, half_turn_steps(solution)
         seed += 1
 
 
@@ -245,6 +289,29 @@ def tones(table):
     return coefficients, blocks
 
 
+def limits(table):
+    # A delay near half a block puts every step of the unwrap within a few
+    # units of the half turn at which it decides a turn.
+    blocks = []
+    for i, delay in enumerate((HALF_TURN_DELAY, -HALF_TURN_DELAY)):
+        ref, fb, seed, steps = clean_comb(1100 + 50 * i, delay, table)
+        blocks.append({"ref": ref, "fb": fb, "delay": delay,
+                       "note": "comb seed %d, %d steps within 8 units of a half turn" % (seed, steps)})
+
+    # The equalize pass writes bins -9 and -4 among its last, and the
+    # coefficient lifts them past 2^13, so they alone set the shift of the
+    # first inverse stage.
+    coefficients = unity_coefficients()
+    spectrum = np.zeros(model.POINTS, complex)
+    for i, f in enumerate((-9, -4)):
+        spectrum[f % model.POINTS] = 8000 * model.POINTS * np.exp(0.7j * i)
+        coefficients[(f % model.POINTS) >> 1] = coefficient(0.98 - 0.98j)
+    ref, fb = circular_delay(spectrum, 2.5)
+    blocks.append({"ref": quantize(ref), "fb": quantize(fb), "delay": 2.5,
+                   "note": "tones, bins -9 and -4, coefficient 0.98-0.98j"})
+    return coefficients, blocks
+
+
 def zero_den(table):
     ref, fb, seed = clean_noise(700, 12.0, False, table)
     zero = [(0, 0)] * model.POINTS
@@ -266,6 +333,7 @@ CASES = {
     "tones": tones,
     "zero_den": zero_den,
     "unity": unity,
+    "limits": limits,
 }
 
 

@@ -28,6 +28,7 @@ module aligner_tb;
   // BENCH LIMITS
 
   localparam int MAX_BLOCKS = 16;
+  localparam int POWER_UP_CYCLES = 100;    // clk cycles before the first core reset
   localparam int WATCHDOG_CYCLES = 400000;
   localparam int BLOCK_TIMEOUT = 40000;    // clk cycles from the last capture word
   localparam int HANDSHAKE_TIMEOUT = 2000; // axi_clk cycles
@@ -99,6 +100,7 @@ module aligner_tb;
   int unsigned clock_count = 0;
   int core_reset_age = 0;
   int axi_reset_age = 0;
+  bit first_reset_done = 0;
 
   always @(posedge clk) begin
     clock_count <= clock_count + 1;
@@ -724,7 +726,7 @@ module aligner_tb;
         end
       end
     end
-    held_valid = out_valid && !ready && rst_n;
+    held_valid = out_valid && !ready && rst_n && first_reset_done;
     held_pair = pair;
   end
 
@@ -771,6 +773,9 @@ module aligner_tb;
     read_expect(STATUS_ADDRESS, status & ~DONE);
   endtask
 
+  int completed_blocks = 0;
+  logic [31:0] delay_register = 0;
+
   task automatic run_case(
     input string name,
     input int    gap_percent,
@@ -778,7 +783,6 @@ module aligner_tb;
     input bit    continuous,
     input bit    wind_down
   );
-    logic [31:0] delay_before;
     logic [31:0] status;
     int unsigned worst;
     bit last;
@@ -786,7 +790,6 @@ module aligner_tb;
     load_case(name);
     load_memories();
     ready_percent = ready;
-    delay_before = 0;
     worst = 0;
     if (continuous) begin
       write_word(CTRL_ADDRESS, START | CONTINUOUS);
@@ -816,8 +819,9 @@ module aligner_tb;
       if (last_output_clock - last_capture_clock > worst)
         worst = last_output_clock - last_capture_clock;
       repeat (8) @(negedge clk);
-      check_block(block, block + 1, status, delay_before);
-      delay_before = expected_meta[block * 4];
+      completed_blocks++;
+      check_block(block, completed_blocks, status, delay_register);
+      delay_register = expected_meta[block * 4];
     end
 
     $display("%s: worst %0d cycles from the last capture word to the last pair", name, worst);
@@ -1087,6 +1091,8 @@ module aligner_tb;
       fail($sformatf("access kind %0d, reset after %0d cycles: no response", kind, delay));
     if (result.answered && result.response !== OKAY && !(core && result.response === SLVERR))
       fail($sformatf("access kind %0d, reset after %0d cycles: response %0d", kind, delay, result.response));
+    if (kind >= 2 && result.answered && result.response === SLVERR && result.data !== 0)
+      fail($sformatf("read answered SLVERR around a core reset returned %h", result.data));
 
     // the next access follows at once
     read_expect(ID_ADDRESS, ID_VALUE);
@@ -1228,6 +1234,17 @@ module aligner_tb;
       repeat (300) @(negedge clk);
     end
 
+    // A reset of a single cycle in the equalize pass must clear it as fully
+    // as a long one. The block after it is checked below.
+    write_word(CTRL_ADDRESS, START);
+    wait_status(ARMED, ARMED);
+    feed_block(0, 0);
+    repeat (6900) @(negedge clk);
+    core_reset_pulse(1);
+    read_expect(STATUS_ADDRESS, 0);
+    read_expect(DELAY_ADDRESS, 0);
+    repeat (300) @(negedge clk);
+
     // memories keep their contents
     for (int i = 0; i < 4; i++) begin
       read_expect(twiddle_address(i), twiddle_table[i]);
@@ -1343,7 +1360,7 @@ module aligner_tb;
     bit continuous;
     bit wind_down;
 
-    rst_n = 0;
+    rst_n = 1;
     axi_rst_n = 0;
     idle_streams();
     scan_en = 0;
@@ -1356,8 +1373,13 @@ module aligner_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
 
+    // The core runs from its power-up state before its first reset. A unit
+    // whose clock gate stayed shut during that reset would keep stale state.
+    repeat (POWER_UP_CYCLES) @(negedge clk);
+    rst_n = 0;
     repeat (10) @(negedge clk);
     rst_n = 1;
+    first_reset_done = 1;
     repeat ($urandom_range(3)) @(negedge clk);
     axi_rst_n = 1;
     repeat (4) @(negedge clk);
@@ -1382,8 +1404,12 @@ module aligner_tb;
     endcase
 
     case (test)
-      "workload", "stalls", "sweep", "tones", "zero_den", "unity":
+      "workload", "stalls", "sweep", "zero_den", "unity":
         run_case(test, gap_percent, ready, continuous, wind_down);
+      "tones": begin
+        run_case("tones", gap_percent, ready, continuous, wind_down);
+        run_case("limits", gap_percent, ready, continuous, wind_down);
+      end
       "regs": test_registers();
       "capture": test_capture();
       "reset_core": test_core_reset();
