@@ -79,7 +79,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/aligner.sdc"
     ]
   },
   "goal": {

@@ -7,11 +7,18 @@ synth = "build/flow/results/sky130hd/aligner/base/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/aligner/base/6_final.odb"
 gds = "build/flow/results/sky130hd/aligner/base/6_final.gds"
 
+# MACROS
+
+# The flow's run-time copies of the LEFs carry antenna gate area on the inputs.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# MODES
 
 [[mode]]
 name = "func"
@@ -20,3 +27,31 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# TIMING
+
+[[timing.macro_pin]]
+name = ["*/macro/addr0*", "*/macro/addr1*", "*/macro/wmask0*"]
+reason = "the macros' Liberty sets 0.04 ns on address and mask pins, which no sky130hd cell meets at ss; the SDC's 0.75 ns limit holds them instead"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "reset ports, asynchronous to their clocks, sampled by the two-stage reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "in test mode the synchronizers are bypassed and the reset ports drive the flops directly, as scan requires"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and the chains stitched after placement"

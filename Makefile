@@ -1,0 +1,46 @@
+SIGNOFF = signoff run signoff/aligner.toml
+PLACED = $(FLOW_WORK)/results/sky130hd/aligner/base/3_3_place_gp.odb
+
+.PHONY: ci ci-function ci-flow cases model-check unit bench mutants early signoff
+
+include flow/flow.mk
+
+# MODEL AND VECTORS
+
+cases:
+	python3 model/make_cases.py
+
+model-check:
+	python3 model/check_model.py
+
+# UNIT BENCHES
+
+unit:
+	sh tests/unit/run_butterfly.sh
+	sh tests/unit/run_bin_path.sh
+	sh tests/unit/run_axi_regs.sh
+
+# SIGN-OFF GROUPS
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only mutants --out build/signoff/mutants
+
+early: flow-checks
+	$(SIGNOFF) --early $(PLACED) --out build/signoff/early
+
+# CONTINUOUS INTEGRATION
+
+ci-function: model-check unit bench
+
+ci-flow: early
+
+ci:
+	sh scripts/ci.sh
+
+# FULL RUN
+
+signoff: flow-finish
+	$(SIGNOFF) --out build/signoff/aligner

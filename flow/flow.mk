@@ -1,0 +1,54 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(CURDIR)/build/flow
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
+FLOW_CHECK = WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit
+
+.PHONY: flow-views flow-synth flow-outline flow-floorplan flow-global-place flow-checks
+.PHONY: flow-place flow-cts flow-route flow-finish
+.PHONY: flow-trial-route
+
+# MACRO VIEWS
+
+flow-views:
+	python3 flow/macro_views.py $(FLOW_WORK)/macros
+
+# THROUGH GLOBAL PLACEMENT
+
+flow-synth: flow-views
+	$(ORFS) synth
+
+flow-outline: flow-synth
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl
+
+flow-floorplan: flow-views
+	$(ORFS) floorplan
+
+flow-global-place: flow-views
+	$(ORFS) 3_3_place_gp
+
+flow-checks: flow-global-place
+	$(FLOW_CHECK) scripts/check_floorplan.tcl
+	$(FLOW_CHECK) scripts/check_placed.tcl
+
+# LATER STAGES
+
+flow-place: flow-views
+	$(ORFS) place
+
+flow-cts: flow-views
+	$(ORFS) cts
+
+flow-route: flow-views
+	$(ORFS) route
+
+flow-finish: flow-views
+	$(ORFS) finish
+
+# TRIAL ROUTE AND PICTURE
+
+flow-trial-route:
+	mkdir -p $(FLOW_WORK)/trial
+	TRIAL_DB=$(FLOW_WORK)/results/sky130hd/aligner/base/3_5_place_dp.odb \
+	TRIAL_REPORT=$(FLOW_WORK)/trial/congestion.rpt FLOW_HOME=$(FLOW_HOME) \
+	openroad -no_init -exit -threads 8 flow/trial_route.tcl > $(FLOW_WORK)/trial/global_route.log
+

@@ -1,0 +1,150 @@
+set block [ord::get_db_block]
+set um [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set die_width [expr {[[$block getDieArea] xMax] / $um}]
+
+# MACRO ROWS
+
+# A macro standing on the core's south edge is in the south row. The central
+# channel lies between the tallest south macro and the lowest north one.
+set rows [dict create south {} north {}]
+set central_bottom 0.0
+set central_top [expr {[$core yMax] / $um}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMin] == [$core yMin]} {
+    dict lappend rows south [list [$box xMin] [$box xMax] [$box yMax]]
+    set central_bottom [expr {max($central_bottom, [$box yMax] / $um)}]
+  } else {
+    dict lappend rows north [list [$box xMin] [$box xMax] [$box yMin]]
+    set central_top [expr {min($central_top, [$box yMin] / $um)}]
+  }
+}
+
+# CHANNEL MOUTHS
+
+# Each gap of a row, between neighbours or between the end macros and the
+# core edge, is a channel. Its mouth on the central channel gets a soft
+# blockage 40 um deep, so the placer leaves the channel's wires room to turn.
+# It spans both neighbours' edges where they differ, as beside eq_coef.
+proc mouth {left right edges} {
+  set low [expr {[tcl::mathfunc::min {*}$edges] - 20}]
+  set high [expr {[tcl::mathfunc::max {*}$edges] + 20}]
+  create_blockage -region [list [expr {$left + 5}] $low [expr {$right - 5}] $high] -soft
+}
+
+dict for {row macros} $rows {
+  set left [expr {[$core xMin] / $um}]
+  set edges {}
+  foreach macro [lsort -integer -index 0 $macros] {
+    lassign $macro west east edge
+    set edge [expr {$edge / $um}]
+    if {$west / $um - $left >= 20} {
+      mouth $left [expr {$west / $um}] [concat $edges $edge]
+    }
+    set left [expr {$east / $um}]
+    set edges [list $edge]
+  }
+  if {[$core xMax] / $um - $left >= 20} {
+    mouth $left [expr {[$core xMax] / $um}] $edges
+  }
+}
+
+# FIT REGION
+
+# The fit unit is placed under twiddle, between the two butterflies. That
+# part of the central channel is held to 45% so that the respin finds room.
+set twiddle [[$block findInst twiddle/macro] getBBox]
+create_blockage -region [list [expr {[$twiddle xMin] / $um}] $central_bottom [expr {[$twiddle xMax] / $um}] $central_top] \
+  -max_density 45
+
+# THROUGH BUS
+
+# The second register stage drives fwd_out and the first drives the second,
+# with only buffers on the way.
+proc driving_register {net} {
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *__*df* $master]} {
+      return $inst
+    }
+    if {![string match *__*buf* $master] && ![string match *__dly* $master]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set first_stage {}
+set second_stage {}
+foreach port [$block getBTerms] {
+  if {![string match {fwd_out*} [$port getName]]} continue
+  set second [driving_register [$port getNet]]
+  set first [expr {$second eq "" ? "" : [driving_register [[$second findITerm D] getNet]]}]
+  if {$first eq ""} {
+    error "no two register stages behind [$port getName]"
+  }
+  lappend first_stage $first
+  lappend second_stage $second
+}
+
+# Each stage is placed and fixed in a 60 um column of the central channel,
+# at one third and two thirds of the die width, so the three wire segments
+# are equal. A placement region would be the lighter guide, but the global
+# placer counts every blockage of the block as fixed area inside each region
+# and diverges. Slots are 24 sites wide, so that a flop can be sized up in
+# place, and a slot with a tap cell in it is skipped.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set slot [expr {24 * $site_width}]
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    lappend taps [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+  }
+}
+
+# The 48 rows or so that a stage takes are centred on the central channel.
+set bottom [expr {round((($central_bottom + $central_top) / 2 - 65) * $um)}]
+foreach stage {1 2} registers [list $first_stage $second_stage] {
+  set left [expr {round(($die_width * $stage / 3.0 - 30) * $um)}]
+  set right [expr {$left + round(60 * $um)}]
+  set column_taps {}
+  foreach {tap_x tap_y} $taps {
+    if {$tap_x >= $left && $tap_x < $right} {
+      lappend column_taps $tap_x $tap_y
+    }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $bottom && [$box xMin] <= $left && [$box xMax] >= $right} {
+      lappend rows [list [$box yMin] $row]
+    }
+  }
+  set placed 0
+  foreach entry [lsort -integer -index 0 $rows] {
+    lassign $entry y row
+    set x [expr {[[$row getBBox] xMin] + (($left - [[$row getBBox] xMin]) / $site_width + 1) * $site_width}]
+    for {} {$x + $slot <= $right && $placed < [llength $registers]} {incr x $slot} {
+      set blocked 0
+      foreach {tap_x tap_y} $column_taps {
+        if {$tap_y == $y && $tap_x >= $x && $tap_x < $x + $slot} {
+          set blocked 1
+        }
+      }
+      if {$blocked} continue
+      set inst [lindex $registers $placed]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      incr placed
+    }
+  }
+  if {$placed < [llength $registers]} {
+    error "through bus stage $stage: room for $placed of [llength $registers] registers"
+  }
+  puts [format "through bus stage %d: %d registers at x = %.1f um" $stage $placed [expr {$die_width * $stage / 3.0}]]
+}
