@@ -1,7 +1,7 @@
 SIGNOFF = signoff run signoff/aligner.toml
 PLACED = $(FLOW_WORK)/results/sky130hd/aligner/base/3_3_place_gp.odb
 
-.PHONY: ci ci-function ci-flow cases model-check unit bench mutants early signoff
+.PHONY: ci ci-function ci-flow ci-signoff cases model-check unit bench mutants early signoff
 
 include flow/flow.mk
 
@@ -33,7 +33,10 @@ early: flow-checks
 
 # CONTINUOUS INTEGRATION
 
-ci-function: model-check unit bench
+ci-signoff:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci
+
+ci-function: model-check unit ci-signoff
 
 ci-flow: early
 

@@ -83,6 +83,13 @@ the inputs latched at the rising edge. The wrapper asserts that no cycle
 reads and writes one row of one bank, since the macro leaves that case
 undefined. SRAM contents survive both resets.
 
+The macro Liberty has no arc for how long read data holds after the next
+rising edge, so the clock tree must order the edges. At both the ss and the
+ff corner, with 5% derates, the earliest clock arrival at each macro must
+follow the latest clock arrival at its capture flops by at least the flops'
+hold time plus 50 ps, and by no more than 300 ps. A project script checks
+this on the routed database.
+
 Capture
 -------
 

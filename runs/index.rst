@@ -1,0 +1,40 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup at the ss 1.60 V
+100 C corner with ideal clocks (no tree yet), hold at the ff corner.
+Standard-cell area is from synthesis, before scan replacement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells, std-cell area
+     - Record
+   * - P1
+     - f939b5c
+     - detailed placement, trial global route
+     - -0.61
+     - -1.20
+     - +0.109
+     - 44,351
+     - not routed
+     - 102,818, 0.592 mm2
+     - ``p1-first-placement.rst``
+   * - P2
+     - f939b5c with ``SYNTH_OPERATIONS_ARGS = -booth``
+     - detailed placement, trial global route
+     - -1.33
+     - -23.22
+     - not recorded
+     - 85,400
+     - not routed
+     - 79,508, 0.506 mm2
+     - ``p1-first-placement.rst``

@@ -11,11 +11,29 @@ synchronous AXI4-Lite clock.
 
 ![Placed stepping A0](runs/layout.png)
 
-The picture shows the placed database of run P2 (global placement).
+The picture shows the placed database of run P1.
 
 ## Targets and results
 
-STATUS_TABLE
+| Target | Limit | Measured | Where |
+|---|---|---|---|
+| Block pair, last capture sample to last output, two butterfly units | at most 15,000 cycles | 13,634 cycles | bench run `workload` (`make bench`) |
+| Bench runs on the RTL | every run passes | 10 of 10 | `make bench` |
+| Line and branch coverage | 90% each | 99.2% and 97.0% | `signoff run --only coverage` on commit 06447ea |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | `signoff run --only mutants` on commit 06447ea |
+| Core clock at ss 1.60 V 100 C | 12.0 ns, no negative slack | -0.61 ns after placement, ideal clocks | run P1 |
+| Synthesized cells | about 38,000 (estimate) | 102,818, 0.592 mm2 of standard cells | run P1 |
+| Utilization at floorplan, plan's definition | 44% | 43.8% | run P1 |
+| Die aspect | 1.98 to 2.02 | 2.00 (2692.84 by 1346.40 um) | run P1 |
+| Macro area | at least 2,000,000 um2 | 2,000,950 um2 | run P1 |
+| Global route on met1 to met4 | no overflow | 44,351 overflow (trial route) | run P1 |
+| Static IR drop | 3% per rail | not run | |
+| Setup and hold with extracted parasitics, both modes | no violation | not run | |
+| DRC, LVS, antennas | clean | not run | |
+| Equivalence, scan chains, spares | as specified | not run | |
+
+Runs are listed in `runs/index.rst`; P1 is recorded in
+`runs/p1-first-placement.rst`.
 
 ## Status
 
@@ -23,7 +41,35 @@ Stepping A0 is not signed off. The RTL, the testbench, the model and the
 flow through placement stand; clock trees, routing, GDS and the full
 sign-off run come next, and stepping B1 after them.
 
-STATUS_LIST
+Closed:
+
+- specification, interface and design review (`doc/`)
+- the bit-accurate model, checked against floating point, and its vectors
+- the full RTL at size: two butterfly units, ten macros, every unit of the plan
+- the self-checking top-level bench, with the throughput figure, each reset
+  alone in mid-traffic, coverage and mutants within their bars
+- unit benches for the butterfly, the per-bin path and the AXI and register
+  file
+- constraints for `func` and `shift`, the flow through placement on the
+  designed floorplan, the floorplan and placement checks, and
+  `signoff run --early` on the placed database, all in CI
+
+Open, each listed in `signoff/pending` or `doc/design_review.rst`:
+
+- the trial global route of the 44% outline overflows, so the outline is
+  not frozen and the floorplan or the per-bin path's area must change
+  (first of three floorplans)
+- the RTL is 2.7 times the planned cell count, set by the per-bin path
+- the phase unwrap of the fit can slip a turn on noise with delays above
+  about 4 samples (W1)
+- scan stitching, spares, clock trees, routing, GDS, the full sign-off
+  run and stepping B1 are not started
+- the locked limits plan 76,000 cells where the requirements estimate
+  38,000; the item is listed in `signoff/pending`
+
+The layout picture is an OpenROAD GUI image of run P1, scaled with
+ImageMagick; no committed script makes it yet, since `save_image` fails
+headless on this machine.
 
 ## Building
 
