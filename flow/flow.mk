@@ -5,7 +5,7 @@ FLOW_CHECK = WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) openroad -no_init -ex
 
 .PHONY: flow-views flow-synth flow-outline flow-floorplan flow-global-place flow-checks
 .PHONY: flow-place flow-cts flow-route flow-finish
-.PHONY: flow-trial-route
+.PHONY: flow-trial-route flow-cut
 
 # MACRO VIEWS
 
@@ -52,3 +52,7 @@ flow-trial-route:
 	TRIAL_REPORT=$(FLOW_WORK)/trial/congestion.rpt FLOW_HOME=$(FLOW_HOME) \
 	openroad -no_init -exit -threads 8 flow/trial_route.tcl > $(FLOW_WORK)/trial/global_route.log
 
+
+flow-cut:
+	CUT_DB=$(FLOW_WORK)/results/sky130hd/aligner/base/3_5_place_dp.odb \
+	openroad -no_init -exit scripts/cut_count.tcl > $(FLOW_WORK)/trial/cut_count.log

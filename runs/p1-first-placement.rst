@@ -56,6 +56,20 @@ met4 is 41% used. With the stronger layer adjustment of 0.45, 0.35, 0.35
 and 0.1 the overflow rose to 75,166. The congestion map is
 ``congestion_p1.png``.
 
+``scripts/cut_count.tcl`` (``make flow-cut``) counts the signal nets whose
+pins lie on both sides of a vertical cut, every 50 um, against the
+horizontal met1 and met3 tracks that the macros leave open there. The
+busiest cut is in the reference group, not in the central channel:
+
+::
+
+   busiest cut x   766.6 um:   1072 nets, open height  354.2 um,   1562 horizontal met1 and met3 tracks,  68.6%
+
+Across the central channel the crossing nets take 50% to 69% of the
+horizontal tracks before local wiring, so the overflow comes from local
+wiring and pin access in the dense channels rather than from the nets
+that cross the block.
+
 P2 used ``SYNTH_OPERATIONS_ARGS = -booth``: 79,508 cells and 505,997 um2,
 but slack after repair fell to -1.33 ns (TNS -23.22 ns) and the trial route
 on its smaller outline overflowed by 85,400. It was reverted.
