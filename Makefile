@@ -1,7 +1,7 @@
 SIGNOFF = signoff run signoff/aligner.toml
 PLACED = $(FLOW_WORK)/results/sky130hd/aligner/base/3_3_place_gp.odb
 
-.PHONY: ci ci-function ci-flow ci-signoff cases model-check unit bench mutants early signoff
+.PHONY: ci ci-function ci-flow ci-signoff cases model-check unit bench mutants early xcheck signoff
 
 include flow/flow.mk
 
@@ -30,6 +30,11 @@ mutants:
 
 early: flow-checks
 	$(SIGNOFF) --early $(PLACED) --out build/signoff/early
+
+# FOUR-STATE RESET CHECK
+
+xcheck: flow-synth
+	python3 scripts/xcheck.py all --out build/xcheck --netlist $(FLOW_WORK)/results/sky130hd/aligner/base/1_2_yosys.v
 
 # CONTINUOUS INTEGRATION
 
