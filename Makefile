@@ -42,6 +42,7 @@ ci-signoff:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci
 
 ci-function: model-check unit ci-signoff
+	python3 scripts/xcheck.py rtl --out build/xcheck-rtl
 
 ci-flow: early
 
@@ -50,5 +51,5 @@ ci:
 
 # FULL RUN
 
-signoff: flow-finish
+signoff: flow-finish xcheck
 	$(SIGNOFF) --out build/signoff/aligner
