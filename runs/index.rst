@@ -38,3 +38,13 @@ Standard-cell area is from synthesis, before scan replacement.
      - not routed
      - 79,508, 0.506 mm2
      - ``p1-first-placement.rst``
+   * - P3
+     - bd230c6 with ``PLACE_DENSITY = 0.47``
+     - detailed placement, trial global route
+     - -3.41
+     - -52.06
+     - not recorded
+     - 44,785
+     - not routed
+     - 102,818, 0.592 mm2
+     - ``p3-placement-density.rst``
