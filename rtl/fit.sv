@@ -108,6 +108,90 @@ module fit (
   assign unwrapped = {turns, unwrap_phase};
 
   // WEIGHTED PHASE PRODUCT
+  // w u is split at bit 13 of u into a signed upper and an unsigned lower
+  // half. One row of w per bit of u is compressed to a sum and a carry
+  // modulo 2^29, and the carry-propagate add is left to the next stage. The
+  // row of u[25] has weight -2^12, so it enters inverted and its +1 takes
+  // bit 0 of the carry, which the compression always leaves clear.
+  function automatic logic [28:0] majority (input logic [28:0] a, input logic [28:0] b, input logic [28:0] c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
+  function automatic logic [57:0] compress (input logic [12:0][28:0] rows);
+    logic [8:0][28:0] level1;
+    logic [5:0][28:0] level2;
+    logic [3:0][28:0] level3;
+    logic [2:0][28:0] level4;
+    logic [28:0]      sum;
+    logic [28:0]      carry;
+    for (int k = 0; k < 4; k++) begin
+      level1[2 * k] = rows[3 * k] ^ rows[3 * k + 1] ^ rows[3 * k + 2];
+      level1[2 * k + 1] = majority(rows[3 * k], rows[3 * k + 1], rows[3 * k + 2]) << 1;
+    end
+    level1[8] = rows[12];
+    for (int k = 0; k < 3; k++) begin
+      level2[2 * k] = level1[3 * k] ^ level1[3 * k + 1] ^ level1[3 * k + 2];
+      level2[2 * k + 1] = majority(level1[3 * k], level1[3 * k + 1], level1[3 * k + 2]) << 1;
+    end
+    for (int k = 0; k < 2; k++) begin
+      level3[2 * k] = level2[3 * k] ^ level2[3 * k + 1] ^ level2[3 * k + 2];
+      level3[2 * k + 1] = majority(level2[3 * k], level2[3 * k + 1], level2[3 * k + 2]) << 1;
+    end
+    level4[0] = level3[0] ^ level3[1] ^ level3[2];
+    level4[1] = majority(level3[0], level3[1], level3[2]) << 1;
+    level4[2] = level3[3];
+    sum = level4[0] ^ level4[1] ^ level4[2];
+    carry = majority(level4[0], level4[1], level4[2]) << 1;
+    return {sum, carry};
+  endfunction
+
+  logic [12:0][28:0]  high_rows;
+  logic [12:0][28:0]  low_rows;
+  logic [57:0]        high_compressed;
+  logic [57:0]        low_compressed;
+
+  always_comb begin
+    for (int k = 0; k < 12; k++) begin
+      high_rows[k] = unwrapped[13 + k] ? 29'(weight) << k : 29'd0;
+    end
+    high_rows[12] = unwrapped[25] ? ~(29'(weight) << 12) : 29'd0;
+    for (int k = 0; k < 13; k++) begin
+      low_rows[k] = unwrapped[k] ? 29'(weight) << k : 29'd0;
+    end
+  end
+
+  assign high_compressed = compress(high_rows);
+  assign low_compressed = compress(low_rows);
+
+  logic               compressed_valid;
+  logic               compressed_first;
+  logic               compressed_last;
+  logic [15:0]        compressed_weight;
+  logic [28:0]        high_sum;
+  logic [28:0]        high_carry;
+  logic [28:0]        low_sum;
+  logic [28:0]        low_carry;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      compressed_valid <= 1'b0;
+      compressed_first <= 1'b0;
+      compressed_last <= 1'b0;
+    end else begin
+      compressed_valid <= unwrap_valid;
+      compressed_first <= unwrap_first;
+      compressed_last <= unwrap_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compressed_weight <= weight;
+    high_sum <= high_compressed[57:29];
+    high_carry <= {high_compressed[28:1], unwrapped[25]};
+    low_sum <= low_compressed[57:29];
+    low_carry <= low_compressed[28:0];
+  end
+
   logic               product_valid;
   logic               product_first;
   logic               product_last;
@@ -121,16 +205,16 @@ module fit (
       product_first <= 1'b0;
       product_last <= 1'b0;
     end else begin
-      product_valid <= unwrap_valid;
-      product_first <= unwrap_first;
-      product_last <= unwrap_last;
+      product_valid <= compressed_valid;
+      product_first <= compressed_first;
+      product_last <= compressed_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    product_weight <= weight;
-    product_high <= $signed({1'b0, weight}) * $signed(unwrapped[25:13]);
-    product_low <= weight * unwrapped[12:0];
+    product_weight <= compressed_weight;
+    product_high <= high_sum + high_carry;
+    product_low <= low_sum + low_carry;
   end
 
   logic               term_valid;
@@ -397,6 +481,6 @@ module fit (
     endcase
   end
 
-  assign busy = state != ACCUMULATE || step_valid || unwrap_valid || product_valid || term_valid || fit_done;
+  assign busy = state != ACCUMULATE || step_valid || unwrap_valid || compressed_valid || product_valid || term_valid || fit_done;
 
 endmodule

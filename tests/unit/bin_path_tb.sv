@@ -5,8 +5,8 @@ module bin_path_tb;
 
   localparam int BINS = 1024;
   localparam int ABORT_BINS = 300;
-  // 24 cycles from spec_last to the last bin's sums, then at most 100 for the solve
-  localparam int FIT_LATENCY_LIMIT = 124;
+  // 26 cycles from spec_last to the last bin's sums, then at most 100 for the solve
+  localparam int FIT_LATENCY_LIMIT = 126;
   localparam int EQ_LATENCY = 22;
   localparam int TIMEOUT = 2000;
   localparam int RESET_BEFORE = 1;
