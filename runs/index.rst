@@ -48,3 +48,23 @@ Standard-cell area is from synthesis, before scan replacement.
      - not routed
      - 102,818, 0.592 mm2
      - ``p3-placement-density.rst``
+   * - C2
+     - 1b014ec
+     - global placement (the CI flow on a clean clone)
+     - +0.05
+     - 0.00
+     - +0.109
+     - not routed
+     - not routed
+     - 98,852, 0.586 mm2
+     - this table
+   * - P4
+     - dfa6628 with the banks' west edges 0.8 um short of a routing cell boundary
+     - detailed placement, trial global route (stopped)
+     - -1.44
+     - -14.15
+     - not recorded
+     - GRT-0228 in extra iteration 25
+     - not routed
+     - 102,818, 0.592 mm2
+     - ``p4-macro-edges.rst``

@@ -17,13 +17,13 @@ The picture shows the placed database of run P1.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Block pair, last capture sample to last output, two butterfly units | at most 15,000 cycles | 13,634 cycles | bench run `workload` (`make bench`) |
-| Bench runs on the RTL | every run passes | 10 of 10 | `make bench` |
+| Block pair, last capture sample to last output, two butterfly units | at most 15,000 cycles | 13,636 cycles | bench run `workload`, CI run C2 of commit 1b014ec |
+| Bench runs on the RTL | every run passes | 10 of 10 | CI run C2 |
 | Line and branch coverage | 90% each | 99.2% and 97.0% | `signoff run --only coverage` on commit 06447ea |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | `signoff run --only mutants` on commit 06447ea |
-| Core clock at ss 1.60 V 100 C | 12.0 ns, no negative slack | -0.61 ns after placement, ideal clocks | run P1 |
-| Synthesized cells | about 38,000 (estimate) | 102,818, 0.592 mm2 of standard cells | run P1 |
-| Utilization at floorplan, plan's definition | 44% | 43.8% | run P1 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | CI run C2 |
+| Core clock at ss 1.60 V 100 C | 12.0 ns, no negative slack | +0.05 ns at global placement, ideal clocks (C2); -0.61 ns after detailed placement before the last pipeline change (P1) | runs C2, P1 |
+| Synthesized cells | about 38,000 (estimate) | 98,852, 0.586 mm2 of standard cells | run C2 |
+| Utilization at floorplan, plan's definition | 44% | 43.6% (632,042 um2 of cells after scan replacement and 3% for spares) | run C2 |
 | Die aspect | 1.98 to 2.02 | 2.00 (2692.84 by 1346.40 um) | run P1 |
 | Macro area | at least 2,000,000 um2 | 2,000,950 um2 | run P1 |
 | Global route on met1 to met4 | no overflow | 44,351 overflow (trial route) | run P1 |
@@ -32,8 +32,8 @@ The picture shows the placed database of run P1.
 | DRC, LVS, antennas | clean | not run | |
 | Equivalence, scan chains, spares | as specified | not run | |
 
-Runs are listed in `runs/index.rst`; P1 is recorded in
-`runs/p1-first-placement.rst`.
+Runs are listed in `runs/index.rst`, with a record of each run that
+decided something.
 
 ## Status
 
