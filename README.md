@@ -26,7 +26,7 @@ The picture shows the placed database of run P1.
 | Utilization at floorplan, plan's definition | 44% | 43.6% (632,042 um2 of cells after scan replacement and 3% for spares) | run C2 |
 | Die aspect | 1.98 to 2.02 | 2.00 (2692.84 by 1346.40 um) | run P1 |
 | Macro area | at least 2,000,000 um2 | 2,000,950 um2 | run P1 |
-| Global route on met1 to met4 | no overflow | 44,351 overflow (trial route) | run P1 |
+| Global route on met1 to met4 | no overflow | 44,351 overflow (trial route); 44,785 at lower density; stopped with GRT-0228 with aligned bank edges | runs P1, P3, P4 |
 | Static IR drop | 3% per rail | not run | |
 | Setup and hold with extracted parasitics, both modes | no violation | not run | |
 | DRC, LVS, antennas | clean | not run | |
@@ -58,14 +58,21 @@ Open, each listed in `signoff/pending` or `doc/design_review.rst`:
 
 - the trial global route of the 44% outline overflows, so the outline is
   not frozen and the floorplan or the per-bin path's area must change
-  (first of three floorplans)
-- the RTL is 2.7 times the planned cell count, set by the per-bin path
+  (first of three floorplans); lower placement density (P3) and aligned
+  bank edges (P4) did not cure it
+- the RTL is 2.6 times the planned cell count, set by the per-bin path
+- the four-state reset check (`scripts/xcheck.py`) and the central cut
+  count (`scripts/cut_count.tcl`) stand; the scan shift simulation, the
+  spare checks and the macro clock-order check wait for the chains, the
+  spares and the clock tree
 - the phase unwrap of the fit can slip a turn on noise with delays above
   about 4 samples (W1)
 - scan stitching, spares, clock trees, routing, GDS, the full sign-off
   run and stepping B1 are not started
 - the locked limits plan 76,000 cells where the requirements estimate
-  38,000; the item is listed in `signoff/pending`
+  38,000, and the locked pair-cycle limit of 15,000 leaves no room for
+  the one-unit option that requirement 3 accepts at about 25,000 cycles;
+  the first is listed in `signoff/pending`, and two units are kept
 
 The layout picture is an OpenROAD GUI image of run P1, scaled with
 ImageMagick; no committed script makes it yet, since `save_image` fails
