@@ -19,7 +19,7 @@ The picture shows the placed database of run P1.
 |---|---|---|---|
 | Block pair, last capture sample to last output, two butterfly units | at most 15,000 cycles | 13,636 cycles | bench run `workload`, CI run C2 of commit 1b014ec |
 | Bench runs on the RTL | every run passes | 10 of 10 | CI run C2 |
-| Line and branch coverage | 90% each | 99.2% and 97.0% | `signoff run --only coverage` on commit 06447ea |
+| Line and branch coverage | 90% each | 99.3% and 97.1% | `signoff run --only coverage` on commit 310c604 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | CI run C2 |
 | Core clock at ss 1.60 V 100 C | 12.0 ns, no negative slack | +0.05 ns at global placement, ideal clocks (C2); -0.61 ns after detailed placement before the last pipeline change (P1) | runs C2, P1 |
 | Synthesized cells | about 38,000 (estimate) | 98,852, 0.586 mm2 of standard cells | run C2 |
