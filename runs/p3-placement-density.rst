@@ -23,12 +23,15 @@ The overflow did not move (44,785 against 44,351), and the longer wires cost
 2.8 ns of slack on the fit's one-stage per-bin product. Density is not the
 cause, and 0.58 stays.
 
-The congestion report explains it. Of the 26,855 overflow units that the
-report lists, 22,845 sit in routing cells of zero capacity, that is in the
-cells cut by a macro edge, where the macro's pins are. The turned banks
-carry their data pins on their west and east edges, and those edges cut
-their routing cells at offsets that the placement grid happened to give.
-The next run places each bank's west edge 0.8 um short of a routing cell
-boundary. The fit's per-bin product and the cross-spectrum's partial
-products get one more pipeline stage each, since both sit at the top of
+The congestion report locates it. Of the 26,855 overflow units that the
+report lists, 22,103 sit in routing cells that lie wholly inside a macro's
+outline, where every signal layer is blocked (11,780 horizontal, 10,323
+vertical), only 1,166 in cells cut by a macro edge, and 3,586 in the free
+area. The router therefore takes nets across the macros once the channels
+around them are full, and the channels, not the macro pins, are short of
+tracks. The first analysis, made while P4 was set up, put the overflow on
+the macro edges, where the pins are. P4 tested that reading.
+
+The fit's per-bin product and the cross-spectrum's partial products got
+one more pipeline stage each (commit 1b014ec), since both sat at the top of
 the slack reports.
