@@ -39,8 +39,12 @@ module eq_pass (
   logic gain_last;
   logic scaled_valid;
   logic scaled_last;
+  logic partial_valid;
+  logic partial_last;
   logic product_valid;
   logic product_last;
+  logic equalized_valid;
+  logic equalized_last;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -50,8 +54,12 @@ module eq_pass (
       gain_last <= 1'b0;
       scaled_valid <= 1'b0;
       scaled_last <= 1'b0;
+      partial_valid <= 1'b0;
+      partial_last <= 1'b0;
       product_valid <= 1'b0;
       product_last <= 1'b0;
+      equalized_valid <= 1'b0;
+      equalized_last <= 1'b0;
       wb_valid <= 1'b0;
       wb_last <= 1'b0;
     end else begin
@@ -61,14 +69,18 @@ module eq_pass (
       gain_last <= rotated_valid && rotated_last;
       scaled_valid <= gain_valid;
       scaled_last <= gain_last;
-      product_valid <= scaled_valid;
-      product_last <= scaled_last;
-      wb_valid <= product_valid;
-      wb_last <= product_last;
+      partial_valid <= scaled_valid;
+      partial_last <= scaled_last;
+      product_valid <= partial_valid;
+      product_last <= partial_last;
+      equalized_valid <= product_valid;
+      equalized_last <= product_last;
+      wb_valid <= equalized_valid;
+      wb_last <= equalized_last;
     end
   end
 
-  assign busy = rotate_valid || gain_valid || scaled_valid || product_valid || wb_valid;
+  assign busy = rotate_valid || gain_valid || scaled_valid || partial_valid || product_valid || equalized_valid || wb_valid;
 
   // PHASE RAMP
   // ramp holds (64 f d + 2^15) mod 2^32 for the current bin, restarted at
@@ -157,33 +169,64 @@ module eq_pass (
 
   // EQUALIZER PRODUCTS
   // Split on the coefficient as in the cross-spectrum. Index 0 is g.re cr,
-  // 1 g.im ci, 2 g.re ci, 3 g.im cr.
+  // 1 g.im ci, 2 g.re ci, 3 g.im cr. Each byte product is taken as two
+  // nibble products in one stage and added in the next, since a 16 by 8
+  // product and its carry-propagate add took 13 ns at ss in one stage.
   logic [31:0]        coef;
-  logic signed [7:0]  coef_re_high;
-  logic signed [8:0]  coef_re_low;
-  logic signed [7:0]  coef_im_high;
-  logic signed [8:0]  coef_im_low;
+  logic signed [3:0]  coef_re_top;
+  logic signed [4:0]  coef_re_upper;
+  logic signed [4:0]  coef_re_middle;
+  logic signed [4:0]  coef_re_bottom;
+  logic signed [3:0]  coef_im_top;
+  logic signed [4:0]  coef_im_upper;
+  logic signed [4:0]  coef_im_middle;
+  logic signed [4:0]  coef_im_bottom;
+  logic signed [19:0] partial_high_top [4];
+  logic signed [20:0] partial_high_bottom [4];
+  logic signed [20:0] partial_low_top [4];
+  logic signed [20:0] partial_low_bottom [4];
   logic signed [23:0] product_high [4];
   logic signed [23:0] product_low [4];
 
   assign coef = coef_line[COEF_DEPTH - 1];
-  assign coef_re_high = coef[31:24];
-  assign coef_re_low = {1'b0, coef[23:16]};
-  assign coef_im_high = coef[15:8];
-  assign coef_im_low = {1'b0, coef[7:0]};
+  assign coef_re_top = coef[31:28];
+  assign coef_re_upper = {1'b0, coef[27:24]};
+  assign coef_re_middle = {1'b0, coef[23:20]};
+  assign coef_re_bottom = {1'b0, coef[19:16]};
+  assign coef_im_top = coef[15:12];
+  assign coef_im_upper = {1'b0, coef[11:8]};
+  assign coef_im_middle = {1'b0, coef[7:4]};
+  assign coef_im_bottom = {1'b0, coef[3:0]};
 
   always_ff @(posedge clk) begin
-    product_high[0] <= scaled_re * coef_re_high;
-    product_low[0] <= scaled_re * coef_re_low;
-    product_high[1] <= scaled_im * coef_im_high;
-    product_low[1] <= scaled_im * coef_im_low;
-    product_high[2] <= scaled_re * coef_im_high;
-    product_low[2] <= scaled_re * coef_im_low;
-    product_high[3] <= scaled_im * coef_re_high;
-    product_low[3] <= scaled_im * coef_re_low;
+    partial_high_top[0] <= scaled_re * coef_re_top;
+    partial_high_bottom[0] <= scaled_re * coef_re_upper;
+    partial_low_top[0] <= scaled_re * coef_re_middle;
+    partial_low_bottom[0] <= scaled_re * coef_re_bottom;
+    partial_high_top[1] <= scaled_im * coef_im_top;
+    partial_high_bottom[1] <= scaled_im * coef_im_upper;
+    partial_low_top[1] <= scaled_im * coef_im_middle;
+    partial_low_bottom[1] <= scaled_im * coef_im_bottom;
+    partial_high_top[2] <= scaled_re * coef_im_top;
+    partial_high_bottom[2] <= scaled_re * coef_im_upper;
+    partial_low_top[2] <= scaled_re * coef_im_middle;
+    partial_low_bottom[2] <= scaled_re * coef_im_bottom;
+    partial_high_top[3] <= scaled_im * coef_re_top;
+    partial_high_bottom[3] <= scaled_im * coef_re_upper;
+    partial_low_top[3] <= scaled_im * coef_re_middle;
+    partial_low_bottom[3] <= scaled_im * coef_re_bottom;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      product_high[i] <= (24'(partial_high_top[i]) <<< 4) + 24'(partial_high_bottom[i]);
+      product_low[i] <= (24'(partial_low_top[i]) <<< 4) + 24'(partial_low_bottom[i]);
+    end
   end
 
   // ROUNDING AND SATURATION
+  // The sum of the four products is registered ahead of rounding and
+  // saturation.
   logic signed [32:0] equalized_re;
   logic signed [32:0] equalized_im;
   logic signed [32:0] rounded_re;
@@ -191,8 +234,11 @@ module eq_pass (
   logic [15:0]        result_re;
   logic [15:0]        result_im;
 
-  assign equalized_re = ((product_high[0] - product_high[1]) <<< 8) + product_low[0] - product_low[1];
-  assign equalized_im = ((product_high[2] + product_high[3]) <<< 8) + product_low[2] + product_low[3];
+  always_ff @(posedge clk) begin
+    equalized_re <= ((33'(product_high[0]) - 33'(product_high[1])) <<< 8) + 33'(product_low[0]) - 33'(product_low[1]);
+    equalized_im <= ((33'(product_high[2]) + 33'(product_high[3])) <<< 8) + 33'(product_low[2]) + 33'(product_low[3]);
+  end
+
   assign rounded_re = (equalized_re + 33'sd16384) >>> 15;
   assign rounded_im = (equalized_im + 33'sd16384) >>> 15;
   assign result_re = rounded_re > 33'sd32767 ? 16'h7FFF : rounded_re < -33'sd32768 ? 16'h8000 : rounded_re[15:0];
@@ -207,7 +253,7 @@ module eq_pass (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       wb_bin <= 10'd1023;
-    end else if (product_valid) begin
+    end else if (equalized_valid) begin
       wb_bin <= wb_bin + 10'd1;
     end
   end

@@ -306,9 +306,26 @@ module fit (
   logic               denominator_zero;
   logic               normalized;
 
+  logic [35:0]        moment_bits;         // weight_moment, next bit on top
+  logic [35:0]        sum_bits;            // weight_sum, next bit on top
+
   assign weight_sum_bits = 36'(weight_sum);
-  assign moment_bit = weight_moment[bit_index];
-  assign sum_bit = weight_sum_bits[bit_index];
+
+  // The multiplier bits are shifted out of copies taken in WEIGHT rather
+  // than selected by bit_index, which kept a 36-way mux in front of the
+  // 88-bit add.
+  always_ff @(posedge clk) begin
+    if (state == WEIGHT) begin
+      moment_bits <= weight_moment;
+      sum_bits <= weight_sum_bits;
+    end else if (state == MULTIPLY) begin
+      moment_bits <= moment_bits << 1;
+      sum_bits <= sum_bits << 1;
+    end
+  end
+
+  assign moment_bit = moment_bits[35];
+  assign sum_bit = sum_bits[35];
 
   always_comb begin
     numerator_add = '0;

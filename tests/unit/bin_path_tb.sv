@@ -7,7 +7,7 @@ module bin_path_tb;
   localparam int ABORT_BINS = 300;
   // 26 cycles from spec_last to the last bin's sums, then at most 100 for the solve
   localparam int FIT_LATENCY_LIMIT = 126;
-  localparam int EQ_LATENCY = 22;
+  localparam int EQ_LATENCY = 24;
   localparam int TIMEOUT = 2000;
   localparam int RESET_BEFORE = 1;
   localparam int RESET_IN_SPECTRUM = 2;
