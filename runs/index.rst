@@ -68,3 +68,43 @@ Standard-cell area is from synthesis, before scan replacement.
      - not routed
      - 102,818, 0.592 mm2
      - ``p4-macro-edges.rst``
+   * - P5
+     - 81d4e2a's parent with the speed mapping
+     - detailed placement, trial global route
+     - -0.95
+     - -32.52
+     - not recorded
+     - 35,477
+     - not routed
+     - 49,279, 0.493 mm2
+     - ``p5-speed-mapping.rst``
+   * - P6a
+     - as P5, narrow channels at 25%, no routability inflation
+     - detailed placement, trial global route
+     - -2.05
+     - -27.32
+     - not recorded
+     - 5,140
+     - not routed
+     - 49,279, 0.493 mm2
+     - ``p6-channel-density.rst``
+   * - P6b
+     - as P5, narrow channels at 25%, with routability inflation
+     - detailed placement, trial global route (stopped)
+     - not recorded
+     - not recorded
+     - not recorded
+     - GRT-0229 in the extra iterations
+     - not routed
+     - 49,279, 0.493 mm2
+     - ``p6-channel-density.rst``
+   * - A1
+     - 81d4e2a with spares and chains
+     - detailed placement, trial global route
+     - -0.85
+     - -9.89
+     - +0.121 (estimate at global placement)
+     - 18,286
+     - not routed
+     - 50,951, 0.509 mm2
+     - ``a1-first-full-pass.rst``
