@@ -37,9 +37,12 @@ override export LIB_FILES = $(SLOW_LIB_FILES)
 
 # SYNTHESIS
 
+# The speed script with the kit's full and half adders gives half the cells
+# of the area script with adders in plain gates (49,000 against 103,000) and
+# 17% less area, at 1 ns less slack at the floorplan. The cell count, not the
+# area, filled met1 and met2 in the first floorplan.
 export SYNTH_HIERARCHICAL = 1
-export ABC_AREA = 1
-export ADDER_MAP_FILE :=
+export ABC_AREA = 0
 export SYNTH_ARGS = -noabc
 
 # ABC reads this in ps. 10 ns is what the 12 ns cycle leaves for logic at ss
@@ -48,11 +51,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 10000
 
 # FLOORPLAN
 
-# From flow/outline.tcl on the first synthesis of the RTL: 636,657 um2 of
-# cells after scan replacement and 3% of spares on top fill 44% of the core
-# outside the macros, on a 2:1 die.
-export DIE_AREA ?= 0 0 2692.84 1346.40
-export CORE_AREA ?= 16.56 16.32 2676.28 1330.08
+# From flow/outline.tcl on the synthesis of commit 81d4e2a with the speed
+# mapping: 558,941 um2 of cells after scan replacement and 3% of spares on
+# top fill 44.0% of the core outside the macros, on a 2:1 die.
+export DIE_AREA ?= 0 0 2622.00 1311.04
+export CORE_AREA ?= 16.56 16.32 2605.44 1294.72
 
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/macros.tcl
@@ -77,5 +80,29 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/detail_place.tcl
 export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export HOLD_SLACK_MARGIN = 0.05
+# Routability inflation raised the placer's target density to 0.8 and pushed
+# the cells out of the central channel into the macro rows, where their nets
+# crossed the macros (runs P5 and P6). The channel guides set the spread.
+export GPL_ROUTABILITY_DRIVEN = 0
+export HOLD_SLACK_MARGIN = 0.1
+
+# Spares join after the first global placement, on a grid, and the chains
+# are stitched by location over the flops' first places.
+export FLOW_DIR = $(FLOW_ROOT)/flow
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/test_logic.tcl
+
+# CLOCK TREE
+
+# The macros' clock pins leave the net while the tree is built, and join the
+# register tree after it, behind the capture flops (specification, Memories).
+# Timing is repaired once the SDC is read again with the tree built.
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(SDC_FILE)
+
+# ROUTING
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/route_post.tcl
+export USE_FILL = 1

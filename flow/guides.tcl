@@ -22,16 +22,31 @@ foreach inst [$block getInsts] {
   }
 }
 
-# CHANNEL MOUTHS
+# CHANNELS
 
 # Each gap of a row, between neighbours or between the end macros and the
 # core edge, is a channel. Its mouth on the central channel gets a soft
 # blockage 40 um deep, so the placer leaves the channel's wires room to turn.
 # It spans both neighbours' edges where they differ, as beside eq_coef.
-proc mouth {left right edges} {
+# A narrow channel is held to 25% density over its length. Cells that the
+# placer pushed into the channels of the first floorplans had nets to the far
+# side of the die, which crossed the macros and made most of the overflow.
+# The two wide north channels hold the register file and the feedback
+# capture, and are left open.
+proc channel {row left right edges} {
+  set core [[ord::get_db_block] getCoreArea]
+  set um [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
   set low [expr {[tcl::mathfunc::min {*}$edges] - 20}]
   set high [expr {[tcl::mathfunc::max {*}$edges] + 20}]
   create_blockage -region [list [expr {$left + 5}] $low [expr {$right - 5}] $high] -soft
+  if {$right - $left < 100} {
+    if {$row eq "south"} {
+      set body [list $left [expr {[$core yMin] / $um}] $right [expr {$low}]]
+    } else {
+      set body [list $left $high $right [expr {[$core yMax] / $um}]]
+    }
+    create_blockage -region $body -max_density 25
+  }
 }
 
 dict for {row macros} $rows {
@@ -41,13 +56,13 @@ dict for {row macros} $rows {
     lassign $macro west east edge
     set edge [expr {$edge / $um}]
     if {$west / $um - $left >= 20} {
-      mouth $left [expr {$west / $um}] [concat $edges $edge]
+      channel $row $left [expr {$west / $um}] [concat $edges $edge]
     }
     set left [expr {$east / $um}]
     set edges [list $edge]
   }
   if {[$core xMax] / $um - $left >= 20} {
-    mouth $left [expr {[$core xMax] / $um}] $edges
+    channel $row $left [expr {[$core xMax] / $um}] $edges
   }
 }
 

@@ -178,6 +178,105 @@ foreach net {VDD VSS} {
   verdict [expr {!$grid_error && [llength $unconnected] == 0}] supply "$net grid: [expr {$grid_error ? $message : "connected"}] [lrange $unconnected 0 1]"
 }
 
+# CHAINS
+
+# Each chain runs from scan_in[i] over SCD and Q pins, through buffers and
+# inverters that the flow may add, to scan_out[i]. Chains 0 to 7 hold clk
+# flops and chain 8 axi_clk flops, every scan flop is in exactly one chain,
+# and no chain ends on a synchronizer's first stage.
+proc through_buffers {net} {
+  set sinks {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)} $master]} {
+      set out [lindex [lmap t [$inst getITerms] {expr {[$t isOutputSignal] ? $t : [continue]}}] 0]
+      if {$out ne "" && [$out getNet] ne "NULL"} {
+        lappend sinks {*}[through_buffers [$out getNet]]
+      }
+    } else {
+      lappend sinks [list pin $term]
+    }
+  }
+  foreach port [$net getBTerms] {
+    lappend sinks [list port $port]
+  }
+  return $sinks
+}
+
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set source [$driver getInst]
+    set input [expr {[string match *sdlclkp* [[$source getMaster] getName]] ? "CLK" : "A"}]
+    set term [$source findITerm $input]
+    if {$term eq "NULL"} break
+    set net [$term getNet]
+  }
+  return ""
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
+    incr scan_flops
+  }
+}
+set chained 0
+for {set chain 0} {$chain < 9} {incr chain} {
+  set expected [expr {$chain < 8 ? "clk" : "axi_clk"}]
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    verdict 0 chains "chain $chain: no scan_in\[$chain\] net"
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set last ""
+  set problems {}
+  set ended 0
+  while {$length <= $scan_flops} {
+    set next ""
+    foreach entry [through_buffers $net] {
+      lassign $entry kind sink
+      if {$kind eq "port"} {
+        if {[$sink getName] eq "scan_out\[$chain\]"} {
+          set ended 1
+        }
+      } elseif {[[$sink getMTerm] getName] eq "SCD"} {
+        if {$next ne ""} {
+          lappend problems "a fork at [[$sink getInst] getName]"
+        }
+        set next [$sink getInst]
+      }
+    }
+    if {$ended || $next eq ""} break
+    incr length
+    set root [clock_root $next]
+    if {$root ne $expected} {
+      lappend problems "[$next getName] on [expr {$root eq "" ? "no clock port" : $root}]"
+    }
+    set last $next
+    set net [[$next findITerm Q] getNet]
+    if {$net eq "NULL"} break
+  }
+  if {!$ended} {
+    lappend problems "does not reach scan_out\[$chain\] after $length flops"
+  }
+  if {$last ne "" && [string match */first_stage* [$last getName]]} {
+    lappend problems "ends on the synchronizer stage [$last getName]"
+  }
+  incr chained $length
+  verdict [expr {$length > 0 && [llength $problems] == 0}] chains "chain $chain on $expected: $length flops [lrange $problems 0 2]"
+}
+verdict [expr {$chained == $scan_flops}] chains "$chained of $scan_flops scan flops in the nine chains"
+
 # TIMING
 
 # Figures for the run record, estimated from placement; they fail nothing.
