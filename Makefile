@@ -49,7 +49,41 @@ ci-flow: early
 ci:
 	sh scripts/ci.sh
 
+# OWN CHECKS ON THE FINAL DATABASE
+
+FINAL = $(FLOW_WORK)/results/sky130hd/aligner/base
+CHECKS = build/checks
+
+.PHONY: own-checks scan-shift spare-check clock-check floorplan-check final-xcheck layout-picture
+
+own-checks: scan-shift spare-check clock-check floorplan-check final-xcheck
+
+scan-shift:
+	python3 scripts/scan_shift.py --netlist $(FINAL)/6_final.v --out $(CHECKS)/scan
+
+spare-check:
+	SPARE_DB=$(FINAL)/6_final.odb openroad -no_init -exit scripts/check_spares.tcl
+
+clock-check:
+	CLOCK_DB=$(FINAL)/6_final.odb CLOCK_CORNER=slow openroad -no_init -exit scripts/check_clocks.tcl
+	CLOCK_DB=$(FINAL)/6_final.odb CLOCK_CORNER=fast openroad -no_init -exit scripts/check_clocks.tcl
+
+floorplan-check:
+	$(FLOW_CHECK) scripts/check_floorplan.tcl
+
+final-xcheck:
+	python3 scripts/xcheck.py netlist --out $(CHECKS)/xcheck --netlist $(FINAL)/6_final.v
+
+# LAYOUT PICTURE
+
+layout-picture:
+	klayout -zz -r scripts/layout_picture.py -rd layout=$(FINAL)/6_final.gds \
+	  -rd layers=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp -rd width=1200 -rd out=runs/layout.png
+
 # FULL RUN
 
+# Every result from committed files: the flow to GDS, the own checks and the
+# whole sign-off, recorded in runs/signoff.csv.
 signoff: flow-finish xcheck
-	$(SIGNOFF) --out build/signoff/aligner
+	-$(MAKE) own-checks
+	$(SIGNOFF) --out build/signoff/aligner --record

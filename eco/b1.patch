@@ -1,0 +1,145 @@
+--- a/rtl/aligner.sv
++++ b/rtl/aligner.sv
+@@ -45,7 +45,8 @@
+   output logic [8:0]   scan_out
+ );
+ 
+-  // Bank port 0 data and fit_den_zero are left open.
++  // Bank port 0 data and fit_den_zero are left open. The fit-invalid flag
++  // takes solve_den_zero, which layout keeps.
+   /* verilator lint_off PINCONNECTEMPTY */
+ 
+   // RESETS
+@@ -123,6 +124,7 @@
+   logic        armed;
+   logic        block_done;
+   logic        capture_error;
++  logic        solve_den_zero;
+   logic [31:0] delay;
+   logic [5:0]  exponent_ref;
+   logic [5:0]  exponent_fb;
+@@ -159,6 +161,7 @@
+     .armed         (armed),
+     .block_done    (block_done),
+     .capture_error (capture_error),
++    .solve_den_zero (solve_den_zero),
+     .delay         (delay),
+     .exponent_ref  (exponent_ref),
+     .exponent_fb   (exponent_fb),
+@@ -473,6 +476,7 @@
+     .spec_fb        (fb_stream_data),
+     .fit_done       (fit_done),
+     .fit_den_zero   (),
++    .solve_den_zero (solve_den_zero),
+     .delay          (delay),
+     .equalize_phase (equalize_phase),
+     .eq_valid       (eq_valid),
+--- a/rtl/bin_path.sv
++++ b/rtl/bin_path.sv
+@@ -13,6 +13,7 @@
+ 
+   output logic        fit_done,       // pulse, the solve has ended
+   output logic        fit_den_zero,   // with fit_done
++  output logic        solve_den_zero, // a cycle ahead of fit_den_zero, from the fit's state
+   output logic [31:0] delay,          // DELAY register, Q16.16
+ 
+   input  logic        equalize_phase, // high from the first bin until wb_last
+@@ -153,6 +154,7 @@
+     .in_phase     (cordic_out_z),
+     .fit_done     (fit_done),
+     .fit_den_zero (fit_den_zero),
++    .solve_den_zero (solve_den_zero),
+     .delay        (delay),
+     .busy         (fit_busy)
+   );
+--- a/rtl/fit.sv
++++ b/rtl/fit.sv
+@@ -10,6 +10,7 @@
+ 
+   output logic        fit_done,
+   output logic        fit_den_zero,
++  output logic        solve_den_zero,      // the solve finds D = 0, one cycle ahead of fit_den_zero
+   output logic [31:0] delay,               // Q16.16
+ 
+   output logic        busy
+@@ -42,9 +43,15 @@
+   logic [16:0]        phase_step;
+   logic               turn_down;
+   logic               turn_up;
++  logic               weight_kept;         // magnitude of 256 or more
+ 
+   assign phase_step = {1'b0, in_phase} - {1'b0, phase_previous};
+ 
++  // Bins under 256 get no weight. Only the low byte is masked, because the
++  // high byte is zero whenever the mask applies, so the respin gates eight
++  // register inputs.
++  assign weight_kept = in_magnitude[15:8] != '0;
++
+   always_ff @(posedge clk) begin
+     if (!reset_n) begin
+       first_pending <= 1'b1;
+@@ -65,7 +72,7 @@
+     if (in_valid) begin
+       phase_previous <= in_phase;
+     end
+-    step_weight <= in_magnitude;
++    step_weight <= {in_magnitude[15:8], in_magnitude[7:0] & {8{weight_kept}}};
+     step_phase <= in_phase;
+     turn_down <= phase_step[16:15] == 2'b01;
+     turn_up <= phase_step[16:15] == 2'b10;
+@@ -379,6 +386,10 @@
+   // 29 + denominator_shift - numerator_shift equals 33 + sh, the number of
+   // quotient digits that survive the shift by sh.
+   assign divide_start = state == NORMALIZE && !numerator_zero && !denominator_zero && normalized;
++
++  // Stepping A0 leaves fit_den_zero open, so its register is removed in
++  // layout. The respin takes this term, which the A0 netlist keeps, instead.
++  assign solve_den_zero = state == NORMALIZE && denominator_zero;
+   assign divide_digits = 8'sd29 + $signed({1'b0, denominator_shift}) - $signed({1'b0, numerator_shift});
+ 
+   divider division (
+--- a/rtl/regs.sv
++++ b/rtl/regs.sv
+@@ -20,6 +20,7 @@
+   input  logic        armed,
+   input  logic        block_done,     // pulse, last pair transferred
+   input  logic        capture_error,  // pulse
++  input  logic        solve_den_zero, // pulse, combinational from the fit unit
+   input  logic [31:0] delay,
+   input  logic [5:0]  exponent_ref,
+   input  logic [5:0]  exponent_fb,
+@@ -70,6 +71,7 @@
+   logic        done_flag;
+   logic        capture_error_flag;
+   logic        start_ignored_flag;
++  logic        fit_invalid_flag;
+   logic [5:0]  exponent_ref_last;
+   logic [5:0]  exponent_fb_last;
+   logic [15:0] blocks;
+@@ -107,7 +109,7 @@
+     case (req_addr)
+       ADDRESS_ID:       register_value = BLOCK_ID;
+       ADDRESS_CTRL:     register_value = {30'd0, continuous, 1'b0};
+-      ADDRESS_STATUS:   register_value = {27'd0, start_ignored_flag, capture_error_flag, done_flag, armed, busy};
++      ADDRESS_STATUS:   register_value = {26'd0, fit_invalid_flag, start_ignored_flag, capture_error_flag, done_flag, armed, busy};
+       ADDRESS_DELAY:    register_value = delay;
+       ADDRESS_EXPONENT: register_value = {18'd0, exponent_fb_last, 2'd0, exponent_ref_last};
+       ADDRESS_BLOCKS:   register_value = {16'd0, blocks};
+@@ -191,6 +193,17 @@
+     end
+   end
+ 
++  // FIT-INVALID FLAG
++  // Built from a spare reset flop on an ungated clock leaf, so the reset
++  // reaches it at its asynchronous reset pin and not through its data input.
++  always_ff @(posedge clk or negedge reset_n) begin
++    if (!reset_n) begin
++      fit_invalid_flag <= 1'b0;
++    end else begin
++      fit_invalid_flag <= solve_den_zero || (fit_invalid_flag && !(status_clear && req_wdata[5]));
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (!reset_n) begin
+       exponent_ref_last <= '0;
