@@ -34,6 +34,22 @@ sdc = ["constraints/shift.sdc"]
 name = ["*/macro/addr0*", "*/macro/addr1*", "*/macro/wmask0*"]
 reason = "the macros' Liberty sets 0.04 ns on address and mask pins, which no sky130hd cell meets at ss; the SDC's 0.75 ns limit holds them instead"
 
+# PORTS
+
+# The plan budgets the scan ports in the shift mode only (16 ns). In the
+# function mode scan_en is held at 0 and the ports keep the SDC's half-period
+# budgets against their chain's clock: 6 ns on clk, 12 ns on axi_clk for
+# chain 8, which this entry's 6 ns bounds from below.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
 # CROSSINGS
 
 [[crossing]]
