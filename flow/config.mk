@@ -106,3 +106,10 @@ export FLOW_SDC = $(SDC_FILE)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/route_post.tcl
 export USE_FILL = 1
+
+# The placed database of run A1 leaves global-route overflow (most of it
+# over the macros), and the first full pass goes on to GDS with it: global
+# route keeps its result and repairs on it, and detailed routing stops after
+# a fixed number of passes so that the pass ends in bounded time.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION ?= 16

@@ -1,109 +1,16 @@
 if {![info exists ::macro_clock_pins]} {
   error "the macro clock pins were not taken off the tree before it was built"
 }
+# The flow SDC is read with the tree built before any figure is taken, so
+# that the chains below are chosen under the sign-off derates and clocks.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# TIMING QUERIES
-
-# Rising-edge clock arrival at a pin for each scene, early (min) or late (max)
-proc clock_arrival {pin side} {
-  sta::worst_slack_cmd max
-  set found {}
-  set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> scene]} {
-      continue
-    }
-    set time [$path arrival]
-    if {[dict exists $found $scene]} {
-      set time [tcl::mathfunc::$side $time [dict get $found $scene]]
-    }
-    dict set found $scene $time
-  }
-  $paths finish
-  return $found
-}
-
-proc latest_arrival {pins} {
-  set found {}
-  foreach pin $pins {
-    dict for {scene time} [clock_arrival $pin max] {
-      if {![dict exists $found $scene] || $time > [dict get $found $scene]} {
-        dict set found $scene $time
-      }
-    }
-  }
-  return $found
-}
-
-proc mean_insertion {pins} {
-  set times {}
-  foreach pin $pins {
-    set early [clock_arrival $pin min]
-    dict for {scene late} [clock_arrival $pin max] {
-      dict lappend times $scene [expr {([dict get $early $scene] + $late) / 2}]
-    }
-  }
-  return [dict map {scene values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
-}
-
-# CAPTURE FLOPS
-
-set register_clock_pins {}
-foreach pin [all_registers -clock_pins] {
-  dict set register_clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
-}
-set ::register_clock_pins $register_clock_pins
-
-# D pins reached from the macro outputs through buffers
-proc capture_data_pins {macro} {
-  set found {}
-  set drivers [get_pins -of_objects [get_cells $macro] -filter "direction == output"]
-  while {[llength $drivers]} {
-    set next {}
-    foreach driver $drivers {
-      set net [get_nets -quiet -of_objects $driver]
-      if {$net eq ""} {
-        continue
-      }
-      foreach load [get_pins -of_objects $net -filter "direction == input"] {
-        set cell [get_cells -of_objects $load]
-        set master [get_lib_cells -of_objects $cell]
-        if {[$master is_buffer]} {
-          lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
-        } elseif {[dict exists $::register_clock_pins [get_full_name $cell]] && [[$load liberty_port] name] eq "D"} {
-          lappend found $load
-        }
-      }
-    }
-    set drivers $next
-  }
-  return $found
-}
-
-proc capture_clock_pins {data_pins} {
-  lmap pin $data_pins { dict get $::register_clock_pins [get_full_name [get_cells -of_objects $pin]] }
-}
-
-# Library hold time of each D pin against its clock, worst per scene
-proc capture_hold {data_pins} {
-  set found {}
-  foreach scene [sta::scenes] {
-    foreach pin $data_pins {
-      foreach end [find_timing_paths -to $pin -path_delay min -scenes $scene -unique_paths_to_endpoint] {
-        if {[$end check_role] ne "hold"} {
-          continue
-        }
-        if {![dict exists $found $scene] || [$end margin] > [dict get $found $scene]} {
-          dict set found $scene [$end margin]
-        }
-      }
-    }
-  }
-  return $found
-}
+source [file join $::env(FLOW_DIR) clock_figures.tcl]
+set block [ord::get_db_block]
+set ::register_clock_pins [register_clock_pins]
 
 # MACRO WINDOW
 
@@ -127,7 +34,6 @@ proc window_slack {macro_pin flop_clocks hold} {
 # RECONNECT
 
 # Each macro clock pin goes to the leaf net of the latest of its capture flops.
-set block [ord::get_db_block]
 set macro_figures {}
 set macro_pins {}
 foreach entry $::macro_clock_pins {
@@ -158,31 +64,18 @@ proc driver_cell {pin} {
   get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
 }
 
-# Undo an insert_buffer: its loads return to its input net.
-proc drop_buffer {name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  foreach bterm [$output getBTerms] {
-    error "$name drives a port"
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-
 # DELAY CHAINS
 
-# Each macro clock pin gets its own short chain of delay cells beside the
-# pin. The chain is chosen by trial among the cells below, one cell and then
-# two, for the most slack against the window at the worst scene.
-set delay_cells {
+# Each macro clock pin gets a chain of two cells of its own beside the pin:
+# a clkbuf_1 and then a delay cell chosen among those below once timing
+# repair has settled the placement (TRIM). The chains span 116 to 429 ps at
+# ff and 315 to 1,196 ps at ss by the Liberty tables, against the 160 to
+# 461 ps of a clkdlybuf4s25 alone, which left some macros 20 to 40 ps short
+# of the window at the fast corner in the first trials.
+# A replaced cell's nets lose their wires until the estimate is renewed, so
+# each trial renews it; insert_buffer after such a renewal stops the
+# estimator (EST-0104), so every cell is inserted before the first trial.
+set ::delay_cells {
   sky130_fd_sc_hd__clkbuf_2
   sky130_fd_sc_hd__clkdlybuf4s15_1
   sky130_fd_sc_hd__clkdlybuf4s18_1
@@ -191,11 +84,29 @@ set delay_cells {
   sky130_fd_sc_hd__dlygate4sd3_1
 }
 
+# The cell of the most slack against the window at the worst scene
+proc choose_cell {name scorer} {
+  unset_dont_touch [get_cells $name]
+  set best_cell ""
+  foreach cell $::delay_cells {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
+    estimate_parasitics -placement
+    set trial [{*}$scorer]
+    if {$best_cell eq "" || $trial > $best_score} {
+      set best_score $trial
+      set best_cell $cell
+    }
+  }
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$best_cell] 0]
+  estimate_parasitics -placement
+  set_dont_touch [get_cells $name]
+  return [list $best_cell $best_score]
+}
+
 set core [$block getCoreArea]
 set um [$block getDbUnitsPerMicron]
 dict for {macro figures} $macro_figures {
   set data_pins [dict get $figures data]
-  set flop_clocks [capture_clock_pins $data_pins]
   set hold [capture_hold $data_pins]
   if {[dict size $hold] != [llength [sta::scenes]]} {
     error "$macro: no hold check found at its capture flops"
@@ -220,50 +131,22 @@ dict for {macro figures} $macro_figures {
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - 3 * $um)}]
     set location [list [expr {double($x) / $um}] [expr {double($y) / $um}]]
 
-    set chain {}
-    set slack -1.0
-    while {[llength $chain] < 3 && $slack < 0} {
-      insert_buffer -load_pins [list $macro_pin] -buffer_cell [lindex $delay_cells 0] \
-        -buffer_name ${terminal}_delay -net_name ${terminal}_delay -location $location
-      set name [get_full_name [driver_cell $macro_pin]]
-      set best_cell ""
-      foreach cell $delay_cells {
-        replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
-        set trial [window_slack $macro_pin $flop_clocks $hold]
-        if {$best_cell eq "" || $trial > $best_slack} {
-          set best_slack $trial
-          set best_cell $cell
-        }
-      }
-      if {[llength $chain] && $best_slack <= $slack} {
-        drop_buffer $name
-        break
-      }
-      replace_cell [get_cells $name] [lindex [get_lib_cells */$best_cell] 0]
-      lappend chain $name
-      set slack $best_slack
-    }
-    set_dont_touch [get_cells $chain]
-    puts [format "%-18s %s: %s, %.0f ps inside the window" $macro $terminal \
-      [join [lmap name $chain {get_name [get_lib_cells -of_objects [get_cells $name]]}] " "] [expr {$slack * 1e12}]]
+    insert_buffer -load_pins [list $macro_pin] -buffer_cell sky130_fd_sc_hd__clkdlybuf4s25_1 \
+      -buffer_name ${terminal}_delay -net_name ${terminal}_delay -location $location
+    set delay [driver_cell $macro_pin]
+    insert_buffer -load_pins [get_pins -of_objects $delay -filter "direction == input"] \
+      -buffer_cell sky130_fd_sc_hd__clkbuf_1 \
+      -buffer_name ${terminal}_lead -net_name ${terminal}_lead -location $location
+    set_dont_touch [list $delay [driver_cell [get_pins -of_objects $delay -filter "direction == input"]]]
   }
 }
 
 # AXI CLOCK TREE
 
 # The AXI tree is far shallower than the core tree, while every 2:1 path
-# between them is timed as synchronous. Delay cells after the axi_clk port
-# bring the mean insertion of its registers to that of clk at every scene.
-proc clock_registers {clock} {
-  set found {}
-  foreach pin [all_registers -clock_pins -clock $clock] {
-    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-      lappend found $pin
-    }
-  }
-  return $found
-}
-
+# between them is timed as synchronous. A delay cell after the axi_clk port,
+# chosen as the macros' cells are, brings the mean insertion of its
+# registers nearest to that of clk at the worst scene.
 proc mean_error {pins target} {
   set error 0.0
   dict for {scene mean} [mean_insertion $pins] {
@@ -272,77 +155,89 @@ proc mean_error {pins target} {
   return $error
 }
 
-set core_mean [mean_insertion [clock_registers clk]]
-set axi_pins [clock_registers axi_clk]
-set axi_net [get_nets [[[$block findBTerm axi_clk] getNet] getName]]
-set error [mean_error $axi_pins $core_mean]
-set axi_chain {}
-set axi_location [lmap value [lrange [[$block findBTerm axi_clk] getFirstPinLocation] 1 2] {expr {double($value) / $um}}]
-while {1} {
-  insert_buffer -net $axi_net -buffer_cell [lindex $delay_cells end] \
-    -buffer_name axi_clk_delay -net_name axi_clk_delay -location $axi_location
-  set name [get_full_name [get_cells -of_objects [get_pins -of_objects $axi_net -filter "direction == input"]]]
-  set best_cell ""
-  foreach cell $delay_cells {
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
-    set trial [mean_error $axi_pins $core_mean]
-    if {$best_cell eq "" || $trial < $best_error} {
-      set best_error $trial
-      set best_cell $cell
-    }
-  }
-  if {$best_error >= $error} {
-    drop_buffer $name
-    break
-  }
-  replace_cell [get_cells $name] [lindex [get_lib_cells */$best_cell] 0]
-  lappend axi_chain $name
-  set error $best_error
-}
-if {[llength $axi_chain]} {
-  set_dont_touch [get_cells $axi_chain]
-}
+set axi_port [$block findBTerm axi_clk]
+set axi_location [lmap value [lrange [$axi_port getFirstPinLocation] 1 2] {expr {double($value) / $um}}]
+insert_buffer -net [get_nets [[$axi_port getNet] getName]] -buffer_cell sky130_fd_sc_hd__clkdlybuf4s25_1 \
+  -buffer_name axi_clk_delay -net_name axi_clk_delay -location $axi_location
+set axi_delay [[[lindex [[$axi_port getNet] getITerms] 0] getInst] getName]
+
+estimate_parasitics -placement
+set ::core_mean [mean_insertion [clock_registers clk]]
+set ::axi_pins [clock_registers axi_clk]
+lassign [choose_cell $axi_delay {apply {{} {expr {-[mean_error $::axi_pins $::core_mean]}}}}] axi_cell score
+set error [expr {-$score}]
+set axi_chain [list $axi_delay]
 puts [format "axi_clk chain of %d cells, mean insertion within %.0f ps of clk" [llength $axi_chain] [expr {$error * 1e12}]]
+
+# REPORT
+
+# Each macro's window and both trees' mean insertion at every scene; the
+# figures outside the window are counted in a warning.
+proc report_window {macro_figures macro_pins} {
+  set core_mean [mean_insertion [clock_registers clk]]
+  set axi_mean [mean_insertion [clock_registers axi_clk]]
+  set outside 0
+  foreach scene [sta::scenes] {
+    puts "Macro clock against its capture flops, scene $scene"
+    dict for {macro figures} $macro_figures {
+      set data_pins [dict get $figures data]
+      set latest [dict get [latest_arrival [capture_clock_pins $data_pins]] $scene]
+      set earliest [tcl::mathfunc::min {*}[lmap terminal [dict get $macro_pins $macro] {
+        dict get [clock_arrival [get_pins $macro/$terminal] min] $scene
+      }]]
+      set hold [dict get [capture_hold $data_pins] $scene]
+      set lag [expr {$earliest - $latest}]
+      set low [expr {$hold + $::window_margin}]
+      set verdict inside
+      if {$lag < $low || $lag > $::window_limit} {
+        set verdict OUTSIDE
+        incr outside
+      }
+      puts [format "  %-18s macro %.3f ns  flops %.3f ns  lag %4.0f ps  window %3.0f to %3.0f ps  %s" \
+        $macro [expr {$earliest * 1e9}] [expr {$latest * 1e9}] [expr {$lag * 1e12}] \
+        [expr {$low * 1e12}] [expr {$::window_limit * 1e12}] $verdict]
+    }
+    puts [format "  mean insertion clk %.3f ns, axi_clk %.3f ns" \
+      [expr {[dict get $core_mean $scene] * 1e9}] [expr {[dict get $axi_mean $scene] * 1e9}]]
+  }
+  if {$outside} {
+    utl::warn FLW 1 "$outside macro clock figures outside their window"
+  }
+}
+
+puts "Before timing repair:"
+report_window $macro_figures $macro_pins
 
 # TIMING REPAIR
 
 # Port budgets count from the mean register arrival of the built tree, so
-# the flow SDC is read again before repair.
-set ::clock_tree_built 1
+# the flow SDC is read again, with the macro and AXI chains in, before repair.
 source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 
-# REPORT
+# TRIM
 
+# Repair and legalization move cells on the leaf nets that feed the delay
+# cells, which shifted every window by 0.1 to 0.3 ns at the slow corner in
+# the first trials, so each macro pin's cell is chosen on the repaired
+# placement.
 estimate_parasitics -placement
-set core_mean [mean_insertion [clock_registers clk]]
-set axi_mean [mean_insertion [clock_registers axi_clk]]
-set outside 0
-foreach scene [sta::scenes] {
-  puts "Macro clock against its capture flops, scene $scene"
-  dict for {macro figures} $macro_figures {
-    set data_pins [dict get $figures data]
-    set latest [dict get [latest_arrival [capture_clock_pins $data_pins]] $scene]
-    set earliest [tcl::mathfunc::min {*}[lmap terminal [dict get $macro_pins $macro] {
-      dict get [clock_arrival [get_pins $macro/$terminal] min] $scene
-    }]]
-    set hold [dict get [capture_hold $data_pins] $scene]
-    set lag [expr {$earliest - $latest}]
-    set low [expr {$hold + $::window_margin}]
-    set verdict inside
-    if {$lag < $low || $lag > $::window_limit} {
-      set verdict OUTSIDE
-      incr outside
-    }
-    puts [format "  %-18s macro %.3f ns  flops %.3f ns  lag %4.0f ps  window %3.0f to %3.0f ps  %s" \
-      $macro [expr {$earliest * 1e9}] [expr {$latest * 1e9}] [expr {$lag * 1e12}] \
-      [expr {$low * 1e12}] [expr {$::window_limit * 1e12}] $verdict]
+puts "After timing repair:"
+report_window $macro_figures $macro_pins
+dict for {macro figures} $macro_figures {
+  set flop_clocks [capture_clock_pins [dict get $figures data]]
+  set hold [dict get $figures hold]
+  foreach terminal [dict get $macro_pins $macro] {
+    set macro_pin [get_pins $macro/$terminal]
+    set name [get_full_name [driver_cell $macro_pin]]
+    lassign [choose_cell $name [list window_slack $macro_pin $flop_clocks $hold]] cell slack
+    puts [format "%-18s %s: %s, %.0f ps inside the window" $macro $terminal $cell [expr {$slack * 1e12}]]
   }
-  puts [format "  mean insertion clk %.3f ns, axi_clk %.3f ns" \
-    [expr {[dict get $core_mean $scene] * 1e9}] [expr {[dict get $axi_mean $scene] * 1e9}]]
 }
-if {$outside} {
-  utl::warn FLW 1 "$outside macro clock figures outside their window"
-}
+detailed_placement
+estimate_parasitics -placement
+puts "After the trim:"
+report_window $macro_figures $macro_pins

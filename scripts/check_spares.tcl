@@ -146,6 +146,21 @@ verdict [expr {[llength $missed] == 0}] reach \
 # A spare flop's clock pin traces back to the clk port through buffers and
 # inverters only. Once the clock tree is built, so that clk drives no flop
 # directly, it must hang on a leaf buffer, whose loads are all clock pins.
+# The tree builder balances leaves with dummy loads (clkload), buffers and
+# inverters whose outputs drive nothing.
+proc dummy_load {inst} {
+  set master [$inst getMaster]
+  if {![is_buffer $master] && ![is_inverter $master]} {
+    return 0
+  }
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set clock_net [[$block findBTerm clk] getNet]
 set built 1
 foreach term [$clock_net getITerms] {
@@ -182,7 +197,7 @@ foreach inst $spare_flops {
   if {$problem eq "" && $built} {
     set functional 0
     foreach term [$leaf getITerms] {
-      if {![$term isInputSignal]} continue
+      if {![$term isInputSignal] || [dummy_load [$term getInst]]} continue
       if {[[$term getMTerm] getName] ni {CLK clk0 clk1}} {
         set problem "leaf net [$leaf getName] also drives [[$term getInst] getName]/[[$term getMTerm] getName]"
       } elseif {![string match spare_* [[$term getInst] getName]]} {
