@@ -16,7 +16,7 @@ patches in this folder, which ``eco/b1.mk`` applies to copies.
 The change in the RTL
 ---------------------
 
-We wrote the patched RTL in the form that the netlist change takes.
+The patched RTL is written in the form that the netlist change takes.
 
 * The weight enters the fit at ``step_weight``. Only its low byte is masked,
   with ``in_magnitude[15:8] != 0``, since the high byte is already zero
@@ -119,7 +119,7 @@ error naming the one that is missing:
 Rehearsal
 ---------
 
-We have no routed A0 database with spares yet. We ran the script up to its
+Before the first routed A0 database existed, the script was run up to its
 routing step, without its incremental routing, on scratch copies of two A0
 placements, with spares added by ``flow/spares.tcl``: the current one (the ``flow2`` run, ``3_place.odb``,
 before the clock tree and the scan chains) and an older one of an earlier
@@ -155,7 +155,7 @@ multiplexer form its simulation stops it. Without the multiplexer form, the
 NAND2 and inverter fallback added four slew violations and the guard
 stopped it.
 
-We ran the script's routing section, unchanged, on a routed and filled
+The script's routing section was run, unchanged, on a routed and filled
 database of the flow's own small ``gcd`` design, after swapping one input
 pin between two gates. It removed 1,407 fill shapes, rerouted the touched
 nets (and two nets named in ``ECO_EXTRA_NETS``), and detailed routing ended

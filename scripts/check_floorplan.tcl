@@ -290,7 +290,7 @@ foreach port [$block getBTerms] {
 verdict [expr {$signals > 0 && [llength $misplaced] == 0}] pins "$signals signal pins, [llength $misplaced] off their planned side [lrange $misplaced 0 3]"
 set allowed [list [dict get $settings IO_PLACER_H] [dict get $settings IO_PLACER_V]]
 set on_layers [lmap {layer count} $layers {string cat $layer: $count}]
-verdict [expr {[llength [lsearch -all -inline -not -regexp [dict keys $layers] "^([join $allowed |])\$"]] == 0 &&
+verdict [expr {[dict size $layers] > 0 && [llength [lsearch -all -inline -not -regexp [dict keys $layers] "^([join $allowed |])\$"]] == 0 &&
                [lsort $allowed] eq {met2 met3}}] pins "signal pins on [join $on_layers {, }] (met2 and met3 only)"
 
 # ROUTING LAYERS

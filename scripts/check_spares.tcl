@@ -161,6 +161,27 @@ proc dummy_load {inst} {
   return 1
 }
 
+# A leaf may also feed an SRAM clock's own delay chain (flow/cts_post.tcl):
+# buffers and inverters whose outputs reach clock pins only.
+proc clock_chain {inst} {
+  set master [$inst getMaster]
+  if {![is_buffer $master] && ![is_inverter $master]} {
+    return 0
+  }
+  set loads 0
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+    foreach load [[$term getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      incr loads
+      if {[[$load getMTerm] getName] ni {CLK clk0 clk1} && ![clock_chain [$load getInst]]} {
+        return 0
+      }
+    }
+  }
+  return [expr {$loads > 0}]
+}
+
 set clock_net [[$block findBTerm clk] getNet]
 set built 1
 foreach term [$clock_net getITerms] {
@@ -198,7 +219,7 @@ foreach inst $spare_flops {
     set functional 0
     foreach term [$leaf getITerms] {
       if {![$term isInputSignal] || [dummy_load [$term getInst]]} continue
-      if {[[$term getMTerm] getName] ni {CLK clk0 clk1}} {
+      if {[[$term getMTerm] getName] ni {CLK clk0 clk1} && ![clock_chain [$term getInst]]} {
         set problem "leaf net [$leaf getName] also drives [[$term getInst] getName]/[[$term getMTerm] getName]"
       } elseif {![string match spare_* [[$term getInst] getName]]} {
         set functional 1
