@@ -128,10 +128,17 @@ the first placement. They stay listed until they are fixed or accepted.
      - Open, accepted for stepping A0. The model check allows for it at
        the 16 indices at each end.
    * - W3
-     - The RTL synthesizes to 102,818 cells and 0.592 mm2 of standard cells
+     - The RTL synthesized to 102,818 cells and 0.592 mm2 of standard cells
        against the plan's 38,000 and 0.46 mm2, mostly in the per-bin path,
-       and the 44% outline does not route globally (run P1).
-     - Open, first of three floorplans; see ``runs/p1-first-placement.rst``.
+       and the 44% outline did not route globally (run P1, overflow
+       44,351). The speed mapping (P5) and the channel density guides (P6a)
+       brought it to 50,951 cells, 0.508 mm2 and a trial overflow of 5,140;
+       with the spares and the scan chains (A1) the trial route of the
+       placement overflowed by 18,286, 83% of it over the macros, and the
+       flow's route after the clock tree by 12,312 with 10% of the tracks
+       in reserve.
+     - Open; all three floorplans are spent. See ``runs/p1-first-placement.rst``,
+       ``runs/p6-channel-density.rst`` and ``runs/a1-first-full-pass.rst``.
    * - W4
      - The negative saturation of the equalize result cannot be reached:
        the gain-compensated bin and the Q1.15 coefficient bound the

@@ -38,7 +38,10 @@ flow-place: flow-views
 flow-cts: flow-views
 	$(ORFS) cts
 
+# The global route is the project's own step (flow/global_route.tcl); the
+# flow then routes in detail from its database.
 flow-route: flow-views
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	$(ORFS) route
 
 flow-finish: flow-views

@@ -6,3 +6,17 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # nets cross for want of room in the channels around them; with 10%
 # reserved the same placement gave 8,093 (7,132 over the macros).
 set_global_routing_layer_adjustment met1-met4 0.1
+
+# The tree builder gives its root nets a non-default rule of double width and
+# spacing. With the congestion left by the macro channels, the global router
+# took those rules off two nets at a time, each time after 30 more passes
+# (four rounds in 35 minutes of run A1); they are taken off every clock net
+# here instead.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "Non-default rules taken off $cleared nets"

@@ -1,0 +1,27 @@
+# GLOBAL ROUTE
+# The flow's own step stops (GRT-0116) at the incremental route after its
+# power recovery, which it runs without -allow_congestion, once the first
+# route leaves overflow, as the third floorplan does (run A1). This step
+# does what the flow's does for this design, with the overflow kept:
+# pin access, the route, the antenna repair of the POST hook, the guides
+# for detailed routing and the saved database. Timing is repaired after the
+# clock tree (flow/cts_post.tcl), not here.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+source $::env(FLOW_DIR)/route_pre.tcl
+
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
+  -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+source $::env(FLOW_DIR)/route_post.tcl
+
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

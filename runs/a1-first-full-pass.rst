@@ -1,0 +1,147 @@
+A1: first full pass of stepping A0
+==================================
+
+A1 takes the frozen RTL (commit 81d4e2a) through the whole flow on the third
+floorplan (P6a's settings) with the spares and the nine scan chains, to GDS,
+and runs the full sign-off in both modes. It was run with
+``make flow-place``, ``make flow-cts``, ``make flow-route`` and
+``make flow-finish`` (eight threads each) from commit @@COMMIT@@, in a work
+folder of its own; every figure below comes from that run unless a row says
+otherwise.
+
+Synthesis and floorplan
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Synthesized cells
+     - 50,951 standard cells and 10 macros
+   * - Standard-cell area at synthesis
+     - 508,358 um2 (2,509,309 um2 with the macros)
+   * - At the floorplan, after scan replacement
+     - 558,040 um2; 574,781 um2 with 3% for spares
+   * - Utilization, plan's definition
+     - 43.9% of 1,308,673 um2 (``check_floorplan.tcl``: PASS)
+   * - Die and core
+     - 2622.00 by 1311.04 um (3.4375 mm2); core 16.56 16.32 2605.44 1294.72
+   * - Spares
+     - 128 clusters on a 120 um grid, 2,829 cells, 3.9% of the cell area
+
+Placement
+---------
+
+Detailed placement: worst setup slack -0.85 ns, total -9.89 ns at ss with
+ideal clocks; the placement check passed with 7,760 of 7,760 scan flops in
+the nine chains (956 or 957 on ``clk``, 105 on ``axi_clk``). The trial global
+route of this placement (``make flow-trial-route``) overflowed by 18,286
+with the platform's 20% track reserve, 15,190 of it (83.1%) inside the
+macro outlines; with 10% reserved the same placement gave 8,093, 7,132 of
+it over the macros, from 312 nets.
+
+.. image:: a1-trial-congestion.png
+
+The map (``scripts/congestion_map.py`` on the trial route, 20% reserve)
+shows where: over ``ref_bank0``, ``ref_bank1`` and ``twiddle`` in the north
+row, whose nets run east and west between the register region and the
+central channel, and over ``fb_bank3`` and ``eq_coef`` in the south row.
+A route over a macro has no track (the SRAMs block met1 to met4), so every
+such gcell counts as overflow. The nets that cross are the AXI slave's
+read data, the CORDIC's and the fit's, and a few port nets.
+
+Clock tree
+----------
+
+The tree builder made 992 clock buffers for ``clk`` and its nine gated
+branches and for ``axi_clk``. ``flow/cts_post.tcl`` then hangs each SRAM
+clock pin on its capture flops' leaf through a ``clkbuf_1`` and a delay
+cell, puts one delay cell after the ``axi_clk`` port, reads the SDC again
+with the tree built, and repairs timing: 71 setup endpoints (worst -1.27 ns
+before, +0.003 ns after) and 1,238 hold endpoints (1,371 hold buffers, most
+at the macros' data and address inputs). The delay cells are chosen after
+repair, each trial timed with a fresh wire estimate.
+
+Its first version chose the cells before repair, timing each trial with the
+estimate of the nets as they were before the cell went in; after repair all
+ten macros lay 40 to 240 ps beyond the 300 ps limit at ss. In the version
+that stands, the clock check on the tree database (placement estimates) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ss 1.60 V 100 C
+     - ff 1.95 V -40 C
+   * - SRAM clock lag behind its capture flops (window)
+     - 155 to 221 ps (hold + 50 ps is below 0)
+     - 18 to 86 ps (window from 11 to 16 ps)
+   * - ``clk`` register insertion, mean
+     - 4.367 to 5.913 ns, 5.054 ns
+     - 1.665 to 2.307 ns, 1.940 ns
+   * - ``clk`` skew (limit 360 ps)
+     - 1,086 ps, FAIL
+     - 468 ps, FAIL
+   * - ``axi_clk`` insertion, mean, skew
+     - 4.707 to 5.347 ns, 5.016 ns, 144 ps
+     - 1.848 to 2.122 ns, 1.980 ns, 80 ps
+   * - mean insertion, ``clk`` against ``axi_clk`` (limit 50 ps)
+     - 38 ps
+     - 40 ps
+
+The core tree's skew comes from its nine clock gates: the gated branches
+are balanced against the free ones only coarsely.
+
+Global route
+------------
+
+The flow's global route, after the tree, with 10% of the tracks reserved and
+the tree's non-default rules taken off (a first attempt with them took them
+off two nets at a time, after 30 passes each, and was stopped after four
+rounds):
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            349732        226293           64.70%            10 /  1 / 6311
+   met2            325032        241041           74.16%             1 /  4 / 4168
+   met3            249141        139748           56.09%             9 /  1 / 1194
+   met4            161035         56798           35.27%             1 /  5 / 639
+   Total          1084940        663880           61.19%            21 / 11 / 12312
+
+@@ROUTE@@
+
+Own checks
+----------
+
+Each of the project's own checks was seen to fail once on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``scripts/scan_shift.py``
+     - the tree netlist with one SCD pin moved to another net
+     - ``chain 8: not traceable ... SCAN SHIFT FAIL``
+   * - ``scripts/check_clocks.tcl``
+     - the placed database, before any tree
+     - 13 failures (skew 57,705 ps, every macro outside its window)
+   * - ``scripts/check_placed.tcl``
+     - a placed database with one chain cut
+     - ``chain 6 ... 129 flops``, 6,932 of 7,760 in the chains
+   * - ``scripts/congestion_map.py``
+     - a missing report; a file that names no overflow box
+     - ``CONGESTION MAP FAIL`` for each
+   * - ``scripts/check_spares.tcl``, ``scripts/xcheck.py``, ``scripts/check_floorplan.tcl``
+     - as recorded in ``p5-speed-mapping.rst``, ``p6-channel-density.rst`` and the spare and scan records before them
+     - not repeated in A1
+
+@@OWN@@
+
+Sign-off
+--------
+
+@@SIGNOFF@@

@@ -9,37 +9,50 @@ through bus crosses the block in two register stages. It is one flat
 sky130hd block with ten SRAM macros, clocked at 83.33 MHz with a 2:1
 synchronous AXI4-Lite clock.
 
-![Placed stepping A0](runs/layout.png)
+![Stepping A0, routed](runs/layout.png)
 
-The picture shows the placed database of run P1.
+The picture is the placed database of run P1 (an OpenROAD GUI image); the GDS of run A1 replaces it once streamed.
 
 ## Targets and results
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Block pair, last capture sample to last output, two butterfly units | at most 15,000 cycles | 13,636 cycles | bench run `workload`, CI run C2 of commit 1b014ec |
-| Bench runs on the RTL | every run passes | 10 of 10 | CI run C2 |
-| Line and branch coverage | 90% each | 99.3% and 97.1% | `signoff run --only coverage` on commit 310c604 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | CI run C2 |
-| Core clock at ss 1.60 V 100 C | 12.0 ns, no negative slack | +0.05 ns at global placement, ideal clocks (C2); -0.61 ns after detailed placement before the last pipeline change (P1) | runs C2, P1 |
-| Synthesized cells | about 38,000 (estimate) | 98,852, 0.586 mm2 of standard cells | run C2 |
-| Utilization at floorplan, plan's definition | 44% | 43.6% (632,042 um2 of cells after scan replacement and 3% for spares) | run C2 |
-| Die aspect | 1.98 to 2.02 | 2.00 (2692.84 by 1346.40 um) | run P1 |
-| Macro area | at least 2,000,000 um2 | 2,000,950 um2 | run P1 |
-| Global route on met1 to met4 | no overflow | 44,351 overflow (trial route); 44,785 at lower density; stopped with GRT-0228 with aligned bank edges | runs P1, P3, P4 |
-| Static IR drop | 3% per rail | not run | |
-| Setup and hold with extracted parasitics, both modes | no violation | not run | |
-| DRC, LVS, antennas | clean | not run | |
-| Equivalence, scan chains, spares | as specified | not run | |
+| Block pair, last capture sample to last output, two butterfly units | at most 15,000 cycles | 13,638 cycles | bench run `workload`, CI run C3 of commit cf45ff7 |
+| Bench runs on the RTL | every run passes | 14 of 14 | CI run C3 |
+| Line and branch coverage | 90% each | 99.29% and 97.15% | `signoff run --only coverage` on commit 81d4e2a |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | CI run C3 |
+| Synthesized cells | about 38,000 (estimate) | 50,951 standard cells and 10 macros, 0.508 mm2 of standard cells | run A1 |
+| Utilization at floorplan, plan's definition | 44% | 43.9% (558,040 um2 of cells after scan replacement and 3% for spares, over 1,308,673 um2) | run A1 |
+| Die aspect | 1.98 to 2.02 | 2.00 (2622.00 by 1311.04 um) | run A1 |
+| Macro area | at least 2,000,000 um2 | 2,000,950 um2 | run A1 |
+| Core clock at ss 1.60 V 100 C | 12.0 ns, no negative slack | +0.003 ns after the clock tree, placement estimates; 71 endpoints repaired from -1.27 ns | run A1 |
+| SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | all ten inside at ss (155 to 221 ps) and ff (18 to 86 ps) after the tree, placement estimates | run A1, `make clock-check` |
+| Global route on met1 to met4 | no overflow | 12,312 overflow after the clock tree (8,093 in the trial route of the placement) | run A1 |
+| Detailed route, antennas, DRC, LVS | clean | not run yet | run A1 |
+| Static IR drop | 3% per rail | not run yet | run A1 |
+| Equivalence, scan chains, spares | as specified | scan shift passes through all nine chains on the tree netlist; spares: 3.22% of the cell area, every cell within 100 um of a spare | run A1 |
 
 Runs are listed in `runs/index.rst`, with a record of each run that
-decided something.
+decided something. The full sign-off run of A1 is recorded in
+`runs/signoff.csv` and `runs/a1-first-full-pass.rst`.
+
+## RTL freeze
+
+The RTL is frozen at commit 81d4e2a. Its synthesis (run A1) has 50,951
+standard cells and the ten macros, 508,358 um2 of standard cells; at the
+floorplan, after scan replacement, 558,040 um2, and 574,781 um2 with 3% for
+spares. At 44% of the core outside the macros this gives the outline that
+`flow/config.mk` fixes: a die of 2622.00 by 1311.04 um (3.4375 mm2), core
+16.56 16.32 2605.44 1294.72 um, which `flow/outline.tcl` computes. Later RTL
+changes need a reason from a report, a review or a failing test, and are
+listed here with it.
 
 ## Status
 
-Stepping A0 is not signed off. The RTL, the testbench, the model and the
-flow through placement stand; clock trees, routing, GDS and the full
-sign-off run come next, and stepping B1 after them.
+Stepping A0 is not signed off. The RTL is frozen, and the first full pass
+(run A1, `runs/a1-first-full-pass.rst`) has taken it through scan, spares
+and the clock trees to global routing; detailed routing, the GDS and the
+full sign-off run follow.
 
 Closed:
 
@@ -47,36 +60,43 @@ Closed:
 - the bit-accurate model, checked against floating point, and its vectors
 - the full RTL at size: two butterfly units, ten macros, every unit of the plan
 - the self-checking top-level bench, with the throughput figure, each reset
-  alone in mid-traffic, coverage and mutants within their bars
-- unit benches for the butterfly, the per-bin path and the AXI and register
-  file
-- constraints for `func` and `shift`, the flow through placement on the
-  designed floorplan, the floorplan and placement checks, and
-  `signoff run --early` on the placed database, all in CI
+  alone in mid-traffic, coverage and mutants within their bars; unit
+  benches for the butterfly, the per-bin path and the AXI and register file
+- constraints for `func` and `shift`; the flow to GDS on the designed
+  floorplan, with scan (nine chains stitched by location), 3% of spares
+  on a 120 um grid, clock trees with each SRAM clock on its capture flops'
+  leaf through its own delay chain, and a matched AXI tree
+- the stepping B1 change as patches and an ECO script (`eco/`)
 
 Open, each listed in `signoff/pending` or `doc/design_review.rst`:
 
-- the trial global route of the 44% outline overflows, so the outline is
-  not frozen and the floorplan or the per-bin path's area must change
-  (first of three floorplans); lower placement density (P3) and aligned
-  bank edges (P4) did not cure it
-- the RTL is 2.6 times the planned cell count, set by the per-bin path
-- the four-state reset check (`scripts/xcheck.py`) and the central cut
-  count (`scripts/cut_count.tcl`) stand; the scan shift simulation, the
-  spare checks and the macro clock-order check wait for the chains, the
-  spares and the clock tree
+- the outline does not route cleanly: 12,312 global-route overflow after
+  the clock tree, most of it where nets cross the macros for want of room
+  in the channels; all three floorplans of the plan are spent, so the third
+  stands with the miss (W3)
+- the core clock tree's skew is 1,086 ps at ss (limit of the own check
+  360 ps), set by the coarse balance of the nine gated branches
+- spare reset flops reach 89.9% of the register-file cells within 100 um,
+  against 90%
 - the phase unwrap of the fit can slip a turn on noise with delays above
   about 4 samples (W1)
-- scan stitching, spares, clock trees, routing, GDS, the full sign-off
-  run and stepping B1 are not started
 - the locked limits plan 76,000 cells where the requirements estimate
   38,000, and the locked pair-cycle limit of 15,000 leaves no room for
   the one-unit option that requirement 3 accepts at about 25,000 cycles;
-  the first is listed in `signoff/pending`, and two units are kept
+  both are listed in `signoff/pending`, and two units are kept
 
-The layout picture is an OpenROAD GUI image of run P1, scaled with
-ImageMagick; no committed script makes it yet, since `save_image` fails
-headless on this machine.
+The project's own checks, each seen to fail once on a bad input (run A1
+record, section Own checks):
+
+| Check | Command | What it judges |
+|---|---|---|
+| scan shift | `make scan-shift` | every chain shifts a pattern through on the final netlist (Icarus) |
+| four-state reset | `make xcheck`, `make final-xcheck` | no control output is unknown after reset, on the RTL and the netlists (Icarus) |
+| floorplan | `make floorplan-check` | utilization by the plan's definition, macro rows, channels, pins, layers |
+| placement | `make flow-checks` | taps, the through bus, the chains |
+| spares | `make spare-check` | spare area, a spare within 100 um of every cell, spare flops on clock leaves and in the chains |
+| clocks | `make clock-check` | each SRAM clock's window (R8), skew and insertion of both trees, at ss and ff |
+| congestion map | `scripts/congestion_map.py` | overflow per 20 um square, and the share over the macros |
 
 ## Building
 
@@ -93,7 +113,12 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the sky130A kit in
 | `make unit` | the unit benches of the butterfly, the per-bin path and the AXI and register file |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make flow-global-place` | synthesis, floorplan and global placement |
-| `make signoff` | the whole flow to GDS and the full sign-off run (hours) |
+| `make flow-place`, `flow-cts`, `flow-route`, `flow-finish` | the flow's later stages, each from the saved database of the one before |
+| `make flow-trial-route` | a trial global route of the placed database |
+| `make own-checks` | scan shift, spares, clocks (ss and ff), floorplan and the four-state check on the final database and netlist |
+| `make layout-picture` | `runs/layout.png` from the final GDS |
+| `make signoff` | the whole flow to GDS, the own checks and the full sign-off run, recorded in `runs/signoff.csv` (hours) |
+| `make -f eco/b1.mk b1-eco` | the stepping B1 ECO on the routed A0 database (`eco/README.rst`) |
 
 Every result is rebuilt from the committed files into `build/`.
 
@@ -108,7 +133,8 @@ Every result is rebuilt from the committed files into `build/`.
 | `tests/unit/` | unit benches |
 | `constraints/` | SDC for the modes `func` and `shift` and for the flow |
 | `flow/` | OpenROAD-flow-scripts configuration and the hook scripts |
-| `scripts/` | floorplan and placement checks, the CI driver |
+| `scripts/` | the project's own checks, the congestion map, the layout picture, the CI driver |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review |
-| `runs/` | the table of runs, run records and the layout picture |
+| `runs/` | the table of runs, run records, `signoff.csv`, the layout picture and the congestion maps |
+| `eco/` | the stepping B1 patches, ECO script and targets |
