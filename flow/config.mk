@@ -109,12 +109,16 @@ export USE_FILL = 1
 
 # The placed database of run A1 leaves global-route overflow (most of it
 # over the macros), and the first full pass goes on to GDS with it: global
-# route keeps its result, and detailed routing stops after
-# a fixed number of passes so that the pass ends in bounded time.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION ?= 12
+# route keeps its result, and detailed routing stops after five passes
+# so that the pass ends within the working session.
+export DETAILED_ROUTE_END_ITERATION ?= 5
 # Repair on the global route moved cells up to 422 um in legalization, and
 # the incremental route after it ran single-threaded for over 25 minutes
 # without an end in run A1; timing is repaired after the tree instead, and
 # the global route is the project's own step (flow/global_route.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
+# Antenna repair, after the global route and after detailed routing, reroutes
+# on one thread for longer than the pass allows under the overflow; the
+# first pass counts the antennas at sign-off instead (run A1).
+export ANTENNA_REPAIR = 0
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

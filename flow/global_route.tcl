@@ -20,7 +20,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-source $::env(FLOW_DIR)/route_post.tcl
+# The antenna repair of the POST hook (flow/route_post.tcl) inserted 7,793
+# diodes in run A1 and then rerouted 9,020 nets incrementally on one thread
+# for over 15 minutes under the overflow. This pass leaves antennas
+# unrepaired, and sign-off counts them; the hook stands for a route without
+# overflow.
+if {![info exists ::env(ANTENNA_REPAIR)] || $::env(ANTENNA_REPAIR)} {
+  source $::env(FLOW_DIR)/route_post.tcl
+}
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -96,10 +96,8 @@ are balanced against the free ones only coarsely.
 Global route
 ------------
 
-The flow's global route, after the tree, with 10% of the tracks reserved and
-the tree's non-default rules taken off (a first attempt with them took them
-off two nets at a time, after 30 passes each, and was stopped after four
-rounds):
+The global route after the tree (``flow/global_route.tcl``), with 10% of
+the tracks reserved and the tree's non-default rules taken off:
 
 ::
 
@@ -110,7 +108,37 @@ rounds):
    met4            161035         56798           35.27%             1 /  5 / 639
    Total          1084940        663880           61.19%            21 / 11 / 12312
 
-@@ROUTE@@
+Three attempts before it were stopped, each for a step that did not end in
+the time of the pass:
+
+* the flow's own step with the non-default rules left on: the router took
+  them off two nets at a time, after 30 passes each, four rounds in 35
+  minutes;
+* the flow's own step with its repair on the route: repair_design took 15
+  minutes, legalization then moved cells up to 422 um, and the
+  incremental route after it ran on one thread for over 25 minutes; with
+  the repair skipped, the step stopped on GRT-0116 at its incremental
+  route after power recovery, which it runs without ``-allow_congestion``;
+* the project's step with the antenna repair of the POST hook: 7,793
+  diodes, then an incremental reroute of 9,020 nets on one thread for over
+  15 minutes.
+
+The pass therefore goes on with no repair on the route and no antenna
+repair; sign-off counts what that leaves.
+
+Timing on the global route (``estimate_parasitics -global_routing``, all
+corners loaded in one session): worst setup -6.95 ns, total -777.33 ns at
+ss; worst hold -0.67 ns at ff. The worst setup path runs from
+``regs/ack`` (``clk``) to the AXI read-data enables (``axi_clk``): a
+1.30 pF net behind a ``buf_4`` reaches a 4.6 ns slew, and the
+``o21ai_2`` after it takes 6.8 ns. On ``clk`` the worst are the butterfly
+units' clock-gate enables from the core reset synchronizer (-2.07 ns) and
+the output stream's slot registers (-1.94 ns). The worst hold misses are
+shift paths (SCD) in the AXI slave (-0.67 ns) and the reference capture
+(-0.22 ns). These are the nets that repair on the route would have
+buffered.
+
+@@DRT@@
 
 Own checks
 ----------

@@ -98,13 +98,23 @@ Standard-cell area is from synthesis, before scan replacement.
      - not routed
      - 49,279, 0.493 mm2
      - ``p6-channel-density.rst``
-   * - A1
-     - 81d4e2a with spares and chains
-     - detailed placement, trial global route
-     - -0.85
-     - -9.89
-     - +0.121 (estimate at global placement)
-     - 18,286
+   * - C3
+     - cf45ff7
+     - global placement (the CI flow on a clean clone, empty HOME)
+     - -1.784 (estimate at global placement)
+     - -12.8
+     - +0.121
      - not routed
-     - 50,951, 0.509 mm2
+     - not routed
+     - 50,951, 0.508 mm2
+     - this table
+   * - A1
+     - 81d4e2a (RTL) with spares, chains, clock trees
+     - @@A1STAGE@@
+     - @@A1WNS@@
+     - @@A1TNS@@
+     - @@A1HOLD@@
+     - 12,312 after the clock tree (18,286 in the trial route of the placement)
+     - @@A1DRC@@
+     - 50,951, 0.508 mm2
      - ``a1-first-full-pass.rst``
