@@ -65,8 +65,8 @@ spare-check:
 	SPARE_DB=$(FINAL)/6_final.odb openroad -no_init -exit scripts/check_spares.tcl
 
 clock-check:
-	CLOCK_DB=$(FINAL)/6_final.odb CLOCK_CORNER=slow openroad -no_init -exit scripts/check_clocks.tcl
-	CLOCK_DB=$(FINAL)/6_final.odb CLOCK_CORNER=fast openroad -no_init -exit scripts/check_clocks.tcl
+	CLOCK_DB=$(FINAL)/6_final.odb CLOCK_CORNER=slow CLOCK_SPEF=build/signoff/aligner/parasitics/ss_100C_1v60.spef openroad -no_init -exit scripts/check_clocks.tcl
+	CLOCK_DB=$(FINAL)/6_final.odb CLOCK_CORNER=fast CLOCK_SPEF=build/signoff/aligner/parasitics/ff_n40C_1v95.spef openroad -no_init -exit scripts/check_clocks.tcl
 
 floorplan-check:
 	$(FLOW_CHECK) scripts/check_floorplan.tcl
@@ -84,6 +84,8 @@ layout-picture:
 
 # Every result from committed files: the flow to GDS, the own checks and the
 # whole sign-off, recorded in runs/signoff.csv.
+# The clock check reads the sign-off run's extracted parasitics, so it runs
+# after it.
 signoff: flow-finish xcheck
-	-$(MAKE) own-checks
-	$(SIGNOFF) --out build/signoff/aligner --record
+	-$(SIGNOFF) --out build/signoff/aligner --record
+	$(MAKE) own-checks

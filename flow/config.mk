@@ -109,9 +109,10 @@ export USE_FILL = 1
 
 # The placed database of run A1 leaves global-route overflow (most of it
 # over the macros), and the first full pass goes on to GDS with it: global
-# route keeps its result, and detailed routing stops after five passes
-# so that the pass ends within the working session.
-export DETAILED_ROUTE_END_ITERATION ?= 5
+# route keeps its result, and detailed routing stops after its first pass
+# (in run A1 it left 110,372 violations at 80% of that pass, and each later
+# pass would take about as long) so that the pass ends within the session.
+export DETAILED_ROUTE_END_ITERATION ?= 1
 # Repair on the global route moved cells up to 422 um in legalization, and
 # the incremental route after it ran single-threaded for over 25 minutes
 # without an end in run A1; timing is repaired after the tree instead, and

@@ -208,6 +208,9 @@ proc report_window {macro_figures macro_pins} {
 puts "Before timing repair:"
 report_window $macro_figures $macro_pins
 
+# The delay cells join the supply nets as every other cell does.
+global_connect
+
 # TIMING REPAIR
 
 # Port budgets count from the mean register arrival of the built tree, so

@@ -4,8 +4,9 @@ A1: first full pass of stepping A0
 A1 takes the frozen RTL (commit 81d4e2a) through the whole flow on the third
 floorplan (P6a's settings) with the spares and the nine scan chains, to GDS,
 and runs the full sign-off in both modes. It was run with
-``make flow-place``, ``make flow-cts``, ``make flow-route`` and
-``make flow-finish`` (eight threads each) from commit @@COMMIT@@, in a work
+``make flow-place`` and ``make flow-cts``, the global route of
+``flow/global_route.tcl``, the flow's ``route`` and ``make flow-finish``
+(eight threads each) from commit 14247ac (the flow scripts; RTL as frozen), in a work
 folder of its own; every figure below comes from that run unless a row says
 otherwise.
 
@@ -28,7 +29,7 @@ Synthesis and floorplan
    * - Die and core
      - 2622.00 by 1311.04 um (3.4375 mm2); core 16.56 16.32 2605.44 1294.72
    * - Spares
-     - 128 clusters on a 120 um grid, 2,829 cells, 3.9% of the cell area
+     - 2,829 cells in 123 clusters on a 120 um grid (``flow/spares.tcl``)
 
 Placement
 ---------
@@ -138,7 +139,23 @@ shift paths (SCD) in the AXI slave (-0.67 ns) and the reference capture
 (-0.22 ns). These are the nets that repair on the route would have
 buffered.
 
-@@DRT@@
+Detailed route and GDS
+----------------------
+
+Detailed routing was capped at its first passes (``DETAILED_ROUTE_END_ITERATION
+= 1``, which runs passes 0 and 1): 159,225 violations after pass 0, 122,334
+after pass 1 (about 30 minutes for both). A run capped at five passes was stopped in pass
+0 at 110,372 violations and 80%, since each pass took about 15 minutes.
+The router's antenna check after it: 1,548 nets, 1,640 pins. The flow's
+final report (its own SPEF, all corners in one session): worst setup -10.17
+ns, total -1,596.28 ns; smallest periods 15.50 ns on ``clk`` and 21.13 ns on
+``axi_clk``. Fill, the final database and the GDS were written
+(``6_final.odb``, ``6_final.gds``).
+
+.. image:: layout.png
+
+The picture (``make layout-picture``) shows the two macro rows and the
+central channel; the routing and the met5 straps cover the logic.
 
 Own checks
 ----------
@@ -163,13 +180,136 @@ Each of the project's own checks was seen to fail once on a bad input:
    * - ``scripts/congestion_map.py``
      - a missing report; a file that names no overflow box
      - ``CONGESTION MAP FAIL`` for each
-   * - ``scripts/check_spares.tcl``, ``scripts/xcheck.py``, ``scripts/check_floorplan.tcl``
-     - as recorded in ``p5-speed-mapping.rst``, ``p6-channel-density.rst`` and the spare and scan records before them
-     - not repeated in A1
+   * - ``scripts/check_spares.tcl``
+     - the floorplan database, before the spares
+     - ``FAIL spares: 0 spare cells and 0 spare flops``
+   * - ``scripts/xcheck.py``
+     - the RTL with ``out_stream``'s slot flags held instead of reset
+     - ``rtl: 2000 passed, 200 failed ... XCHECK FAIL``
+   * - ``scripts/check_floorplan.tcl``
+     - the floorplan database before macro and pin placement
+     - 19 failures; before this run the pin-layer item passed with no pin
+       placed, and now fails there
 
-@@OWN@@
+On the clock-tree database (``4_cts.odb``) and its netlist, and on the
+synthesized netlist, before routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift, tree netlist
+     - PASS: nine chains (956, 957 x 7, 105 flops), each shifted through with
+       16 extra bits, 0 wrong
+   * - four-state reset, RTL and synthesized netlist
+     - PASS: RTL, and the netlist 2,200 checks, 0 failed
+   * - floorplan
+     - PASS (utilization 43.9%)
+   * - spares
+     - area 21,926 um2, 3.22% of the 680,230 um2 of other cells: PASS;
+       every one of 61,864 cells within 100 um of a spare (farthest 75.9
+       um): PASS; 246 spare flops on ungated ``clk`` leaves and in the
+       chains: PASS; reset spare flops within 100 um of 9,730 of 9,730 fit
+       cells: PASS, of 524 of 583 register-file cells (89.9%, limit 90%):
+       FAIL
+   * - clocks
+     - as in the table under Clock tree: the macro windows and the
+       insertion match pass, the core tree's skew fails at both corners
+
+On the final database and netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift, final netlist
+     - PASS: all nine chains, 0 wrong
+   * - four-state reset, final netlist
+     - FAIL: 2,000 checks pass, 200 fail, all on ``scan_out`` (unknown
+       after reset, since each chain now ends on a datapath flop without
+       reset; the synthesized netlist ties ``scan_out`` low)
+   * - spares
+     - as on the tree database: one FAIL, reset spares near 524 of 583
+       register-file cells (89.9%)
+   * - clocks, routed database with the sign-off run's parasitics
+     - @@CLOCKFINAL@@
+
+The global route's congestion map (``scripts/congestion_map.py`` on the
+route's report, 12,204 overflow in its entries, 86.9% over the macros):
+
+.. image:: a1-route-congestion.png
 
 Sign-off
 --------
 
-@@SIGNOFF@@
+``signoff run signoff/aligner.toml -j 8 --record`` on the final database
+and GDS, both modes, at ss, tt and ff, took about 15 minutes and ended
+``SIGNOFF FAIL``: 17 checks passed (lock, design, size, bench, coverage,
+mutants, gatesim, equiv, placement, parasitics, corners, macros, exceptions,
+constrained, sdc, power, goals), 12 failed and 4 had nothing to judge
+(frozen, rebuilt, levels, faults; record wrote ``runs/signoff.csv`` for
+the first time). Each miss is a row of ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - coverage
+     - 99.29% of lines, 97.15% of branches
+   * - mutants
+     - 100% of 30, 90% of 20 in control (survivors 103 and 108, W5)
+   * - power
+     - 129.8 mW on the bench workload
+   * - slack, setup
+     - func: -13.64 ns at ss (798 of 17,187 endpoints, 2,143 ns in all),
+       -4.37 ns at tt (35 endpoints), met at ff; shift: met
+   * - slack, hold
+     - -1.23 ns at ss, -0.84 ns at tt, -0.49 ns at ff, in both modes, on the
+       AXI slave's shift paths (``write_address_held`` to
+       ``write_data_held``/SCD)
+   * - worst setup path
+     - ``regs/ack`` to ``axi_slave/s_axi_rdata[1]``/DE, through a
+       1.43 pF net behind ``axi_slave/place20720`` (``buf_4``)
+   * - electrical
+     - 3,075 slew and 116 capacitance misses at ss, 493 and 18 at ff
+   * - clocks
+     - clock slew up to 2,245 ps at tt (241 pins); port-register skew
+       1.50 ns (``axi_clk``) and 0.83 ns (``clk``) at ss
+   * - routing
+     - met1 spacing 10,018, met2 4,202, met3 3,248, met4 1,232, cut rules
+       and more (``routing/violations.txt``)
+   * - drc
+     - m1.2 15,819, m2.2 6,083, m3.2 2,772, m1.7 1,541, m4.1 1,246,
+       m2.7 370, ct.2 338 and smaller counts; fill absent from the GDS
+   * - lvs
+     - 1,481 shorts; 12,853 and 625 wires touching the two SRAM kinds'
+       inner met1; fill absent from the GDS
+   * - antenna
+     - 1,548 nets
+   * - grid, ir
+     - 164 supply pins of the SRAM-clock and AXI delay cells on no net, so
+       the drop was not counted (ir: ERROR)
+   * - structure
+     - two constant outputs and four unread inputs, as the interface
+       specifies; ``[[allow]]`` entries added after the run
+   * - crossings
+     - the shift-mode reset entry matches no crossing of ``axi_rst_n``
+   * - rtl
+     - 156 of 7,609 registers' next states differ from the RTL
+       (``bin_path.xspec_unit.low_carry`` first), not yet examined
+   * - goals
+     - pair cycles 13,638, macro area, die aspect 1.9999: pass
+
+What this pass shows, in order of cost to the next one:
+
+* the floorplan's channels cannot carry the nets between the rows and the
+  central channel: the route crosses the macros, detailed routing cannot
+  finish, and the long detours leave the slew, capacitance and setup
+  misses, since repair on the route did not end under that overflow;
+* ``flow/cts_post.tcl`` left its delay cells off the supply nets
+  (``global_connect`` is now in it);
+* the SRAM clock windows held after the tree but not all on the routed
+  database (see Own checks).

@@ -110,11 +110,11 @@ Standard-cell area is from synthesis, before scan replacement.
      - this table
    * - A1
      - 81d4e2a (RTL) with spares, chains, clock trees
-     - @@A1STAGE@@
-     - @@A1WNS@@
-     - @@A1TNS@@
-     - @@A1HOLD@@
+     - GDS; full sign-off run (SIGNOFF FAIL, 17 passed, 12 failed)
+     - -13.64 (sign-off, ss, propagated clocks)
+     - -2,143 (sign-off, 798 endpoints)
+     - -0.49 at ff, -1.23 at ss (sign-off)
      - 12,312 after the clock tree (18,286 in the trial route of the placement)
-     - @@A1DRC@@
+     - 122,334 router violations; m1.2 15,819 and more
      - 50,951, 0.508 mm2
      - ``a1-first-full-pass.rst``

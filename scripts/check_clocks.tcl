@@ -11,8 +11,8 @@
 #  - the skew of each tree (latest less earliest register clock arrival)
 #    stays within the 360 ps setup uncertainty that the plan budgets for it.
 # CLOCK_DB names the database, CLOCK_CORNER is slow or fast, and CLOCK_SPEF
-# may name extracted parasitics for that corner; without it the routed wires
-# are extracted here, and an unrouted database is estimated from placement.
+# names extracted parasitics for that corner (the sign-off run's), which a
+# routed database needs; an unrouted one is estimated from placement.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
@@ -77,9 +77,11 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     }
   }
   if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $flow_home/platforms/sky130hd/rcx_patterns.rules
-    set parasitics "extracted from the routed wires"
+    # OpenROAD's own extraction here gave insertion delays 2.4 times below
+    # those of the sign-off run's parasitics on A1's routed database, so a
+    # routed database is judged only with those.
+    puts "FAIL settings: a routed database needs CLOCK_SPEF, the sign-off run's parasitics of the corner"
+    exit 1
   } else {
     estimate_parasitics -placement
     set parasitics "estimated from placement"

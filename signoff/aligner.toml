@@ -50,6 +50,18 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 6.0]
 
+# STRUCTURE
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2) only (interface, Ports), so bit 0 of each response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "addresses are byte addresses whose bits 1:0 are ignored (interface, AXI4-Lite)"
+
 # CROSSINGS
 
 [[crossing]]

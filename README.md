@@ -11,7 +11,7 @@ synchronous AXI4-Lite clock.
 
 ![Stepping A0, routed](runs/layout.png)
 
-The picture is the placed database of run P1 (an OpenROAD GUI image); the GDS of run A1 replaces it once streamed.
+The picture is the GDS of run A1, drawn by `make layout-picture`.
 
 ## Targets and results
 
@@ -19,18 +19,19 @@ The picture is the placed database of run P1 (an OpenROAD GUI image); the GDS of
 |---|---|---|---|
 | Block pair, last capture sample to last output, two butterfly units | at most 15,000 cycles | 13,638 cycles | bench run `workload`, CI run C3 of commit cf45ff7 |
 | Bench runs on the RTL | every run passes | 14 of 14 | CI run C3 |
-| Line and branch coverage | 90% each | 99.29% and 97.15% | `signoff run --only coverage` on commit 81d4e2a |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | CI run C3 |
+| Line and branch coverage | 90% each | 99.29% and 97.15% | run A1 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | CI run C3, run A1 sign-off |
 | Synthesized cells | about 38,000 (estimate) | 50,951 standard cells and 10 macros, 0.508 mm2 of standard cells | run A1 |
 | Utilization at floorplan, plan's definition | 44% | 43.9% (558,040 um2 of cells after scan replacement and 3% for spares, over 1,308,673 um2) | run A1 |
 | Die aspect | 1.98 to 2.02 | 2.00 (2622.00 by 1311.04 um) | run A1 |
 | Macro area | at least 2,000,000 um2 | 2,000,950 um2 | run A1 |
-| Core clock at ss 1.60 V 100 C | 12.0 ns, no negative slack | +0.003 ns after the clock tree, placement estimates; 71 endpoints repaired from -1.27 ns | run A1 |
+| Setup and hold, extracted parasitics, both modes | no violation | setup -13.64 ns at ss (798 of 17,187 endpoints, AXI read path), hold -1.23 ns at ss and -0.49 ns at ff (AXI shift paths); +0.003 ns after the clock tree on placement estimates | run A1 sign-off |
 | SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | all ten inside at ss (155 to 221 ps) and ff (18 to 86 ps) after the tree, placement estimates | run A1, `make clock-check` |
 | Global route on met1 to met4 | no overflow | 12,312 overflow after the clock tree (8,093 in the trial route of the placement) | run A1 |
-| Detailed route, antennas, DRC, LVS | clean | not run yet | run A1 |
-| Static IR drop | 3% per rail | not run yet | run A1 |
-| Equivalence, scan chains, spares | as specified | scan shift passes through all nine chains on the tree netlist; spares: 3.22% of the cell area, every cell within 100 um of a spare | run A1 |
+| Power | none set | 129.8 mW on the bench workload | run A1 sign-off |
+| Detailed route, antennas, DRC, LVS | clean | 122,334 router violations after two passes; 1,548 antenna nets; DRC m1.2 15,819 and more; LVS 1,481 shorts | run A1 sign-off |
+| Static IR drop | 3% per rail | not counted: 164 supply pins of the clock delay cells on no net | run A1 sign-off |
+| Equivalence, scan chains, spares | as specified | final against synthesized netlist: proved; RTL against netlist: 156 of 7,609 registers differ (not yet examined); scan shift passes through all nine chains on the final netlist; spares 3.22% of the cell area, every cell within 100 um of one, reset spares near 89.9% of the register file (90% asked) | run A1 |
 
 Runs are listed in `runs/index.rst`, with a record of each run that
 decided something. The full sign-off run of A1 is recorded in
@@ -50,9 +51,14 @@ listed here with it.
 ## Status
 
 Stepping A0 is not signed off. The RTL is frozen, and the first full pass
-(run A1, `runs/a1-first-full-pass.rst`) has taken it through scan, spares
-and the clock trees to global routing; detailed routing, the GDS and the
-full sign-off run follow.
+(run A1, `runs/a1-first-full-pass.rst`) took it through scan, spares, the
+clock trees and routing to GDS, and ran the whole sign-off in both modes:
+`SIGNOFF FAIL`, 17 checks passed and 12 failed, each miss a row of
+`signoff/pending`. Detailed routing was stopped after two passes and
+antenna and timing repair on the route were left out, because under the
+floorplan's overflow they did not end in the time of the pass. Only
+`SIGNOFF PASS` from the installed `signoff` command signs the block off; no
+check of the project stands in for one of its checks.
 
 Closed:
 
@@ -74,8 +80,17 @@ Open, each listed in `signoff/pending` or `doc/design_review.rst`:
   the clock tree, most of it where nets cross the macros for want of room
   in the channels; all three floorplans of the plan are spent, so the third
   stands with the miss (W3)
-- the core clock tree's skew is 1,086 ps at ss (limit of the own check
-  360 ps), set by the coarse balance of the nine gated branches
+- routing, DRC, LVS, antennas, setup and hold, slew and capacitance, clock
+  slew and port skew all fail in run A1 (figures in `signoff/pending`),
+  behind the overflow above
+- the clock delay cells of `flow/cts_post.tcl` were left off the supply
+  nets in A1 (grid and IR drop fail); it now connects them
+- 156 registers differ between the RTL and the netlist in the sign-off's
+  proof while equivalence of the netlists and the gate-level bench pass;
+  not yet examined
+- the core clock tree's skew is 1,086 ps at ss after the tree (limit of the
+  own check 360 ps), set by the coarse balance of the nine gated branches
+- the B1 ECO has not been rehearsed on the routed database yet
 - spare reset flops reach 89.9% of the register-file cells within 100 um,
   against 90%
 - the phase unwrap of the fit can slip a turn on noise with delays above
