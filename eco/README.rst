@@ -181,11 +181,22 @@ expected output of 5 of the 7 top-level cases. In the ``delay 100.3, small
 bins`` case every bin falls below 256, so the denominator is zero and the
 delay is kept.
 
+On the routed A0 database of run A1
+-----------------------------------
+
+``make -f eco/b1.mk b1-eco`` on A1's ``6_final.odb`` stopped before any
+change: ``B1: no net of the fit carries NORMALIZE and a zero denominator
+(874 nets searched)``. The search that found the test on the placed
+database does not find it once the chains are stitched, the clock tree is
+built and timing is repaired; which of these hides it is not yet known.
+The rehearsal needs that search to follow the routed netlist (or the test
+net kept by name through the flow) before the spares can be judged.
+
 Not run
 -------
 
-* The whole script on a routed A0 database with spares, since none exists
-  yet, and so neither ``b1-eco`` nor ``b1-finish``. The slew and load guard
+* The script past its search on a routed A0 database (see above), and so
+  ``b1-finish``. The slew and load guard
   uses placement estimates, not extracted parasitics.
 * Equivalence of the B1 netlist with the patched RTL, timing (including the
   recovery and removal checks at the flag's reset pin), DRC, LVS and the XOR

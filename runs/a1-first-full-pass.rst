@@ -234,7 +234,14 @@ On the final database and netlist:
      - as on the tree database: one FAIL, reset spares near 524 of 583
        register-file cells (89.9%)
    * - clocks, routed database with the sign-off run's parasitics
-     - @@CLOCKFINAL@@
+     - ss: 7 of 10 macros inside their window; ``fb_bank0`` 365 ps,
+       ``fb_bank3`` 453 ps and ``ref_bank1`` 319 ps over 300 ps; ``clk``
+       insertion 4.702 to 7.052 ns (mean 5.464, skew 1,854 ps),
+       ``axi_clk`` 4.887 to 7.212 ns (mean 5.364, skew 1,810 ps), means 100
+       ps apart: FAIL (6). ff: 9 of 10 inside, ``eq_coef`` 11 ps against
+       15 ps; skew 712 ps (``clk``) and 856 ps (``axi_clk``), means 2 ps
+       apart: FAIL (3). The unrepaired long clock-leaf wires of the route
+       move every window from where the tree step set it.
 
 The global route's congestion map (``scripts/congestion_map.py`` on the
 route's report, 12,204 overflow in its entries, 86.9% over the macros):
@@ -311,5 +318,5 @@ What this pass shows, in order of cost to the next one:
   misses, since repair on the route did not end under that overflow;
 * ``flow/cts_post.tcl`` left its delay cells off the supply nets
   (``global_connect`` is now in it);
-* the SRAM clock windows held after the tree but not all on the routed
-  database (see Own checks).
+* the SRAM clock windows held after the tree but not on the routed
+  database: three macros at ss and one at ff lie outside (see Own checks).

@@ -26,7 +26,7 @@ The picture is the GDS of run A1, drawn by `make layout-picture`.
 | Die aspect | 1.98 to 2.02 | 2.00 (2622.00 by 1311.04 um) | run A1 |
 | Macro area | at least 2,000,000 um2 | 2,000,950 um2 | run A1 |
 | Setup and hold, extracted parasitics, both modes | no violation | setup -13.64 ns at ss (798 of 17,187 endpoints, AXI read path), hold -1.23 ns at ss and -0.49 ns at ff (AXI shift paths); +0.003 ns after the clock tree on placement estimates | run A1 sign-off |
-| SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | all ten inside at ss (155 to 221 ps) and ff (18 to 86 ps) after the tree, placement estimates | run A1, `make clock-check` |
+| SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | after the tree all ten inside at ss (155 to 221 ps) and ff (18 to 86 ps); on the routed database 7 of 10 at ss (worst 453 ps) and 9 of 10 at ff (worst 11 ps against 15) | run A1, `make clock-check` |
 | Global route on met1 to met4 | no overflow | 12,312 overflow after the clock tree (8,093 in the trial route of the placement) | run A1 |
 | Power | none set | 129.8 mW on the bench workload | run A1 sign-off |
 | Detailed route, antennas, DRC, LVS | clean | 122,334 router violations after two passes; 1,548 antenna nets; DRC m1.2 15,819 and more; LVS 1,481 shorts | run A1 sign-off |
@@ -90,7 +90,8 @@ Open, each listed in `signoff/pending` or `doc/design_review.rst`:
   not yet examined
 - the core clock tree's skew is 1,086 ps at ss after the tree (limit of the
   own check 360 ps), set by the coarse balance of the nine gated branches
-- the B1 ECO has not been rehearsed on the routed database yet
+- the B1 ECO, rehearsed on the routed database, stops at its search for
+  the fit's zero-denominator test and reconnects no spare (`eco/README.rst`)
 - spare reset flops reach 89.9% of the register-file cells within 100 um,
   against 90%
 - the phase unwrap of the fit can slip a turn on noise with delays above
