@@ -267,3 +267,77 @@ faults reported, each with its failing case.
      - Fixed: a fenced cell that lands in a mouth is moved out of it
        (``flow/fences.tcl``), and the fit unit has no fence since run F4a
      - placement of run F4a
+
+Review of the macro turn
+------------------------
+
+After run F4a the feedback banks were turned so that port 0 faces the
+middle column, and the gaps were resized. A second reviewer with no part in
+the change read the requirements and the Physical plan section, and worked
+cases on the floorplan of run H0 (the turn at the 44% outline, gaps sized
+from pin counts). The rows are the faults reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or state
+     - Covered by
+   * - FR10
+     - Every bank's ``dout0`` drives nothing, so F4a's 32.14 um east gap held
+       45 live wires, not 74. H0's end gaps, sized from pin counts, hold 35
+       live wires in 24.78 and 25.70 um (1.41 and 1.36 wires/um), the load
+       of the gap that overflowed
+     - high
+     - Fixed from run J0: gaps are sized from live wires (35, 77, 55, 75,
+       77, 35) with the rest of the row shared out evenly (40, 63, 50, 60,
+       63 and 40 um at the 44% outline)
+     - global route of runs J0 to J2 after the tree
+   * - FR11
+     - The crossing budget still fails two cuts of the central channel at
+       the 44% outline (740 and 780 wires on 702 tracks)
+     - high
+     - Open. Runs J1 and J2 grow the outline by 10% and 20% beside J0, as
+       the closure plan allows once three floorplans have missed at 44%
+     - global route of runs J0 to J2 after the tree
+   * - FR12
+     - A grown outline breaks the die-area goal (3,440,000 um2) and the
+       floorplan check's 44% utilization
+     - high
+     - Accepted if only a grown outline routes; the miss then stands in
+       ``signoff/pending`` with the best 44% figure and its cause
+     - sign-off ``lock`` and the floorplan check
+   * - FR13
+     - ``scripts/floorplan_budget.tcl`` took every bank's read capture on
+       its west side, so it failed eq_coef/fb_bank2 falsely after the turn
+     - medium
+     - Fixed: the read side is taken from the ``dout1[0]`` pin, as in
+       ``flow/fences.tcl``
+     - ``make flow-budget``
+   * - FR14
+     - The bay takes what is left of the north row, so it stays near 290 um
+       while the other gaps grow with the outline (295 um at +20%)
+     - medium
+     - Open. Known for the grown outlines J1 and J2; at 44% the bay is
+       286 um against the 250 um asked
+     - floorplan check
+   * - FR15
+     - Timing-driven placement buffered fb_bank3's read nets where the
+       flops first stood; the fence moved the flops and left the buffers,
+       so ``dout1[29]`` ran 845 um out and back through the gap mouth
+     - medium
+     - Fixed from run J0: buffers between a read capture flop and its pin
+       join the flop's fence (``flow/fences.tcl``)
+     - placement of run J0
+   * - FR16
+     - The 110 um gap between fb_bank0 and fb_bank1 is left at the
+       placer's density and holds 2,295 cells of butterfly 1 and the
+       feedback crossbar, whose 577 nets leave it through its mouth
+     - medium
+     - Tried in run K0: every gap but the bay held to 25% density gave a
+       trial route of 25,275 overflow against 25,601 for J0, so it was not
+       kept
+     - trial routes of runs J0 and K0

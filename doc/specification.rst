@@ -380,47 +380,81 @@ wires that must pass it.
 Sizes
 ~~~~~
 
+The outline of the requirements, 44% starting utilization on a 2:1 die, is
+2622.00 x 1311.04 um. No floorplan routed there: after the clock tree the
+global route overflowed by 12,312 (run A1), 22,693 (F1b), 50,562 (F4a) and
+39,020 (J0, the present macro rows). We grew the die at 2:1 in steps of 10%,
+15% and 20% of area, with the same scripts, and the 20% step was the
+smallest that came near a clean route (runs J1, J15, J2: 14,936, 12,728 and
+2,586 after the tree with 30 router passes). The die area goal of the
+specification's limits (3,440,000 um2) is therefore missed and listed as
+pending.
+
 ==========================  ===============================================================
 Item                        Figure
 ==========================  ===============================================================
-Die                         2622.00 x 1311.04 um, 3.4375 mm2, aspect 2.000
-Core                        2588.88 x 1278.40 um at (16.56, 16.32), 470 rows of 2.72 um
+Die                         2872.24 x 1436.16 um, 4.1250 mm2, aspect 2.000
+Core                        2839.12 x 1403.52 um at (16.56, 16.32), 516 rows of 2.72 um
 Macros                      9 x (397.50 x 479.78) + 683.10 x 416.54 = 2,000,951 um2
-Core less macros            3,309,624 - 2,000,951 = 1,308,673 um2
-Cells at floorplan          558,981 um2 with scan (run F2)
-Utilization                 1.03 x 558,981 / 1,308,673 = 44.0%, planned 44 +- 1% (run F2)
-Utilization on the rows     46.8%, since the rows keep 5 um off every macro (design review FR3)
-South row                   4 x 397.50 + 683.10 = 2,273.10 um of macros, 315.78 um of gaps
-North row                   5 x 397.50 = 1,987.50 um of macros, 601.38 um of gaps
-Central channel             1,278.40 - 2 x 479.78 - 0.30 (grid) = 318.54 um high
-South gaps, west to east    27.60, 89.18, 39.50, 41.86, 85.50, 32.14 um (run F2)
-North gaps, west to east    27.60, 89.18, 49.62, 317.34 (bay), 85.50, 32.14 um (run F2)
+Core less macros            3,984,761 - 2,000,951 = 1,983,810 um2
+Cells at floorplan          558,981 um2 with scan (run J2)
+Utilization                 1.03 x 558,981 / 1,983,810 = 29.0%, planned 29 +- 1% (run J2)
+South row                   4 x 397.50 + 683.10 = 2,273.10 um of macros, 566.02 um of gaps
+North row                   5 x 397.50 = 1,987.50 um of macros, 851.62 um of gaps
+Central channel             939.76 - 496.10 = 443.66 um high
+South gaps, west to east    70.84, 112.18, 89.18, 107.18, 112.18, 74.46 um (run J2)
+North gaps, west to east    70.84, 112.18, 112.18, 286.98 (bay), 197.74, 71.70 um (run J2)
 ==========================  ===============================================================
 
 Utilization is the standard-cell area at floorplan, after scan replacement
 and with 3% for spares, over the core less the macros. The die margin of at
-least 16.32 um has no rows and serves as a routing gap. After run F2 the
-north feedback banks keep a 110 um gap between them for the feedback pins
-(design review FR2), which narrows the bay to about 294 um.
+least 16.32 um has no rows and serves as a routing gap. The north feedback
+banks keep a gap of 110 um at the 44% outline between them for the
+feedback pins (design review FR2), scaled with the other gaps, and the bay
+takes the rest of the north row (design review FR14).
 
 Macro rows
 ~~~~~~~~~~
 
 The reference banks stand in the west and the feedback banks in the east,
 two in each row, with twiddle over eq_coef in the middle column. The banks
-are turned by 90 degrees, so that port 0 (write) faces east, port 1 (read)
-faces west and the four-pin group (``addr1[3:1]``, ``csb1``) faces the die
-edge. eq_coef stays upright, port 0 facing the central channel, eight rows
-(21.76 um) above the core edge. Those rows hold the tie cells and the clock
-buffer of its deselected port 1, so none of their wires runs round the
-macro. The south banks are placed MYR90, the north ones R90 and eq_coef
-MX, with lower-left corners on a 0.92 by 0.68 um grid (met2 and met4 in x,
-met1 and met3 in y).
+are turned by 90 degrees, so that their 74-pin port 0 (write, and read for
+twiddle) and 34-pin port 1 (read) face the gaps beside them, and the
+four-pin group (``addr1[3:1]``, ``csb1``) faces the die edge. Each group
+turns port 0 towards the middle column and port 1 towards the die edge:
+east for the reference banks and twiddle, west for the feedback banks. The
+end gaps then carry a read port only. eq_coef stays upright, port 0
+facing the central channel, eight rows (21.76 um) above the core edge. Those
+rows hold the tie cells and the clock buffer of its deselected port 1, so
+none of their wires runs round the macro.
 
-The south gaps come from the crossing table below, and the last gap takes
-the rest of the row. The north banks stand over their south partners and
-twiddle 50 um east of ref_bank1, so the rest of the middle column is the
-bay east of twiddle, which brings the AXI pins down.
+=========  =============================  ===========  =============================
+Row        Macros, west to east           Orientation  Port 0 faces
+=========  =============================  ===========  =============================
+North      ref_bank0, ref_bank1, twiddle  R90          east
+North      fb_bank0, fb_bank1             MXR90        west
+South      ref_bank2, ref_bank3           MYR90        east
+South      eq_coef                        MX           north (central channel)
+South      fb_bank2, fb_bank3             R270         west
+=========  =============================  ===========  =============================
+
+Lower-left corners lie on a 0.92 by 0.68 um grid (met2 and met4 in x, met1
+and met3 in y).
+
+Until run F4a every bank faced port 0 east. The 32 um gap between fb_bank3
+and the core edge then held the wires of its port 0, and fb_bank3's own
+nets left 2,325 overflow units after the tree, most of them over the macro.
+A bank's ``dout0`` drives nothing, so port 0 has 42 live wires and port 1
+35 (design review FR10). Each south gap is sized for the live wires that
+face it (35, 77, 55, 75, 77 and 35 from west to east, the 24 south pins
+included) at 1.96 wires a micron plus a supply pair, and the rest of the
+row is shared out evenly. That gives 40, 63, 50, 60, 63 and 40 um at the
+44% outline, scaled together to fill the row. The north banks stand over
+their south partners and twiddle 63 um (scaled) east of ref_bank1, for the
+77 wires of that gap. The rest of the middle column is the bay east of
+twiddle, which brings the AXI pins down and faces port 0 of twiddle and
+fb_bank0. Turning fb_bank0 back east, towards the feedback crossbar, left
+5,782 overflow after the tree against 2,586 (runs M20 and J2).
 
 The floorplan check asks of each gap 6.4 um for a met4 supply pair and 1 um
 for every 1.96 wires of the macro edges and ports that face it (90% of half
@@ -504,7 +538,8 @@ of the sum of its met3 tracks (0.68 um pitch) and a third of its met1 tracks
 (0.34 um pitch), since the cells take the rest of met1. For 318.5 um this is
 0.9 x (468 + 312) = 702 tracks.
 
-Run F2, placement (``make flow-budget``, on ``3_2_place_iop.odb``):
+Run F2, placement at the 44% outline (``make flow-budget``, on
+``3_2_place_iop.odb``):
 
 =======  =================  ==========  =====  ======  ====
 Row      Gap or cut         Width (um)  Wires  Tracks  Use

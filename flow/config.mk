@@ -1,6 +1,8 @@
 export PLATFORM = sky130hd
 export DESIGN_NAME = aligner
-export NUM_CORES = 8
+# Placement and the tree run on four threads and routing on eight (flow/flow.mk),
+# so that every stage repeats exactly.
+export NUM_CORES = 4
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PDK_ROOT ?= /opt/pdk
@@ -55,11 +57,14 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_ROOT)/flow/synth_canonicalize.tcl
 
 # FLOORPLAN
 
-# From flow/outline.tcl on the synthesis of commit 81d4e2a with the speed
-# mapping: 558,941 um2 of cells after scan replacement and 3% of spares on
-# top fill 44.0% of the core outside the macros, on a 2:1 die.
-export DIE_AREA ?= 0 0 2622.00 1311.04
-export CORE_AREA ?= 16.56 16.32 2605.44 1294.72
+# flow/outline.tcl sized the frozen outline, 2622.00 x 1311.04 um, for 44.0%
+# of the core outside the macros (558,941 um2 of cells after scan
+# replacement and 3% of spares). Every floorplan overflowed its global
+# route there after the tree (39,020 in run J0), so the die grows by 20% in
+# area at 2:1, the smallest of the steps tried (10%, 15%, 20%) that came
+# near a clean route (runs J1, J15, J2).
+export DIE_AREA ?= 0 0 2872.24 1436.16
+export CORE_AREA ?= 16.56 16.32 2855.68 1419.84
 
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/macros.tcl
@@ -114,19 +119,14 @@ export USE_FILL = 1
 # (flow/flow.mk, flow-views).
 override export KLAYOUT_TECH_FILE = $(MACRO_VIEWS)/sky130hd.lyt
 
-# The placed database of run A1 leaves global-route overflow (most of it
-# over the macros), and the first full pass goes on to GDS with it: global
-# route keeps its result, and detailed routing stops after its first pass
-# (in run A1 it left 110,372 violations at 80% of that pass, and each later
-# pass would take about as long) so that the pass ends within the session.
-export DETAILED_ROUTE_END_ITERATION ?= 1
-# Repair on the global route moved cells up to 422 um in legalization, and
-# the incremental route after it ran single-threaded for over 25 minutes
-# without an end in run A1; timing is repaired after the tree instead, and
-# the global route is the project's own step (flow/global_route.tcl).
+# The global route after the tree still overflows on the grown outline
+# (1,138 in run J2 with 100 passes), so detailed routing starts from it. The
+# incremental route after repair does not end under overflow (runs A1 and
+# R2, over 25 minutes on one thread), so timing is repaired after the tree
+# and by the ECO stage on the routed database, and antennas after detailed
+# routing, which reroutes on eight threads. Detailed routing stops after 20
+# passes, so that the stage ends within a session.
+export DETAILED_ROUTE_END_ITERATION ?= 20
 export SKIP_INCREMENTAL_REPAIR = 1
-# Antenna repair, after the global route and after detailed routing, reroutes
-# on one thread for longer than the pass allows under the overflow; the
-# first pass counts the antennas at sign-off instead (run A1).
 export ANTENNA_REPAIR = 0
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2

@@ -24,12 +24,17 @@ proc fence_boxes {} {
   set fences {}
 
   # Read capture flops stand in a strip of the channel that faces their read
-  # port: port 1 on the west edge of every bank and of twiddle, port 0 on the
-  # east edge of twiddle and the north edge of eq_coef.
+  # port: port 1 on the die-edge side of every bank and on the west edge of
+  # twiddle, port 0 on the east edge of twiddle and the north edge of eq_coef.
   foreach bank {ref_bank0 ref_bank1 ref_bank2 ref_bank3 fb_bank0 fb_bank1 fb_bank2 fb_bank3 twiddle} {
     lassign [macro_box $bank] west bottom east top
-    lappend fences ${bank}_read1 [list [expr {max($core_left + 1, $west - 24)}] [expr {$bottom + 20}] [expr {$west - 6}] [expr {$top - 20}]] \
-      [list $bank/dout1]
+    set pin [[[$block findInst $bank/macro] findITerm {dout1[0]}] getBBox]
+    if {[$pin xMin] < round(($west + $east) / 2 * $um)} {
+      set strip [list [expr {max($core_left + 1, $west - 24)}] [expr {$bottom + 20}] [expr {$west - 6}] [expr {$top - 20}]]
+    } else {
+      set strip [list [expr {$east + 6}] [expr {$bottom + 20}] [expr {min($core_right - 1, $east + 24)}] [expr {$top - 20}]]
+    }
+    lappend fences ${bank}_read1 $strip [list $bank/dout1]
   }
   lassign [macro_box twiddle] west bottom east top
   lappend fences twiddle_read0 [list [expr {$east + 6}] [expr {$bottom + 20}] [expr {$east + 24}] [expr {$top - 20}]] {twiddle/dout0}
@@ -95,6 +100,26 @@ proc snap_fences {} {
       error "fence $fence: no movable cell under $prefixes"
     }
     set cells [dict get $members $fence]
+
+    # Timing-driven placement buffers a read net where the flop first stood,
+    # and the buffer carries another unit's name. Left behind, it took a
+    # dout1 net of fb_bank3 845 um away and back (placement of run H0), so
+    # the buffers between a read capture flop and its macro pin join it.
+    if {[string match *_read? $fence]} {
+      set chain {}
+      foreach inst $cells {
+        set term [$inst findITerm D]
+        while {$term ne "NULL" && [$term getNet] ne "NULL"} {
+          set driver [[$term getNet] getFirstOutput]
+          if {$driver eq "NULL"} break
+          set source [$driver getInst]
+          if {[$source isFixed] || ![string match {*__buf_*} [[$source getMaster] getName]]} break
+          lappend chain $source
+          set term [$source findITerm A]
+        }
+      }
+      set cells [concat $cells [lsort -unique $chain]]
+    }
     set xs [lsort -integer [lmap inst $cells {lindex [$inst getLocation] 0}]]
     set ys [lsort -integer [lmap inst $cells {lindex [$inst getLocation] 1}]]
     set low [expr {int(0.02 * [llength $cells])}]

@@ -10,9 +10,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(FLOW_DIR)/route_pre.tcl
 
+# With 100 passes against the rip-up of overflowing nets the route of run J2
+# left 1,138 overflow, against 2,586 with the flow's 30.
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
-  -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+  -congestion_iterations 100 -congestion_report_iter_step 10 -allow_congestion -verbose
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing

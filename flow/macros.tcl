@@ -30,17 +30,23 @@ set bank_height [expr {[$bank getWidth] / $um}]
 # SOUTH ROW
 
 # Columns from west to east: the reference banks, eq_coef under twiddle, the
-# feedback banks. Gap widths come from the crossing table of the
-# specification (scripts/floorplan_budget.tcl) and are scaled together to
-# fill the row, which leaves them as listed at the frozen outline. MYR90
-# puts port 0 on the east edge, port 1 on the west edge and the four-pin
-# group (addr1[3:1], csb1) on the south edge.
+# feedback banks. Each group turns its banks' port 0 (74 pins) towards the
+# middle column and port 1 (34 pins) towards the die edge, so that the end
+# gaps face a read port only. In run F4a every bank's port 0 faced
+# east. Each gap is sized for the live wires that face it (a bank's dout0
+# drives nothing): 35, 77, 55, 75, 77 and 35 from west to east, the 24
+# south pins included, at 1.96 wires a micron plus a supply pair, with the
+# rest of the row shared out evenly. The gaps are scaled together to fill
+# the row.
 set coef [[$block findInst eq_coef/macro] getMaster]
-set row_gaps {28 90 40 42 86 29.78}
+set row_gaps {40 63 50 60 63 40}
 set free [expr {[$core dx] / $um - 4 * $bank_width - [$coef getWidth] / $um}]
 set scale [expr {$free / [tcl::mathop::+ {*}$row_gaps]}]
+
+# MYR90 faces port 0 east and R270 west, both with the four-pin group
+# (addr1[3:1], csb1) on the south edge.
 set x $core_left
-foreach name {ref_bank2 ref_bank3 eq_coef fb_bank2 fb_bank3} gap [lrange $row_gaps 0 end-1] {
+foreach name {ref_bank2 ref_bank3 eq_coef fb_bank2 fb_bank3} gap [lrange $row_gaps 0 end-1] orientation {MYR90 MYR90 MX R270 R270} {
   set x [expr {$x + $gap * $scale}]
   if {$name eq "eq_coef"} {
     # MX faces port 0 north into the central channel. Port 1's south edge
@@ -48,28 +54,30 @@ foreach name {ref_bank2 ref_bank3 eq_coef fb_bank2 fb_bank3} gap [lrange $row_ga
     # its unused pins, so that none of their wires runs round the macro.
     place_on_grid eq_coef/macro $x [expr {$core_bottom + 8 * 2.72}] MX
   } else {
-    place_on_grid $name/macro $x $core_bottom MYR90
+    place_on_grid $name/macro $x $core_bottom $orientation
   }
   set x [east_edge $name]
 }
 
 # NORTH ROW
 
-# R90 mirrors the south row, with the four-pin group on the north edge. The
-# reference banks stand over their south partners, and twiddle 50 um east of
-# ref_bank1. The feedback banks keep the south row's east gap, and the gap
-# between them is 110 um for the feedback pins beside the banks' wires
-# (design review FR2). The rest of the row is the bay east of twiddle,
-# which carries the AXI pins and holds the fit unit.
+# R90 faces port 0 east and MXR90 west, both with the four-pin group on the
+# north edge. The reference banks stand over their south partners, and
+# twiddle 63 um east of ref_bank1 for the 77 wires of that gap. The feedback
+# banks keep the south row's east gap, and the gap between them is 110 um
+# for the feedback pins beside the banks' wires (design review FR2). The
+# rest of the row is the bay east of twiddle, which carries the AXI pins and
+# faces port 0 of twiddle and fb_bank0. Turning fb_bank0 back east, towards
+# the feedback crossbar, overflowed more (run M20).
 set y [expr {$core_top - $bank_height}]
 foreach {name partner} {ref_bank0 ref_bank2 ref_bank1 ref_bank3} {
   set location [[$block findInst $partner/macro] getLocation]
   place_on_grid $name/macro [expr {[lindex $location 0] / $um}] $y R90
 }
-place_on_grid twiddle/macro [expr {[east_edge ref_bank1] + 50 * $scale}] $y R90
+place_on_grid twiddle/macro [expr {[east_edge ref_bank1] + 63 * $scale}] $y R90
 set x [expr {[$core xMax] / $um - [lindex $row_gaps end] * $scale - $bank_width}]
-place_on_grid fb_bank1/macro $x $y R90
-place_on_grid fb_bank0/macro [expr {$x - 110 * $scale - $bank_width}] $y R90
+place_on_grid fb_bank1/macro $x $y MXR90
+place_on_grid fb_bank0/macro [expr {$x - 110 * $scale - $bank_width}] $y MXR90
 
 foreach row {{ref_bank2 ref_bank3 eq_coef fb_bank2 fb_bank3} {ref_bank0 ref_bank1 twiddle fb_bank0 fb_bank1}} {
   set west $core_left

@@ -238,3 +238,63 @@ Standard-cell area is from synthesis, before scan replacement.
      - not routed
      - 51,265, 0.509 mm2
      - this table: 14 of 14 bench runs, 13,638 pair cycles, coverage 99.29% and 97.16%, mutants 30 of 30 and 18 of 20
+   * - J0
+     - J2's scripts at the 44% outline (2622.00 x 1311.04 um)
+     - clock tree, global route
+     - -0.004 after the tree (J2 scripts)
+     - -1,940 at the global route
+     - -0.51 at the global route
+     - 25,601 trial, 39,020 after the tree
+     - not routed
+     - 51,265, 0.509 mm2
+     - ``j2-grown-outline.rst``
+   * - K0
+     - J0 with every gap but the bay held to 25% density
+     - detailed placement, trial route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 25,275 trial
+     - not routed
+     - 51,265, 0.509 mm2
+     - ``j2-grown-outline.rst``
+   * - J1
+     - J2's scripts, die grown 10% (2752.64 x 1376.32 um)
+     - clock tree, global route
+     - not recorded
+     - -1,909 at the global route
+     - -4.41 at the global route
+     - 8,329 trial, 14,936 after the tree
+     - not routed
+     - 51,265, 0.509 mm2
+     - ``j2-grown-outline.rst``
+   * - J15
+     - J2's scripts, die grown 15% (2812.44 x 1406.24 um)
+     - clock tree, global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 12,728 after the tree
+     - not routed
+     - 51,265, 0.509 mm2
+     - ``j2-grown-outline.rst``
+   * - J2
+     - feedback banks turned, gaps from live wires, read buffers fenced, die grown 20% (2872.24 x 1436.16 um)
+     - clock tree, global route
+     - -0.004 after the tree, -13.79 at the global route
+     - -678 at the global route
+     - -1.55 at the global route
+     - 704 trial, 2,586 after the tree (1,138 with 100 passes)
+     - not routed
+     - 51,265, 0.509 mm2
+     - ``j2-grown-outline.rst``
+   * - M15, M20
+     - J15 and J2 with fb_bank0 turned back east
+     - clock tree, global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 12,086 and 5,782 after the tree
+     - not routed
+     - 51,265, 0.509 mm2
+     - ``j2-grown-outline.rst``

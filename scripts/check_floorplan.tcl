@@ -68,8 +68,12 @@ set core [$block getCoreArea]
 set free_area [expr {[microns [$core dx]] * [microns [$core dy]] - $macro_area}]
 set counted [expr {$spares ? $cell_area : 1.03 * $cell_area}]
 set utilization [expr {100 * $counted / $free_area}]
-verdict [expr {abs($utilization - 44) <= 1}] utilization [format "%.1f%% (44 +- 1) from %.0f um2 of cells%s over %.0f um2" \
-  $utilization $cell_area [expr {$spares ? " with $spares spares" : " and 3% for spares"}] $free_area]
+
+# The outline grown by 20% in area from the 44% outline of the requirements
+# plans 29.0% (specification, Sizes); the 44% is a listed miss.
+set planned 29.0
+verdict [expr {abs($utilization - $planned) <= 1}] utilization [format "%.1f%% (%.1f +- 1, requirement 44) from %.0f um2 of cells%s over %.0f um2" \
+  $utilization $planned $cell_area [expr {$spares ? " with $spares spares" : " and 3% for spares"}] $free_area]
 
 # MACROS
 
@@ -78,10 +82,11 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 
 # Planned rows, west to east, with orientations that face each bank's port 0
-# east and its four-pin group (addr1[3:1], csb1) to the die edge. eq_coef
-# stands under twiddle, eight rows above the core edge.
-set north {ref_bank0 R90 ref_bank1 R90 twiddle R90 fb_bank0 R90 fb_bank1 R90}
-set south {ref_bank2 MYR90 ref_bank3 MYR90 eq_coef MX fb_bank2 MYR90 fb_bank3 MYR90}
+# to the middle column (east for the reference banks and twiddle, west for
+# the feedback banks) and its four-pin group (addr1[3:1], csb1) to the die
+# edge. eq_coef stands under twiddle, eight rows above the core edge.
+set north {ref_bank0 R90 ref_bank1 R90 twiddle R90 fb_bank0 MXR90 fb_bank1 MXR90}
+set south {ref_bank2 MYR90 ref_bank3 MYR90 eq_coef MX fb_bank2 R270 fb_bank3 R270}
 foreach {row plan} [list north $north south $south] {
   set last_east [$core xMin]
   set gaps {}
@@ -125,8 +130,8 @@ foreach {row plan} [list north $north south $south] {
       }
     } else {
       set four_pin [[$inst findITerm csb1] getBBox]
-      if {[$port0 xMin] < $centre_x} {
-        lappend problems "port 0 does not face east"
+      if {[string match fb_* $name] != ([$port0 xMin] < $centre_x)} {
+        lappend problems "port 0 does not face the middle column"
       }
       if {($row eq "north") != ([$four_pin yMin] > $centre_y)} {
         lappend problems "four-pin group does not face the die edge"

@@ -121,7 +121,12 @@ set plan [list \
 ]
 foreach bank {ref_bank0 ref_bank1 ref_bank2 ref_bank3 fb_bank0 fb_bank1 fb_bank2 fb_bank3} {
   lassign [macro_box $bank] x0 y0 x1 y1
-  lappend plan $bank/dout1 [list [expr {$x0 - 17}] [expr {($y0 + $y1) / 2}]]
+  set pin [[[$block findInst $bank/macro] findITerm {dout1[0]}] getBBox]
+  if {[$pin xMin] < round(($x0 + $x1) / 2 * $um)} {
+    lappend plan $bank/dout1 [list [expr {$x0 - 17}] [expr {($y0 + $y1) / 2}]]
+  } else {
+    lappend plan $bank/dout1 [list [expr {$x1 + 17}] [expr {($y0 + $y1) / 2}]]
+  }
 }
 
 proc planned_point {inst_name} {
