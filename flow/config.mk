@@ -1,7 +1,7 @@
 export PLATFORM = sky130hd
 export DESIGN_NAME = aligner
-# Placement and the tree run on four threads and routing on eight (flow/flow.mk),
-# so that every stage repeats exactly.
+# Placement and the tree run on four threads and routing on seven
+# (flow/flow.mk), as in runs J2 and A2S, so that every stage repeats exactly.
 export NUM_CORES = 4
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -120,13 +120,13 @@ export USE_FILL = 1
 override export KLAYOUT_TECH_FILE = $(MACRO_VIEWS)/sky130hd.lyt
 
 # The global route after the tree still overflows on the grown outline
-# (1,138 in run J2 with 100 passes), so detailed routing starts from it. The
-# incremental route after repair does not end under overflow (runs A1 and
-# R2, over 25 minutes on one thread), so timing is repaired after the tree
-# and by the ECO stage on the routed database, and antennas after detailed
-# routing, which reroutes on eight threads. Detailed routing stops after 20
-# passes, so that the stage ends within a session.
-export DETAILED_ROUTE_END_ITERATION ?= 20
+# (1,963 in run A2), so detailed routing starts from it. The incremental
+# route after repair does not end under overflow (runs A1 and R2, over 25
+# minutes on one thread), so timing is repaired after the tree only.
+# Detailed routing left 64,446 violations after three passes of 13 minutes
+# in run A2, and run A2S stops it after five (21,394), with no antenna
+# repair after it, so that the stage ends within a session.
+export DETAILED_ROUTE_END_ITERATION ?= 4
 export SKIP_INCREMENTAL_REPAIR = 1
 export ANTENNA_REPAIR = 0
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

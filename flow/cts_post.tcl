@@ -247,6 +247,10 @@ dict for {macro figures} $macro_figures {
   }
 }
 detailed_placement
+
+# A swapped master comes with new supply pins, which no rule has tied yet:
+# run A2S signed off 172 of them on no net.
+global_connect
 estimate_parasitics -placement
 puts "After the trim:"
 report_window $macro_figures $macro_pins

@@ -49,11 +49,11 @@ flow-cts: flow-views
 # The global route is the project's own step (flow/global_route.tcl); the
 # flow then routes in detail from its database.
 flow-route: flow-views
-	$(ORFS) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
-	$(ORFS) NUM_CORES=8 route
+	$(ORFS) NUM_CORES=7 run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(ORFS) NUM_CORES=7 route
 
 flow-finish: flow-views
-	$(ORFS) NUM_CORES=8 finish
+	$(ORFS) NUM_CORES=7 finish
 
 # TRIAL ROUTE AND PICTURE
 

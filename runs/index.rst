@@ -298,3 +298,33 @@ Standard-cell area is from synthesis, before scan replacement.
      - not routed
      - 51,265, 0.509 mm2
      - ``j2-grown-outline.rst``
+   * - C2
+     - J2's placement, tree built with ``-balance_levels`` added to the flow's tree arguments
+     - clock tree
+     - -0.004 after the tree
+     - not recorded
+     - met after 303 hold buffers
+     - not routed
+     - not routed
+     - 51,265, 0.509 mm2
+     - ``j2-grown-outline.rst``: same tree as J2 (mean insertions 5.587 and 5.620 ns at ss), so not kept
+   * - A2
+     - J2's database (commit 79eb409 scripts), global route with 100 passes, detailed routing of 20 passes
+     - detailed routing (stopped after its third pass)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1,963 (the router stopped adding passes at 70, GRT-0230)
+     - 100,236, 69,099 and 64,446 router violations after passes 0 to 2
+     - 51,265, 0.509 mm2
+     - ``j2-grown-outline.rst``
+   * - A2S
+     - A2's global route, five detailed-routing passes on seven threads, no antenna repair after them, finish (commit 79eb409 scripts, route settings on the command line)
+     - GDS, whole sign-off
+     - -19.70 at ss (sign-off)
+     - -760.3 at ss (sign-off)
+     - -1.255 at ss, -0.427 at ff (sign-off)
+     - 1,963
+     - 21,394 router violations; sign-off routing 4 of 21 items
+     - 61,347 standard cells, 686,023 um2 besides the spares (spare check)
+     - ``j2-grown-outline.rst``, ``signoff.csv``

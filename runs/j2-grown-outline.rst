@@ -54,13 +54,60 @@ buffers lined up along twiddle's east edge and their nets crossed twiddle.
 No outline routes cleanly with these scripts. 44% misses by far (J0 39,020
 after the tree, against 12,312 for run A1's floorplan), and the trend of J1
 to J2 put the smallest grown step near 20%. We took J2 (2872.24 x 1436.16
-um, 29.0% utilization) to detailed routing as run A2, with 100 router
-passes, and left the last overflow to detailed routing. The die-area goal
+um, 29.0% utilization) to detailed routing, with 100 router passes, and
+left the last overflow to detailed routing (below). The die-area goal
 and the zero-overflow bar of the global route stay open.
+
+A2 and A2S: routing and sign-off
+--------------------------------
+
+Run A2 took J2's database (copied into the base variant) through the
+project's global route with 100 passes, on eight threads: 1,963 overflow,
+the router stopping its passes at 70::
+
+   [WARNING GRT-0230] Congestion iterations cannot increase overflow, reached the maximum number of times the total overflow can be increased.
+   Total          1619894        673235           41.56%             4 /  5 / 1963
+
+Detailed routing, set to 20 passes, left 100,236, 69,099 and 64,446
+violations after passes 0 to 2, about 13 minutes each, and was stopped.
+Run A2S routed the same global route on seven threads with five passes and
+no antenna repair after them (``DETAILED_ROUTE_END_ITERATION=4``,
+``SKIP_ANTENNA_REPAIR_POST_DRT=1``), and the flow's finish wrote the GDS::
+
+   [INFO DRT-0199]   Number of violations = 21394.
+   Short                0  10684     12   3779      0    721    185
+
+14,201 of the 16,025 markers in the router's report lie outside the
+macros, and 8,854 of them in one 400 um square (x 1400 to 1600 um, y 600 to
+1000 um) where the control box, the bay's mouth and the fit unit meet. That
+square, not the macro crossings, is the next cause to work on.
+
+The whole sign-off ran on A2S (``signoff run signoff/aligner.toml -D
+variant=a2s --record``, figures in ``runs/signoff.csv``), and the own checks
+on its database: floorplan, spares (reset spares near 554 of 585 register
+cells, 94.7%), scan shift (nine chains) and the four-state check pass; the
+clock check fails. The B1 rehearsal on A2S finds every tap and lacks one
+buffer of 20 near the register file (A1: 22 buffers and 11 four-input
+gates).
+
+=========================  ===========================  ==========================
+Figure                     Run A1 (first floorplan)     Run A2S (grown outline)
+=========================  ===========================  ==========================
+Global route overflow      12,312                       1,963
+Router violations          122,334 after two passes     21,394 after five passes
+Setup at ss                -13.64 ns                    -19.70 ns
+Hold at ss / ff            -1.23 / -0.49 ns             -1.255 / -0.427 ns
+Antenna nets               1,548                        1,864
+clk skew, routed, ss       1,854 ps                     1,388 ps
+B1 spares missing          33                           1
+=========================  ===========================  ==========================
 
 After the tree J2 had setup -0.004 ns on placement estimates, hold met with
 the 0.1 ns margin after 303 hold buffers, and mean insertions of 5.587 ns
 (``clk``) and 5.620 ns (``axi_clk``) at ss.
+
+C2 built J2's tree again with ``-balance_levels``: the same tree (same mean
+insertions, same 303 hold buffers), so it was not kept.
 
 Not done: the H runs were stopped after placement once the live-wire count
 was known, and N20 was stopped after the tree, so neither has a route after

@@ -2,10 +2,14 @@ include = "signoff/aligner.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
+# The flow variant to judge (-D variant=NAME); make builds base.
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/sky130hd/aligner/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/aligner/base/6_final.odb"
-gds = "build/flow/results/sky130hd/aligner/base/6_final.gds"
+synth = "build/flow/results/sky130hd/aligner/$variant/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/aligner/$variant/6_final.odb"
+gds = "build/flow/results/sky130hd/aligner/$variant/6_final.gds"
 
 # MACROS
 

@@ -11,9 +11,10 @@ synchronous AXI4-Lite clock.
 
 ![Stepping A0, routed](runs/layout.png)
 
-The picture is the GDS of run A1 (the first floorplan), drawn by
-`make layout-picture` with met3, met4, the n-wells and the cell outlines.
-No later floorplan has been routed yet.
+The picture is the GDS of run A2S (the outline grown by 20%, feedback banks
+turned to face the middle column), drawn by `make layout-picture` with
+met3, met4, the n-wells and the cell outlines. Its detailed route is not
+finished (below).
 
 ## Targets and results
 
@@ -24,25 +25,26 @@ No later floorplan has been routed yet.
 | Line and branch coverage | 90% each | 99.29% and 97.16% | CI run C5, dedac0b |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | CI run C5, dedac0b |
 | Cells | about 38,000 estimated, about 42,000 placed | 51,265 standard cells after synthesis (0.509 mm2); 62,068 placed cells without the taps (scan, spares and buffers included) | runs F2 (synthesis) and F1b (placement), 7444c4f |
-| Utilization at floorplan, plan's definition | 44% | 44.0% (558,981 um2 of cells after scan replacement and 3% for spares over 1,308,673 um2) | run F2, floorplan check, 7444c4f |
-| Die area and aspect | at most 3,440,000 um2, 1.98 to 2.02 | 3,437,482 um2, 2.00 (2622.00 by 1311.04 um) | run F2 |
-| Macro area | at least 2,000,000 um2 | 2,000,951 um2 | run F2 |
-| Global route on met1 to met4 | no overflow | after the tree: 50,562 on the new floorplan (F4a), 22,693 (F1b), 12,312 on the first floorplan (A1) | runs F4a (dedac0b), F1b, A1 |
-| Setup and hold, extracted parasitics, both modes | no violation | A1 sign-off: setup -13.64 ns at ss, hold -1.23 ns at ss and -0.49 ns at ff; F1b at global route: setup -14.94 ns, hold -1.33 ns | runs A1, F1b |
-| SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | A1 routed: 7 of 10 at ss, 9 of 10 at ff | run A1, `make clock-check` |
-| clk and axi_clk mean insertion | within 50 ps | after the tree and its repair, 130 ps apart at ss and 61 ps at ff with three AXI delay cells (788 ps with one in F1b) | run F3 tree report |
-| Power | none set | 129.8 mW on the bench workload | run A1 sign-off |
-| Detailed route, antennas, DRC, LVS | clean | A1: 122,334 router violations after two passes, 1,548 antenna nets, DRC and LVS fail; not rerun | run A1 sign-off |
-| Static IR drop | 3% per rail | not measured; estimate 0.9% to 2.9% per strap from the grid's geometry (specification, Power grid) | run A1 sign-off could not count it |
-| Equivalence | proved | final against synthesized netlist proved (A1); RTL against netlist passes on the new synthesis | run A1; rtl check on the synthesis of 3e8a00e |
-| Scan chains | every flop in a chain | 9 chains, 7,817 scan flops, stitched on the final places; shift simulation passes on A1's netlist | run F2 placement check; run A1 |
-| Spares | 3% of the cell area, one within 100 um of every cell | 3,447 cells in 129 clusters, 4.72% at placement, clusters by the fit unit and register file doubled | run F2 |
-| Crossings, structure, four-state reset | pass | pass on run A1's database after the entry and allow changes (`signoff run --only crossings`, `--only structure`, `make final-xcheck`) | run A1 database, cf8f41c |
+| Utilization at floorplan, plan's definition | 44% starting utilization | 29.0% on the outline grown by 20% (558,981 um2 of cells after scan replacement and 3% for spares over 1,983,810 um2); 44.0% on the frozen outline did not route | run J2, floorplan check, 79eb409 |
+| Die area and aspect | at most 3,440,000 um2, 1.98 to 2.02 | 4,124,996 um2, 2.00 (2872.24 by 1436.16 um), a listed miss | run J2, 79eb409 |
+| Macro area | at least 2,000,000 um2 | 2,000,951 um2 | run J2 |
+| Global route on met1 to met4 | no overflow | after the tree: 1,963 on the grown outline with 100 passes (A2), 2,586 with 30 (J2); at the 44% outline 39,020 (J0) and 12,312 on the first floorplan (A1) | runs A2, J2, J0 (79eb409), A1 |
+| Setup and hold, extracted parasitics, both modes | no violation | A2S sign-off: setup -19.70 ns at ss (448 endpoints) and -2.52 ns at tt, hold -1.255 ns at ss and -0.427 ns at ff; no repair ran on the route | run A2S, 79eb409 |
+| SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | A2S routed: 8 of 10 at ss, 0 of 10 at ff | run A2S, `make clock-check` |
+| clk and axi_clk mean insertion | within 50 ps | after the tree 33 ps apart at ss and 8 ps at ff (J2); on the routed database 2,015 ps at ss and 659 ps at ff (A2S) | runs J2 and A2S, `make clock-check` |
+| Power | none set | see `runs/signoff.csv` (bench workload) | run A2S sign-off |
+| Detailed route, antennas, DRC, LVS | clean | A2S: 21,394 router violations after five passes, 1,864 antenna nets, LVS 316 shorts, DRC fails | run A2S sign-off |
+| Static IR drop | 3% per rail | not measured; estimate 0.9% to 2.9% per strap from the grid's geometry (specification, Power grid) | run A2S sign-off could not count it (172 supply pins on no net) |
+| Equivalence | proved | final against synthesized netlist and RTL against netlist both pass | run A2S sign-off (equiv, rtl) |
+| Scan chains | every flop in a chain | 9 chains, 7,903 scan flops, stitched on the final places; shift simulation passes on the final netlist | run A2S, `make scan-shift` |
+| Spares | 3% of the cell area, one within 100 um of every cell | 3,074 cells in 164 clusters, 3.75% on the final database, every cell within 76.8 um of one; reset spares near 94.7% of the register file | run A2S, `make spare-check` |
+| Crossings, structure, four-state reset | pass | pass | run A2S sign-off, `make final-xcheck` |
 
 Runs are listed in `runs/index.rst`, with a record of each run that
-decided something: `runs/a1-first-full-pass.rst` (the first full pass and
-its sign-off, `runs/signoff.csv`) and `runs/f1-data-flow-floorplan.rst`
-(the redesigned floorplan).
+decided something: `runs/a1-first-full-pass.rst` (the first full pass),
+`runs/f1-data-flow-floorplan.rst` (the floorplan redesigned from the data
+flow) and `runs/j2-grown-outline.rst` (the turned banks, the grown outline
+and the routed run A2S, whose sign-off figures are in `runs/signoff.csv`).
 
 ## Status
 
@@ -50,34 +52,40 @@ Neither stepping is signed off. Only `SIGNOFF PASS` from the installed
 `signoff` command signs a level off; no check of the project stands in for
 one of its checks, and no row of `signoff/pending` has a 'tool:' reason.
 
-Stepping A0. The RTL is frozen (below). Run A1 took it through scan, spares,
-the clock trees and routing to GDS and ran the whole sign-off:
-`SIGNOFF FAIL`, 17 checks passed and 12 failed, almost all behind the
-global route's overflow. The floorplan has since been redesigned from the
-data flow (twiddle over eq_coef between the two bank groups, a bay for the
-AXI pins and the fit unit, unit fences, gaps from a crossing table) and
-reviewed (`doc/design_review.rst`, FR1 to FR9). None of its runs (F1 to F4)
-has yet routed without overflow, so no new detailed route, GDS or sign-off
-run exists, and every miss stands in `signoff/pending` with its figure.
-Runs F2 to F3b were broken by the fit unit's fence (290,302 overflow in
-F3b), which placements F4a to F4c found and which is now taken off.
+Stepping A0. The RTL is frozen (below). No floorplan at the 44% outline of
+the requirements routed globally after the clock tree (A1 12,312 overflow,
+F1b 22,693, F4a 50,562, J0 39,020), so the die was grown by 20% at 2:1
+(2872.24 by 1436.16 um, 29.0% utilization), the smallest of the steps tried
+that came near a clean route. This misses the die-area goal, which stands
+in `signoff/pending`. On that outline run A2S routed to GDS with 1,963
+overflow left in the global route and 21,394 violations after five passes
+of detailed routing, and the whole sign-off ran on it. Structure,
+crossings, equivalence, the RTL comparison, the bench, gate simulation,
+coverage, mutants, placement, macros and the SDC pass; routing, DRC, LVS,
+antennas, slack, slew, clocks, grid and IR drop fail, each in
+`signoff/pending` with its figure. The own floorplan, spare, scan-shift and
+four-state checks pass on A2S; the clock check fails.
 
 Stepping B1. The change is written as patches and an ECO script on A0's
-routed database (`eco/`). Its rehearsal on run A1 finds every tap from names
-that survive the flow and stops on a shortfall of spares near the fit unit
-and the register file; A0 now registers the zero-denominator test and
-doubles the spare clusters there, and the rehearsal waits for a routed
-database of the new floorplan. `signoff/aligner_b1.toml` is written and
-validated; B1 has no sign-off run yet.
+routed database (`eco/`). Its rehearsal on run A2S finds every tap from
+names that survive the flow and stops on one buffer of 20 near the register
+file with no free spare in reach (run A1 lacked 33 cells).
+`signoff/aligner_b1.toml` is written and validated; B1 has no sign-off run
+yet, and release 1.0 is not made.
 
 Open (each in `signoff/pending` or `doc/design_review.rst`):
 
-- global route without overflow on the 44% outline (runs A1, F1 to F4a),
-  and behind it routing, DRC, LVS, antennas, slack, slew, clock slew and
-  port skew, grid and IR drop
-- the clock trees: 5.0 to 5.6 ns mean insertion at ss and about 1 ns of
-  skew, against the own check's 360 ps (FR6)
-- the B1 rehearsal and sign-off, and release 1.0
+- a global route without overflow (1,963 left over fb_bank0 and fb_bank1),
+  and the detailed route: most of its violations lie in one square where
+  the control box, the bay's mouth and the fit unit meet
+- the die-area goal (grown outline) and the 44% starting utilization
+- repair on the route: setup, hold, slew and capacitance, antennas
+- the clock trees: 5.6 ns mean insertion at ss after the tree and 7.8 ns on
+  the routed database, 1,388 ps of skew, SRAM clock windows at ff (FR6)
+- 172 supply pins of swapped clock delay cells on no net (fixed in
+  `flow/cts_post.tcl` for the next run, not yet rerun)
+- the B1 rehearsal's last buffer, B1 sign-off, hand-off for both steppings
+  and release 1.0
 - W1: the phase unwrap slips a turn on full-band noise above 1.5 samples of
   delay (2 of 160 blocks up to 1.5 samples, 72 of 80 at 32 samples); W5: two
   clock-gate mutants only an own check catches
@@ -87,9 +95,10 @@ Open (each in `signoff/pending` or `doc/design_review.rst`):
 The RTL was frozen at commit 81d4e2a. Its synthesis had 50,951 standard
 cells and the ten macros, 508,358 um2 of standard cells, and 558,040 um2
 after scan replacement; at 44% of the core outside the macros this gives
-the outline that `flow/config.mk` fixes: a die of 2622.00 by 1311.04 um
-(3.4375 mm2), core 16.56 16.32 2605.44 1294.72 um, which
-`flow/outline.tcl` computes. The plan's estimate of about 38,000 cells is
+a die of 2622.00 by 1311.04 um (3.4375 mm2), which `flow/outline.tcl`
+computes. `flow/config.mk` now fixes the die grown by 20% (2872.24 by
+1436.16 um, core 16.56 16.32 2855.68 1419.84 um), since the 44% outline did
+not route (runs A1, F1b, F4a, J0). The plan's estimate of about 38,000 cells is
 corrected to the measured 51,265 (run F2), which is within the limits'
 76,000.
 
@@ -141,7 +150,10 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the sky130A kit in
 | `make handoff` | the hand-off views under `build/handoff/` (`doc/integration.rst`) |
 | `make -f eco/b1.mk b1` | the stepping B1 patches, ECO, XOR and spare report on the routed A0 database (`eco/README.rst`) |
 
-Every result is rebuilt from the committed files into `build/`.
+Every result is rebuilt from the committed files into `build/`. The
+sign-off configuration judges the base variant that `make` builds, or
+another one with `signoff run signoff/aligner.toml -D variant=NAME` (run
+A2S was judged so, with the settings that `flow/config.mk` now holds).
 
 ## Repository
 
