@@ -68,6 +68,20 @@ the router stopping its passes at 70::
    [WARNING GRT-0230] Congestion iterations cannot increase overflow, reached the maximum number of times the total overflow can be increased.
    Total          1619894        673235           41.56%             4 /  5 / 1963
 
+The map (``runs/a2-route-congestion.png``, ``scripts/congestion_map.py``
+on this route) puts 87% of the overflow inside macro outlines, nearly all of
+it in horizontal bands across the upper half of fb_bank0 and fb_bank1: nets
+that join the top of the bay, the top of the gap between the two banks and
+the east edge gap run straight across the banks. Read against A2S's
+database, 658 of the listed units in that area are fb_bank0's own nets
+(port 0 faces the bay, its write logic stands in the gap east of the
+macro, about 200 um of each net runs across the bank) and 352 are the
+feedback capture's long-wire buffers at the top of that gap (for example
+fb_capture/wire20583 at 2252, 1248 um driving data[51] at 2394, 805 um).
+The next floorplan step is a strip fence for each bank's port-0 logic on
+its port-0 side, as the read strips have, and room in that gap's top for
+the feedback pins' buffers.
+
 Detailed routing, set to 20 passes, left 100,236, 69,099 and 64,446
 violations after passes 0 to 2, about 13 minutes each, and was stopped.
 Run A2S routed the same global route on seven threads with five passes and
@@ -82,9 +96,13 @@ macros, and 8,854 of them in one 400 um square (x 1400 to 1600 um, y 600 to
 1000 um) where the control box, the bay's mouth and the fit unit meet. That
 square, not the macro crossings, is the next cause to work on.
 
-The whole sign-off ran on A2S (``signoff run signoff/aligner.toml -D
-variant=a2s --record``, figures in ``runs/signoff.csv``), and the own checks
-on its database: floorplan, spares (reset spares near 554 of 585 register
+The whole sign-off ran on A2S and ended ``SIGNOFF FAIL``: 18 checks
+passed, and the one failure was the stale pending row of the rtl check,
+which now passes (row removed). Open with A2S's figures: grid, routing,
+antenna, ir, drc (m1.2 3,976, m4.1 1,320, m2.2 980, m3.2 335; the fill now
+passes), lvs, slack, clocks, electrical and goals (die area). It was run
+as ``signoff run signoff/aligner.toml -D variant=a2s --record`` (figures in
+``runs/signoff.csv``), and the own checks ran on its database: floorplan, spares (reset spares near 554 of 585 register
 cells, 94.7%), scan shift (nine chains) and the four-state check pass; the
 clock check fails. The B1 rehearsal on A2S finds every tap and lacks one
 buffer of 20 near the register file (A1: 22 buffers and 11 four-input

@@ -59,11 +59,13 @@ F1b 22,693, F4a 50,562, J0 39,020), so the die was grown by 20% at 2:1
 that came near a clean route. This misses the die-area goal, which stands
 in `signoff/pending`. On that outline run A2S routed to GDS with 1,963
 overflow left in the global route and 21,394 violations after five passes
-of detailed routing, and the whole sign-off ran on it. Structure,
-crossings, equivalence, the RTL comparison, the bench, gate simulation,
-coverage, mutants, placement, macros and the SDC pass; routing, DRC, LVS,
-antennas, slack, slew, clocks, grid and IR drop fail, each in
-`signoff/pending` with its figure. The own floorplan, spare, scan-shift and
+of detailed routing, and the whole sign-off ran on it: `SIGNOFF FAIL`,
+18 checks passed and the one failure a stale pending row (the RTL
+comparison, which now passes; row removed). Structure, crossings,
+equivalence, the RTL comparison, the bench, gate simulation, coverage,
+mutants, placement, macros, power and the SDC pass; routing, DRC, LVS,
+antennas, slack, slew, clocks, grid, IR drop and the die-area goal are
+open, each in `signoff/pending` with its figure. The own floorplan, spare, scan-shift and
 four-state checks pass on A2S; the clock check fails.
 
 Stepping B1. The change is written as patches and an ECO script on A0's
