@@ -1,14 +1,18 @@
 Sonneberg-ALN integration notes
 ===============================
 
-``aligner`` is placed on the chip as one hard block of 2622.00 by 1311.04 um
-in sky130hd, with its ten SRAM macros inside. Its signals use met1 to met4,
+``aligner`` is placed on the chip as one hard block of 2872.24 by 1436.16 um
+in sky130hd (grown by 20% in area from the 2622.00 by 1311.04 um of the
+requirements, which did not route), with its ten SRAM macros inside. Its signals use met1 to met4,
 and met5 carries its power grid only. The chip joins it at pins on the four
 die edges and feeds its supplies from met5 at the west and east edges.
 
-Figures come from run A1, the first full pass of stepping A0, until a
-newer run replaces them. Run A1 did not sign off (``SIGNOFF FAIL``), so its
-timing and layout figures describe a block that is still being closed. A
+Figures come from run A1, the first full pass of stepping A0, where no
+newer run replaces them. The views of run A2S, on the grown outline, are
+summarized in the run records (hand-off of run A2S); its pin places differ
+from run A1's table below. Neither run signed off (``SIGNOFF FAIL``), so
+their timing and layout figures describe a block that is still being
+closed. A
 figure that no run has produced yet is marked *to be updated*.
 
 Views
