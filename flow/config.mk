@@ -95,6 +95,14 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export HOLD_SLACK_MARGIN = 0.1
 
+# Floorplan options tried in runs Q and R (runs/r2-channel-loads.rst), all
+# off here: none beat run A2's global route (1,963 overflow; R5 2,944, R2
+# 3,231), so the settings stay those of J2's placement. A variant sets them
+# on make's command line: WRITE_STRIPS = 1, BUTTERFLY_FENCE = 1,
+# FENCE_OUTLIERS = spread, FENCE_SPREAD, FEEDBACK_GAP_DENSITY,
+# EAST_GAP_DENSITY, SPARE_EXTRA_BUFFERS, and for the global route
+# GRT_LAYER_ADJUST (four shares, met1 to met4) and CLEAR_CLOCK_NDR = 0.
+
 # Spares join after the first global placement, on a grid, and the chains
 # are stitched by location after the second (flow/place.tcl).
 export FLOW_DIR = $(FLOW_ROOT)/flow
@@ -125,7 +133,8 @@ override export KLAYOUT_TECH_FILE = $(MACRO_VIEWS)/sky130hd.lyt
 # minutes on one thread), so timing is repaired after the tree only.
 # Detailed routing left 64,446 violations after three passes of 13 minutes
 # in run A2, and run A2S stops it after five (21,394), with no antenna
-# repair after it, so that the stage ends within a session.
+# repair after it, so that the stage ends within a session. Run A3 routes
+# A2's database with 20 passes on seven threads.
 export DETAILED_ROUTE_END_ITERATION ?= 4
 export SKIP_INCREMENTAL_REPAIR = 1
 export ANTENNA_REPAIR = 0

@@ -6,7 +6,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 FLOW_CHECK = WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit
 
 .PHONY: flow-views flow-synth flow-outline flow-floorplan flow-global-place flow-checks
-.PHONY: flow-place flow-cts flow-route flow-finish
+.PHONY: flow-place flow-cts flow-route flow-eco flow-finish
 .PHONY: flow-trial-route flow-cut flow-budget
 
 # MACRO VIEWS
@@ -51,6 +51,23 @@ flow-cts: flow-views
 flow-route: flow-views
 	$(ORFS) NUM_CORES=7 run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	$(ORFS) NUM_CORES=7 route
+
+# One round of repair on the routed database (flow/eco.tcl). It keeps the
+# route's own database as 5_route_pre_eco.odb and writes the stamp last, so
+# that it runs again only once the route has. It is not yet a step of
+# flow-finish: on run A2S's unfinished route its detailed route rerouted the
+# whole die (819,559 violations after one pass), so it waits for a route
+# that converges.
+ECO_CORES ?= 7
+ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/aligner/$(FLOW_VARIANT)
+
+flow-eco: flow-views
+	$(ORFS) NUM_CORES=$(ECO_CORES) route
+	if [ $(ECO_RESULTS)/5_route_eco.done -nt $(ECO_RESULTS)/5_route.odb ]; then \
+	  echo "eco: $(FLOW_VARIANT) is repaired already"; \
+	else \
+	  $(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
+	fi
 
 flow-finish: flow-views
 	$(ORFS) NUM_CORES=7 finish

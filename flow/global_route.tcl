@@ -1,36 +1,86 @@
 # GLOBAL ROUTE
 # The flow's own step stops (GRT-0116) at the incremental route after its
 # power recovery, which it runs without -allow_congestion, once the first
-# route leaves overflow, as the third floorplan does (run A1). This step
-# does what the flow's does for this design, with the overflow kept:
-# pin access, the route, the antenna repair of the POST hook, the guides
-# for detailed routing and the saved database. Timing is repaired after the
-# clock tree (flow/cts_post.tcl), not here.
+# route leaves overflow (run A1). This step does what the flow's does for
+# this design: pin access, the route, repair on the route with the
+# incremental reroutes, the antenna repair of the POST hook, the guides for
+# detailed routing and the saved database.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(FLOW_DIR)/route_pre.tcl
 
 # With 100 passes against the rip-up of overflowing nets the route of run J2
 # left 1,138 overflow, against 2,586 with the flow's 30.
+set report $::env(REPORTS_DIR)/congestion.rpt
+file delete -force $report
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
+global_route -congestion_report_file $report \
   -congestion_iterations 100 -congestion_report_iter_step 10 -allow_congestion -verbose
 
+# The router writes one marker for each overflowing routing cell and layer.
+# No report means the route ended without overflow.
+proc overflow_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set stream [open $report]
+  set count 0
+  while {[gets $stream line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $stream
+  return $count
+}
+set markers [overflow_markers $report]
+puts "global route: $markers overflow markers in [file tail $report]"
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# The antenna repair of the POST hook (flow/route_post.tcl) inserted 7,793
-# diodes in run A1 and then rerouted 9,020 nets incrementally on one thread
-# for over 15 minutes under the overflow. This pass leaves antennas
-# unrepaired, and sign-off counts them; the hook stands for a route without
-# overflow.
+# Repair on the route, as the flow's step does it. Its incremental reroutes
+# do not end under overflow (runs A1 and R2, over 25 minutes on one thread),
+# so a route with overflow stops here unless the caller allows it, which a
+# judging run at this stage does (SKIP_INCREMENTAL_REPAIR = 1).
+if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
+  if {$markers > 0} {
+    error "global route: $markers overflow markers; repair on the route needs a route without overflow"
+  }
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+  estimate_parasitics -global_routing
+  repair_timing_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  puts "global route: [overflow_markers $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt] overflow markers after repair"
+}
+
+# The antenna repair of the POST hook inserted 7,793 diodes in run A1 and
+# then rerouted 9,020 nets incrementally on one thread for over 15 minutes
+# under the overflow. With ANTENNA_REPAIR = 0 antennas stay unrepaired here,
+# and sign-off counts them.
 if {![info exists ::env(ANTENNA_REPAIR)] || $::env(ANTENNA_REPAIR)} {
   source $::env(FLOW_DIR)/route_post.tcl
 }
 
+estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -73,6 +73,35 @@ set coefficients [[$block findInst eq_coef/macro] getBBox]
 create_blockage -region [list [expr {[$coefficients xMin] / $um}] [expr {[$core yMin] / $um}] [expr {[$coefficients xMax] / $um}] \
   [expr {[$coefficients yMin] / $um}]] -max_density 20
 
+# FEEDBACK GROUP
+
+# Run Q2 and Q3 placed 30,000 um2 of the second butterfly in the bay and as
+# much again in the gap east of fb_bank0, and its nets between the two made
+# most of the route's overflow over fb_bank0. FEEDBACK_GAP_DENSITY holds
+# both bodies (25% in runs R1 and R2), so the placer keeps such units in
+# the central channel; the strips and fences placed there come later.
+set twiddle [[$block findInst twiddle/macro] getBBox]
+set fb0 [[$block findInst fb_bank0/macro] getBBox]
+set fb1 [[$block findInst fb_bank1/macro] getBBox]
+if {[info exists ::env(FEEDBACK_GAP_DENSITY)]} {
+  foreach {west east} [list $twiddle $fb0 $fb0 $fb1] {
+    create_blockage -region [list [expr {[$west xMax] / $um}] [expr {$central_top + 20}] [expr {[$east xMin] / $um}] \
+      [expr {[$core yMax] / $um}]] -max_density $::env(FEEDBACK_GAP_DENSITY)
+  }
+}
+
+# Placements R1 to R3 drew the output stream up and down the gaps at the
+# east edge, by its pins, and the fence then packed it into a 100 um column
+# at the channel's east end (50 um bins at 1.0, most of the remaining
+# overflow). EAST_GAP_DENSITY holds those two gaps as well.
+if {[info exists ::env(EAST_GAP_DENSITY)]} {
+  set fb3 [[$block findInst fb_bank3/macro] getBBox]
+  create_blockage -region [list [expr {[$fb1 xMax] / $um}] [expr {$central_top + 20}] [expr {[$core xMax] / $um}] \
+    [expr {[$core yMax] / $um}]] -max_density $::env(EAST_GAP_DENSITY)
+  create_blockage -region [list [expr {[$fb3 xMax] / $um}] [expr {[$core yMin] / $um}] [expr {[$core xMax] / $um}] \
+    [expr {$central_bottom - 20}]] -max_density $::env(EAST_GAP_DENSITY)
+}
+
 # FENCE ROOM
 
 # After each global placement the fenced units are moved into their boxes
@@ -82,7 +111,7 @@ create_blockage -region [list [expr {[$coefficients xMin] / $um}] [expr {[$core 
 # legalization scattered it (average displacement 22.8 um, worst slack
 # -19.05 ns).
 source [file join $::env(FLOW_DIR) fences.tcl]
-set target 58.0
+set target [expr {double(round(100.0 * $::env(PLACE_DENSITY)))}]
 foreach {fence box prefixes} [fence_boxes] {
   if {$fence ni {control out_stream ref_capture fb_capture}} continue
   set area 0.0

@@ -285,8 +285,11 @@ foreach point $points {
   lappend gate_names ${prefix}_tie
 
   # Clusters by the fit unit and the register file, where the respin lands,
-  # hold every cell twice.
-  set cluster [expr {$flop_kind eq "sdfrtp" ? [concat $contents $contents] : $contents}]
+  # hold every cell twice. SPARE_EXTRA_BUFFERS adds buffers to each (4 in
+  # runs Q and R): the B1 rehearsal on run A2S found every buffer within
+  # reach of the register file taken, one short.
+  set extra [lrepeat [expr {[info exists ::env(SPARE_EXTRA_BUFFERS)] ? $::env(SPARE_EXTRA_BUFFERS) : 0}] buf]
+  set cluster [expr {$flop_kind eq "sdfrtp" ? [concat $contents $contents $extra] : $contents}]
   set cells {}
   set counts [dict create]
   foreach kind $cluster {

@@ -328,3 +328,33 @@ Standard-cell area is from synthesis, before scan replacement.
      - 21,394 router violations; sign-off routing 4 of 21 items
      - 61,347 standard cells, 686,023 um2 besides the spares (spare check)
      - ``j2-grown-outline.rst``, ``signoff.csv``
+   * - R2
+     - J2's floorplan, write strips, second butterfly fenced, feedback gaps at 25%, density 0.47 (settings on the command line, scripts of this commit)
+     - global route after the tree
+     - -1.09 after the tree
+     - not recorded
+     - not recorded
+     - 3,231
+     - not routed
+     - 726,131 um2 after the tree (bin count)
+     - ``r2-channel-loads.rst`` (Q1 to Q3, R1 to R6 there)
+   * - R5
+     - R2 with the east-edge gaps at 20%
+     - global route after the tree
+     - -0.80 after detailed placement
+     - not recorded
+     - not recorded
+     - 2,944
+     - not routed
+     - not recorded
+     - ``r2-channel-loads.rst``
+   * - A3
+     - A2's global route, detailed routing with 20 passes on seven threads
+     - detailed routing (stopped in its tenth pass when the session's runs ended)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1,963
+     - 21,394 after five passes (as A2S), 13,617 after nine
+     - as A2S
+     - ``r2-channel-loads.rst``

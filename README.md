@@ -28,12 +28,12 @@ finished (below).
 | Utilization at floorplan, plan's definition | 44% starting utilization | 29.0% on the outline grown by 20% (558,981 um2 of cells after scan replacement and 3% for spares over 1,983,810 um2); 44.0% on the frozen outline did not route | run J2, floorplan check, 79eb409 |
 | Die area and aspect | at most 3,440,000 um2, 1.98 to 2.02 | 4,124,996 um2, 2.00 (2872.24 by 1436.16 um), a listed miss | run J2, 79eb409 |
 | Macro area | at least 2,000,000 um2 | 2,000,951 um2 | run J2 |
-| Global route on met1 to met4 | no overflow | after the tree: 1,963 on the grown outline with 100 passes (A2), 2,586 with 30 (J2); at the 44% outline 39,020 (J0) and 12,312 on the first floorplan (A1) | runs A2, J2, J0 (79eb409), A1 |
+| Global route on met1 to met4 | no overflow | after the tree: 1,963 on the grown outline with 100 passes (A2), 2,586 with 30 (J2); at the 44% outline 39,020 (J0) and 12,312 on the first floorplan (A1) | runs A2, J2, J0 (79eb409), A1; R2 3,231 and R5 2,944 with the write strips and the butterfly fence (this commit's scripts, options on) |
 | Setup and hold, extracted parasitics, both modes | no violation | A2S sign-off: setup -19.70 ns at ss (448 endpoints) and -2.52 ns at tt, hold -1.255 ns at ss and -0.427 ns at ff; no repair ran on the route | run A2S, 79eb409 |
 | SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | A2S routed: 8 of 10 at ss, 0 of 10 at ff | run A2S, `make clock-check` |
 | clk and axi_clk mean insertion | within 50 ps | after the tree 33 ps apart at ss and 8 ps at ff (J2); on the routed database 2,015 ps at ss and 659 ps at ff (A2S) | runs J2 and A2S, `make clock-check` |
 | Power | none set | see `runs/signoff.csv` (bench workload) | run A2S sign-off |
-| Detailed route, antennas, DRC, LVS | clean | A2S: 21,394 router violations after five passes, 1,864 antenna nets, LVS 316 shorts, DRC fails | run A2S sign-off |
+| Detailed route, antennas, DRC, LVS | clean | A2S: 21,394 router violations after five passes, 1,864 antenna nets, LVS 316 shorts, DRC fails; A3: 13,617 router violations after nine passes, not finished | run A2S sign-off, run A3 |
 | Static IR drop | 3% per rail | not measured; estimate 0.9% to 2.9% per strap from the grid's geometry (specification, Power grid) | run A2S sign-off could not count it (172 supply pins on no net) |
 | Equivalence | proved | final against synthesized netlist and RTL against netlist both pass | run A2S sign-off (equiv, rtl) |
 | Scan chains | every flop in a chain | 9 chains, 7,903 scan flops, stitched on the final places; shift simulation passes on the final netlist | run A2S, `make scan-shift` |
@@ -43,8 +43,10 @@ finished (below).
 Runs are listed in `runs/index.rst`, with a record of each run that
 decided something: `runs/a1-first-full-pass.rst` (the first full pass),
 `runs/f1-data-flow-floorplan.rst` (the floorplan redesigned from the data
-flow) and `runs/j2-grown-outline.rst` (the turned banks, the grown outline
-and the routed run A2S, whose sign-off figures are in `runs/signoff.csv`).
+flow), `runs/j2-grown-outline.rst` (the turned banks, the grown outline
+and the routed run A2S, whose sign-off figures are in `runs/signoff.csv`)
+and `runs/r2-channel-loads.rst` (write strips, the second butterfly's
+fence, the east end of the channel, run A3 and the ECO stage).
 
 ## Status
 
@@ -77,9 +79,18 @@ yet, and release 1.0 is not made.
 
 Open (each in `signoff/pending` or `doc/design_review.rst`):
 
-- a global route without overflow (1,963 left over fb_bank0 and fb_bank1),
-  and the detailed route: most of its violations lie in one square where
+- a global route without overflow (1,963 left over fb_bank0 and fb_bank1);
+  fencing fb_bank0's write registers and the second butterfly cleared
+  fb_bank0 but moved the overflow to the east end of the central channel
+  (runs R2 3,231 and R5 2,944, `runs/r2-channel-loads.rst`), so those
+  options stay off
+- the detailed route: run A3 repeats A2S's first five passes exactly and
+  reaches 13,617 violations after nine, about 8% fewer a pass, too slow to
+  end within a session; most of A2S's violations lie in one square where
   the control box, the bay's mouth and the fit unit meet
+- the ECO stage (`make flow-eco`, `flow/eco.tcl`) repairs hold and sizes
+  cells on a copy of A2S, but its route reroutes the whole die on an
+  unfinished route, so it is not yet a step of the flow
 - the die-area goal (grown outline) and the 44% starting utilization
 - repair on the route: setup, hold, slew and capacitance, antennas
 - the clock trees: 5.6 ns mean insertion at ss after the tree and 7.8 ns on
