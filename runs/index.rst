@@ -350,11 +350,11 @@ Standard-cell area is from synthesis, before scan replacement.
      - ``r2-channel-loads.rst``
    * - A3
      - A2's global route, detailed routing with 20 passes on seven threads
-     - detailed routing (stopped in its tenth pass when the session's runs ended)
+     - detailed routing (stopped in its eleventh pass when the session's runs ended)
      - not recorded
      - not recorded
      - not recorded
      - 1,963
-     - 21,394 after five passes (as A2S), 13,617 after nine
+     - 21,394 after five passes (as A2S), 12,789 after ten
      - as A2S
      - ``r2-channel-loads.rst``

@@ -137,11 +137,11 @@ Run A3 routes A2's global route in detail on seven threads with
 to the violation (100,236, 69,099, 64,446, 31,623, 21,394), so the router
 is repeatable at a fixed thread count. Later passes converge slowly::
 
-   pass      5       6       7       8
-   viol  17,831  15,902  14,877  13,617     (8 to 18 minutes a pass)
+   pass      5       6       7       8       9
+   viol  17,831  15,902  14,877  13,617  12,789    (8 to 18 minutes a pass)
 
 At 8% fewer violations a pass the 20 passes do not end within a session,
-and A3 was still in its tenth pass when the session's runs stopped; it
+and A3 was still in its eleventh pass when the session's runs stopped; it
 left no database.
 
 ECO stage

@@ -33,7 +33,7 @@ finished (below).
 | SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | A2S routed: 8 of 10 at ss, 0 of 10 at ff | run A2S, `make clock-check` |
 | clk and axi_clk mean insertion | within 50 ps | after the tree 33 ps apart at ss and 8 ps at ff (J2); on the routed database 2,015 ps at ss and 659 ps at ff (A2S) | runs J2 and A2S, `make clock-check` |
 | Power | none set | see `runs/signoff.csv` (bench workload) | run A2S sign-off |
-| Detailed route, antennas, DRC, LVS | clean | A2S: 21,394 router violations after five passes, 1,864 antenna nets, LVS 316 shorts, DRC fails; A3: 13,617 router violations after nine passes, not finished | run A2S sign-off, run A3 |
+| Detailed route, antennas, DRC, LVS | clean | A2S: 21,394 router violations after five passes, 1,864 antenna nets, LVS 316 shorts, DRC fails; A3: 12,789 router violations after ten passes, not finished | run A2S sign-off, run A3 |
 | Static IR drop | 3% per rail | not measured; estimate 0.9% to 2.9% per strap from the grid's geometry (specification, Power grid) | run A2S sign-off could not count it (172 supply pins on no net) |
 | Equivalence | proved | final against synthesized netlist and RTL against netlist both pass | run A2S sign-off (equiv, rtl) |
 | Scan chains | every flop in a chain | 9 chains, 7,903 scan flops, stitched on the final places; shift simulation passes on the final netlist | run A2S, `make scan-shift` |
@@ -85,7 +85,7 @@ Open (each in `signoff/pending` or `doc/design_review.rst`):
   (runs R2 3,231 and R5 2,944, `runs/r2-channel-loads.rst`), so those
   options stay off
 - the detailed route: run A3 repeats A2S's first five passes exactly and
-  reaches 13,617 violations after nine, about 8% fewer a pass, too slow to
+  reaches 12,789 violations after ten, 6 to 8% fewer a pass, too slow to
   end within a session; most of A2S's violations lie in one square where
   the control box, the bay's mouth and the fit unit meet
 - the ECO stage (`make flow-eco`, `flow/eco.tcl`) repairs hold and sizes
