@@ -46,10 +46,20 @@ flow-place: flow-views
 flow-cts: flow-views
 	$(ORFS) cts
 
-# The global route is the project's own step (flow/global_route.tcl); the
-# flow then routes in detail from its database.
+# The global route is the project's own step (flow/global_route.tcl), run
+# when its database is missing or older than the clock tree's; the flow then
+# routes in detail from it. The finish depends on this step, so that the
+# flow's own global route (30 passes, stopping on overflow with GRT-0116)
+# never stands in for it.
+ROUTE_RESULTS = $(FLOW_WORK)/results/sky130hd/aligner/$(FLOW_VARIANT)
+
 flow-route: flow-views
-	$(ORFS) NUM_CORES=7 run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(ORFS) cts
+	if [ -f $(ROUTE_RESULTS)/5_1_grt.odb ] && [ $(ROUTE_RESULTS)/5_1_grt.odb -nt $(ROUTE_RESULTS)/4_cts.odb ]; then \
+	  echo "route: the global route of $(FLOW_VARIANT) is newer than its clock tree"; \
+	else \
+	  $(ORFS) NUM_CORES=7 run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt; \
+	fi
 	$(ORFS) NUM_CORES=7 route
 
 # One round of repair on the routed database (flow/eco.tcl). It keeps the
@@ -69,7 +79,7 @@ flow-eco: flow-views
 	  $(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
 	fi
 
-flow-finish: flow-views
+flow-finish: flow-route
 	$(ORFS) NUM_CORES=7 finish
 
 # TRIAL ROUTE AND PICTURE
