@@ -93,4 +93,19 @@ signoff: flow-finish xcheck
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# Stepping B1 on the routed A0 database that `make signoff` built: the
+# patches, benches, ECO, XOR and spare report (eco/b1.mk), then the synthesis
+# of the patched RTL and B1's whole sign-off, recorded in runs/signoff.csv.
+# Each step runs even when one before it failed (make -k), and the target
+# then fails.
+.PHONY: signoff-b1
+signoff-b1:
+	status=0; \
+	$(MAKE) -k -f eco/b1.mk b1 || status=$$?; \
+	$(MAKE) -f eco/b1.mk b1-synth || status=$$?; \
+	$(SIGNOFF_B1) --out build/signoff/aligner_b1 --record || status=$$?; \
+	exit $$status
+
+SIGNOFF_B1 = signoff run signoff/aligner_b1.toml
+
 include flow/handoff.mk

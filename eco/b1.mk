@@ -11,6 +11,8 @@ A0_DB ?= $(A0_RESULTS)/6_final.odb
 A0_GDS ?= $(A0_RESULTS)/6_final.gds
 B1_RESULTS = $(CURDIR)/$(ECO_WORK)/results/sky130hd/aligner/b1
 B1_JOBS ?= 2
+# Search-and-repair passes of the ECO's detailed route, on the touched nets.
+ECO_ROUTE_END_ITERATION ?= 4
 
 # The ECO runs in a flow variant of its own work folder, at two threads.
 B1_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -103,12 +105,16 @@ b1-synth: b1-rtl b1-views
 # steps write 6_final.odb, the netlist and the GDS from it.
 b1-eco: b1-views
 	mkdir -p $(B1_RESULTS)
+	rm -f $(B1_RESULTS)/6_1_fill.odb
 	cp $(A0_RESULTS)/6_final.sdc $(B1_RESULTS)/6_1_fill.sdc
 	$(B1_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/b1_eco.tcl RUN_LOG_NAME_STEM=6_0_b1_eco \
-	  ECO_DB=$$(realpath -m --relative-to=$(B1_RESULTS) $(A0_DB)) \
+	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_DB=$$(realpath -m --relative-to=$(B1_RESULTS) $(A0_DB)) \
 	  ECO_SDC=$$(realpath -m --relative-to=$(B1_RESULTS) $(A0_RESULTS)/6_final.sdc)
 
-b1-finish: b1-eco
+# The finish takes the database that the ECO wrote, also when the ECO then
+# stopped on routing violations of its own nets, so that sign-off judges it;
+# the ECO's own failure stands (make -k in signoff-b1).
+b1-finish: $(B1_RESULTS)/6_1_fill.odb
 	$(B1_FLOW) do-6_report do-gds
 
 # SPARES AND BASE LAYERS

@@ -500,9 +500,10 @@ set drive_um {nor4 30 nor2 100 nand2 200 nand4 90 a21oi 85 o21ai 90 a22oi 110 mu
 # Each function lists the spare cells that can build it, with the argument
 # that drives each pin. Pins that are left out stay on the tie-low net, which
 # makes nor2, nor4 and a21oi inverters and a21oi, o21ai and a22oi two-input
-# NANDs. Buffers drive long wires, so only buf cells serve.
+# NANDs. A multiplexer whose select stays on tie-low passes A0, so it
+# serves as a buffer where no buf cell is in reach, at its shorter drive.
 set forms {
-  BUF   {buf {A 0}}
+  BUF   {buf {A 0} mux2 {A0 0}}
   INV   {inv {A 0} nor2 {A 0} a21oi {B1 0} nor4 {A 0} nand2 {A 0 B 0}}
   NAND2 {nand2 {A 0 B 1} a21oi {A1 0 A2 1} o21ai {A1 0 B1 1} a22oi {A1 0 A2 1} nand4 {A 0 B 1 C 0 D 1}}
   NAND4 {nand4 {A 0 B 1 C 2 D 3}}
@@ -748,7 +749,7 @@ proc take {cells point {ends {}}} {
 # the name of the last stage's output returned.
 set segment [expr {([info exists ::env(ECO_SEGMENT_UM)] ? $::env(ECO_SEGMENT_UM) : 300) * $um}]
 proc repeat {name input function cells from target} {
-  set inst [take $cells $from]
+  set inst [take [concat $cells mux2] $from]
   set output ${name}_0
   lappend ::gates [list $output $function [list $input] {}]
   if {$inst eq ""} {
@@ -759,16 +760,22 @@ proc repeat {name input function cells from target} {
   set point [center $inst]
   set stage 0
   while {[manhattan $point $target] > $::segment} {
+    # The next stage stands within the segment that the last one drives (a
+    # multiplexer drives 240 of a buffer's 300 um), and a multiplexer is
+    # taken only where no buf cell gains a quarter segment toward the target.
+    set reach_here [expr {$::segment * [dict get $::drive_um [kind [dict get $::chosen $output]]] / 300}]
     set best ""
-    set best_left [expr {[manhattan $point $target] - $::segment / 4}]
-    if {[dict exists $::free buf]} {
-      foreach candidate [dict get $::free buf] {
+    foreach cell {buf mux2} {
+      set best_left [expr {[manhattan $point $target] - $::segment / 4}]
+      if {![dict exists $::free $cell]} continue
+      foreach candidate [dict get $::free $cell] {
         set left [manhattan [center $candidate] $target]
-        if {$left < $best_left && [manhattan [center $candidate] $point] <= $::segment} {
+        if {$left < $best_left && [manhattan [center $candidate] $point] <= $reach_here} {
           set best $candidate
           set best_left $left
         }
       }
+      if {$best ne ""} break
     }
     set input $output
     set output ${name}_[incr stage]
@@ -777,7 +784,7 @@ proc repeat {name input function cells from target} {
       lappend ::missing [list $output BUF $point]
       return $output
     }
-    dict set ::free buf [lsearch -all -inline -not -exact [dict get $::free buf] $best]
+    dict set ::free [kind $best] [lsearch -all -inline -not -exact [dict get $::free [kind $best]] $best]
     dict set ::chosen $output $best
     set point [center $best]
   }
@@ -985,6 +992,52 @@ set load_before [sta::max_capacitance_violation_count]
 # Routing is opened for incremental repair before any net changes, so that
 # global routing sees every edit. Used spares lose dont_touch only while
 # their pins are moved.
+# Every net's wire is kept in a copy that belongs to no net, before the
+# incremental global route starts: on run A2S's database that route took the
+# wires of 1,781 nets that the change did not touch, and detailed routing,
+# which gets guides for the touched nets only (below), does not route them
+# again. After routing, every wire of an untouched net that differs from A0's
+# is put back from its copy.
+set kept_wires [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set copy [odb::dbWire_create $block]
+  $copy append $wire
+  dict set kept_wires [$net getName] [list $copy [$wire count] [$wire length]]
+}
+puts "B1: [dict size $kept_wires] wires kept before routing opens"
+
+# Puts back each untouched net's wire that differs from its copy. Returns the
+# count and up to ten names. The last call frees the copies.
+proc restore_wires {last} {
+  set restored 0
+  set names {}
+  dict for {name entry} $::kept_wires {
+    lassign $entry copy count length
+    set net [$::block findNet $name]
+    if {![dict exists $::touched $name]} {
+      set wire [$net getWire]
+      if {$wire eq "NULL" || [$wire count] != $count || [$wire length] != $length} {
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        set wire [odb::dbWire_create $net]
+        $wire append $copy
+        incr restored
+        if {[llength $names] < 10} {
+          lappend names $name
+        }
+      }
+    }
+    if {$last} {
+      odb::dbWire_destroy $copy
+    }
+  }
+  return [concat $restored $names]
+}
+
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
@@ -1042,20 +1095,42 @@ for {set i 0} {$i < 8} {incr i} {
 attach [pin $read_flop D] [final_net read_next]
 attach [pin $flag_flop D] [final_net flag_next]
 
-# The flag's reset is core_reset_n, taken from the copy that passes nearest
-# the flop.
-set reset_net ""
-set best [expr {1e12}]
+# The flag's reset is core_reset_n. The copies are tried in the order of
+# their drivers' distance to the flop, and the first one that keeps the count
+# of slew misses (placement estimate) is kept, so that the new load hangs on
+# a short branch rather than at the end of a long one.
+estimate_parasitics -placement
+set slew_without_reset [sta::max_slew_violation_count]
+set ranked {}
 foreach net $core_reset_nets {
-  foreach iterm [$net getITerms] {
-    set d [distance [$iterm getInst] [center $flag_flop]]
-    if {$d < $best} {
-      set best $d
-      set reset_net $net
-    }
-  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lappend ranked [list [distance [$driver getInst] [center $flag_flop]] $net]
 }
-attach [pin $flag_flop RESET_B] $reset_net
+set reset_net ""
+set reset_pin [pin $flag_flop RESET_B]
+set tried 0
+foreach entry [lsort -real -index 0 $ranked] {
+  set net [lindex $entry 1]
+  set was_touched [dict exists $touched [$net getName]]
+  attach $reset_pin $net
+  estimate_parasitics -placement
+  set count [sta::max_slew_violation_count]
+  puts [format "B1: flag reset on %s, driver %.1f um away: %d slew misses against %d" \
+    [$net getName] [expr {[lindex $entry 0] / $um}] $count $slew_without_reset]
+  if {$count <= $slew_without_reset} {
+    set reset_net $net
+    break
+  }
+  $reset_pin disconnect
+  if {!$was_touched} {
+    dict unset touched [$net getName]
+  }
+  if {[incr tried] >= 8} break
+}
+if {$reset_net eq ""} {
+  error "B1: none of the $tried nearest copies of core_reset_n drives the flag's reset within the slew limit"
+}
 $flag_flop setDoNotTouch $flag_touch
 lassign [center $flag_flop] x y
 lappend report [format "%-28s %-8s %-24s %-12s %8.1f %8.1f %7.1f" [$flag_flop getName] [kind $flag_flop] fit_invalid_flag FLOP \
@@ -1207,8 +1282,25 @@ puts "B1: [dict size $touched] nets rerouted, $fill_count fill shapes removed"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/b1_congestion.rpt
 
+# The global route hands detailed routing a guide for every net, and detailed
+# routing in a session of its own routes every net that has one again from
+# scratch (on run A2S's database it went back to 50,000 violations within
+# its first pass). Only the touched nets keep their guides, so that A0's
+# other wires are read as they are and stay.
+set cleared 0
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && [llength [$net getGuides]] > 0} {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "B1: guides kept on the [dict size $touched] touched nets, cleared on $cleared others"
+set restored [restore_wires 0]
+puts "B1: [lindex $restored 0] wires of untouched nets taken by the global route and put back before detailed routing [lrange $restored 1 end]"
+
+
 set route_args {}
-foreach {variable option} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+foreach {variable option} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer ECO_ROUTE_END_ITERATION -droute_end_iter} {
   if {[info exists ::env($variable)] && $::env($variable) ne ""} {
     lappend route_args $option $::env($variable)
   }
@@ -1216,6 +1308,9 @@ foreach {variable option} {OR_SEED -or_seed OR_K -or_k VIA_IN_PIN_MIN_LAYER -via
 if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/b1_route_drc.rpt -verbose 1 {*}$route_args} message]} {
   error "B1: detailed routing stopped: $message"
 }
+
+set restored [restore_wires 1]
+puts "B1: [lindex $restored 0] wires of untouched nets changed by detailed routing and put back as A0 had them [lrange $restored 1 end]"
 
 if {$fill_count > 0} {
   density_fill -rules $::env(FILL_CONFIG)
