@@ -92,8 +92,12 @@ b1-lock: b1-rtl b1-doc b1-cases
 
 # SYNTHESIS OF THE PATCHED RTL
 
+# The macro views and the run-time copy of the KLayout technology with the
+# fill layers, as flow-views writes them for A0.
 b1-views:
 	python3 flow/macro_views.py $(ECO_WORK)/macros
+	grep -q "'met1.drawing : 68/20'" $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	sed "s|'met1.drawing : 68/20'|$(FILL_LAYERS);&|" $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt > $(ECO_WORK)/macros/sky130hd.lyt
 
 # The reference netlist for equivalence.
 b1-synth: b1-rtl b1-views
@@ -114,7 +118,7 @@ b1-eco: b1-views
 # The finish takes the database that the ECO wrote, also when the ECO then
 # stopped on routing violations of its own nets, so that sign-off judges it;
 # the ECO's own failure stands (make -k in signoff-b1).
-b1-finish: $(B1_RESULTS)/6_1_fill.odb
+b1-finish: $(B1_RESULTS)/6_1_fill.odb b1-views
 	$(B1_FLOW) do-6_report do-gds
 
 # SPARES AND BASE LAYERS
