@@ -86,11 +86,12 @@ layout-picture:
 # Every result from committed files: the flow to GDS, the own checks and the
 # whole sign-off, recorded in runs/signoff.csv.
 # The clock check reads the sign-off run's extracted parasitics, so it runs
-# after it. The target fails when the sign-off or an own check fails.
+# after it. Every own check runs (make -k), and the target fails when the
+# sign-off or an own check fails.
 signoff: flow-finish xcheck
 	status=0; \
 	$(SIGNOFF) --out build/signoff/aligner --record || status=$$?; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 # Stepping B1 on the routed A0 database that `make signoff` built: the
