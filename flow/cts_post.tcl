@@ -214,8 +214,31 @@ proc report_window {macro_figures macro_pins} {
 puts "Before timing repair:"
 report_window $macro_figures $macro_pins
 
-# The delay cells join the supply nets as every other cell does.
-global_connect
+# The delay cells join the supply nets as every other cell does. They are
+# marked do-not-touch, which global_connect skips (ODB-0383; run A2S and the
+# release run left their 172 supply pins on no net), so the mark is lifted
+# from each cell with an open supply pin while it connects.
+proc connect_supplies {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isDoNotTouch]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend held $inst
+        break
+      }
+    }
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  puts "supplies: [llength $held] do-not-touch cells connected"
+}
+connect_supplies
 
 # TIMING REPAIR
 
@@ -248,9 +271,8 @@ dict for {macro figures} $macro_figures {
 }
 detailed_placement
 
-# A swapped master comes with new supply pins, which no rule has tied yet:
-# run A2S signed off 172 of them on no net.
-global_connect
+# A swapped master comes with new supply pins, which no rule has tied yet.
+connect_supplies
 estimate_parasitics -placement
 puts "After the trim:"
 report_window $macro_figures $macro_pins
