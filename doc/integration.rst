@@ -8,12 +8,15 @@ and met5 carries its power grid only. The chip joins it at pins on the four
 die edges and feeds its supplies from met5 at the west and east edges.
 
 Figures come from run A1, the first full pass of stepping A0, where no
-newer run replaces them. The views of run A2S, on the grown outline, are
-summarized in the run records (hand-off of run A2S); its pin places differ
-from run A1's table below. Neither run signed off (``SIGNOFF FAIL``), so
-their timing and layout figures describe a block that is still being
-closed. A
-figure that no run has produced yet is marked *to be updated*.
+newer run replaces them. The views of release 1.0 come from run A4 (A0,
+``make signoff`` from a clean checkout) and run B1R (B1 on A4's database),
+and are summarized in the run record of release 1.0; the views of run A2S
+are in its own hand-off record. The pin places of the grown outline differ
+from run A1's table below, which is not yet redrawn from A4's
+``pins.tsv``. No run signed off (A4 ends ``SIGNOFF OPEN`` with its misses
+listed), so the timing and layout figures describe a block that is still
+being closed. A figure that no run has produced yet is marked *to be
+updated*.
 
 Views
 -----

@@ -140,6 +140,21 @@ STATUS read data       D and DE of ``regs/ack_rdata[5]``
   change, the script prints each function that it needed, how many were
   missing and the free cells of its forms near the first missing one, and
   stops.
+* A repeater is a ``buf`` spare, or a ``mux2`` spare with its select left
+  on tie-low and its A0 input driven, where no ``buf`` gains a quarter
+  segment toward the target; a multiplexer's segment is 240 of a buffer's
+  300 um.
+* The flag's reset takes the copy of ``core_reset_n`` whose driver is
+  nearest the flop among those that keep the count of slew misses
+  (placement estimate); eight copies are tried, then the script stops.
+* Routing changes the nets of the change only. Every net's wire is kept in a
+  copy before the incremental global route opens, since that route takes
+  the wires of nets in its overflow areas (1,781 on run A2S's database,
+  1,840 on run A4's). After it, only the touched nets keep their guides,
+  each other net whose wire differs from its copy gets the copy back, and
+  detailed routing runs ``ECO_ROUTE_END_ITERATION`` + 1 passes (five).
+  Afterwards each untouched net's wire is compared with its copy again and
+  put back where routing changed it, with the count printed.
 * After routing, violations on the nets of the change stop the script. A0's
   own violations elsewhere are counted and left to sign-off.
 
@@ -197,16 +212,28 @@ Run                                             Result
                                                 68 ``sdfrtp``, 246 of each other gate)
 ==============================================  ==========================================
 
+Release 1.0
+-----------
+
+The runs on A0's routed databases of run A2S (rehearsals E2 to E6) and of
+the release run A4 (run B1R) are in the run record of release 1.0 in
+``runs/``, with their figures. In short:
+
+* every tap is found, and the spares within 150 um build the change (67
+  spares used); the simulation of the new gates passes;
+* the route of the change stops the script on its own check: on A2S's
+  database 2,395 of 16,758 router violations involve the 135 touched
+  nets, which pass through the square of A0's densest violations (fit
+  unit, control box and the bay's mouth);
+* the XOR through li1 finds the li1 enclosures of the contacts at the
+  spares' pins (38 polygons on A2S's database), so layers through li1 are
+  not identical;
+* ``b1-finish`` takes the ECO's database even when the script stopped on
+  its own check, so that sign-off judges it.
+
 Not run
 -------
 
-* ``signoff run ... --only bench`` for B1, and the benches on A0's RTL as a
-  bad input.
-* The ECO past its spare count, and so its routing, ``b1-finish``, the B1
-  spare report, the XOR of A0 against B1 and ``b1-synth``.
-* B1's sign-off beyond lock, design and bench: equivalence with the
-  patched RTL, timing (with the recovery and removal checks at the flag's
-  reset pin), DRC, LVS and the ``[frozen]`` comparison.
 * The scan chains through a used spare flop. The flag's flop stays in its
   chain, with its data input now functional.
 * The ID register still reads stepping A0, so firmware cannot tell the

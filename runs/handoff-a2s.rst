@@ -1,7 +1,7 @@
 Hand-off views of run A2S
 =========================
 
-We built the hand-off views of stepping A0 again, from run A2S (the outline
+The hand-off views of stepping A0 were built again from run A2S (the outline
 grown by 20%, routed to GDS with 21,394 router violations left) and its
 sign-off run in ``build/signoff/aligner``, which ended ``SIGNOFF FAIL``. As
 for run A1, the views show that the hand-off builds from the new layout and

@@ -355,6 +355,26 @@ Standard-cell area is from synthesis, before scan replacement.
      - not recorded
      - not recorded
      - 1,963
-     - 21,394 after five passes (as A2S), 12,789 after ten
+     - 21,394 after five passes (as A2S), 12,789 after ten; run again (A3B) the same passes repeat exactly, then 11,274 after eleven; A3B was still routing when this release landed
      - as A2S
      - ``r2-channel-loads.rst``
+   * - A4
+     - 55536a5 through the clock tree, 018267b after it (clean checkout, ``make signoff``; the release run of A0)
+     - GDS, whole sign-off (``SIGNOFF OPEN``, 19 checks pass), own checks
+     - -19.72 at ss (sign-off)
+     - -759.7 at ss (sign-off)
+     - -1.272 at ss, -0.433 at ff (sign-off)
+     - 1,963
+     - 20,497 router violations after five passes; sign-off routing 4 of 22 items
+     - 711,768 um2 of cells (sign-off figure)
+     - ``release-1.0.rst``, ``signoff.csv``
+   * - E2 to E6
+     - 99d88b2 (E6's script)
+     - B1 ECO on A2S's database, rehearsals
+     - not timed
+     - not timed
+     - not timed
+     - as A2S
+     - E6: 16,758 router violations, 2,395 on the 135 touched nets; XOR 38 li1 polygons
+     - 67 spares used
+     - ``release-1.0.rst``

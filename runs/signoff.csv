@@ -6,11 +6,11 @@ aligner,die_area_um2,4.125e+06
 aligner,die_aspect,1.99994
 aligner,excepted_endpoints,8
 aligner,exceptions,8
-aligner,hold_slack_ns,-1.25495
+aligner,hold_slack_ns,-1.27172
 aligner,max_delays_ns,36
 aligner,period_ns,12
-aligner,power_mw,129.08
-aligner,setup_slack_ns,-19.7041
+aligner,power_mw,129.085
+aligner,setup_slack_ns,-19.7155
 aligner,synth_cells,51265
 aligner,timed_endpoints,35274
-aligner,wire_length_um,4.70398e+06
+aligner,wire_length_um,4.70391e+06

@@ -11,10 +11,17 @@ synchronous AXI4-Lite clock.
 
 ![Stepping A0, routed](runs/layout.png)
 
-The picture is the GDS of run A2S (the outline grown by 20%, feedback banks
-turned to face the middle column), drawn by `make layout-picture` with
-met3, met4, the n-wells and the cell outlines. Its detailed route is not
-finished (below).
+The picture is the GDS of run A4, the release run of stepping A0 (the
+outline grown by 20%, feedback banks turned to face the middle column),
+drawn by `make layout-picture` with met3, met4, the n-wells and the cell
+outlines. Its detailed route is not finished (below).
+
+**Release 1.0** is the commit that carries this README. It is not signed off:
+stepping A0 (run A4, `make signoff` from a clean checkout) ends
+`SIGNOFF OPEN` with 19 checks passed and ten open, each in
+`signoff/pending` with its figure; stepping B1 (run B1R on A4's database)
+ends as given under Status. Every open item and its figure is listed
+below and in `runs/release-1.0.rst`.
 
 ## Targets and results
 
@@ -28,17 +35,17 @@ finished (below).
 | Utilization at floorplan, plan's definition | 44% starting utilization | 29.0% on the outline grown by 20% (558,981 um2 of cells after scan replacement and 3% for spares over 1,983,810 um2); 44.0% on the frozen outline did not route | run J2, floorplan check, 79eb409 |
 | Die area and aspect | at most 3,440,000 um2, 1.98 to 2.02 | 4,124,996 um2, 2.00 (2872.24 by 1436.16 um), a listed miss | run J2, 79eb409 |
 | Macro area | at least 2,000,000 um2 | 2,000,951 um2 | run J2 |
-| Global route on met1 to met4 | no overflow | after the tree: 1,963 on the grown outline with 100 passes (A2), 2,586 with 30 (J2); at the 44% outline 39,020 (J0) and 12,312 on the first floorplan (A1) | runs A2, J2, J0 (79eb409), A1; R2 3,231 and R5 2,944 with the write strips and the butterfly fence (this commit's scripts, options on) |
-| Setup and hold, extracted parasitics, both modes | no violation | A2S sign-off: setup -19.70 ns at ss (448 endpoints) and -2.52 ns at tt, hold -1.255 ns at ss and -0.427 ns at ff; no repair ran on the route | run A2S, 79eb409 |
-| SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | A2S routed: 8 of 10 at ss, 0 of 10 at ff | run A2S, `make clock-check` |
-| clk and axi_clk mean insertion | within 50 ps | after the tree 33 ps apart at ss and 8 ps at ff (J2); on the routed database 2,015 ps at ss and 659 ps at ff (A2S) | runs J2 and A2S, `make clock-check` |
-| Power | none set | see `runs/signoff.csv` (bench workload) | run A2S sign-off |
-| Detailed route, antennas, DRC, LVS | clean | A2S: 21,394 router violations after five passes, 1,864 antenna nets, LVS 316 shorts, DRC fails; A3: 12,789 router violations after ten passes, not finished | run A2S sign-off, run A3 |
-| Static IR drop | 3% per rail | not measured; estimate 0.9% to 2.9% per strap from the grid's geometry (specification, Power grid) | run A2S sign-off could not count it (172 supply pins on no net) |
-| Equivalence | proved | final against synthesized netlist and RTL against netlist both pass | run A2S sign-off (equiv, rtl) |
-| Scan chains | every flop in a chain | 9 chains, 7,903 scan flops, stitched on the final places; shift simulation passes on the final netlist | run A2S, `make scan-shift` |
-| Spares | 3% of the cell area, one within 100 um of every cell | 3,074 cells in 164 clusters, 3.75% on the final database, every cell within 76.8 um of one; reset spares near 94.7% of the register file | run A2S, `make spare-check` |
-| Crossings, structure, four-state reset | pass | pass | run A2S sign-off, `make final-xcheck` |
+| Global route on met1 to met4 | no overflow | after the tree: 1,963 on the grown outline with 100 passes (A2), 2,586 with 30 (J2); at the 44% outline 39,020 (J0) and 12,312 on the first floorplan (A1) | runs A2, J2, J0 (79eb409), A1; the release run A4 repeats 1,963; R2 3,231 and R5 2,944 with the write strips and the butterfly fence (this commit's scripts, options on) |
+| Setup and hold, extracted parasitics, both modes | no violation | setup -19.72 ns at ss (449 endpoints) and -2.52 ns at tt, hold -1.272 ns at ss and -0.433 ns at ff; no repair runs on the route | run A4 sign-off, 018267b |
+| SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | routed: 8 of 10 at ss, 1 of 10 at ff | run A4, `make clock-check` |
+| clk and axi_clk mean insertion | within 50 ps | after the tree 33 ps apart at ss and 8 ps at ff (J2); on the routed database 2,020 ps at ss and 663 ps at ff (A4) | runs J2 and A4, `make clock-check` |
+| Power | none set | 129.1 mW (bench workload, `runs/signoff.csv`) | run A4 sign-off |
+| Detailed route, antennas, DRC, LVS | clean | A4: 20,497 router violations after five passes, 1,859 antenna nets, LVS 304 shorts, DRC fails (m1.2 3,808 and more); A3: 12,789 router violations after ten passes and 11,274 after eleven, not finished | run A4 sign-off, runs A3 and A3B |
+| Static IR drop | 3% per rail | not measured; estimate 0.9% to 2.9% per strap from the grid's geometry (specification, Power grid) | run A4 sign-off could not count it (172 supply pins of do-not-touch delay cells on no net; fixed in `flow/cts_post.tcl` for the next tree run) |
+| Equivalence | proved | final against synthesized netlist and RTL against netlist both pass | run A4 sign-off (equiv, rtl) |
+| Scan chains | every flop in a chain | 9 chains, 7,903 scan flops, stitched on the final places; shift simulation passes on the final netlist | run A4, `make scan-shift` |
+| Spares | 3% of the cell area, one within 100 um of every cell | 3,074 cells in 164 clusters, 3.75% on the final database, every cell within 76.8 um of one; reset spares near 94.7% of the register file | run A4, `make spare-check` |
+| Crossings, structure, four-state reset | pass | pass | run A4 sign-off, `make final-xcheck` |
 
 Runs are listed in `runs/index.rst`, with a record of each run that
 decided something: `runs/a1-first-full-pass.rst` (the first full pass),
@@ -54,28 +61,32 @@ Neither stepping is signed off. Only `SIGNOFF PASS` from the installed
 `signoff` command signs a level off; no check of the project stands in for
 one of its checks, and no row of `signoff/pending` has a 'tool:' reason.
 
-Stepping A0. The RTL is frozen (below). No floorplan at the 44% outline of
-the requirements routed globally after the clock tree (A1 12,312 overflow,
-F1b 22,693, F4a 50,562, J0 39,020), so the die was grown by 20% at 2:1
-(2872.24 by 1436.16 um, 29.0% utilization), the smallest of the steps tried
-that came near a clean route. This misses the die-area goal, which stands
-in `signoff/pending`. On that outline run A2S routed to GDS with 1,963
-overflow left in the global route and 21,394 violations after five passes
-of detailed routing, and the whole sign-off ran on it: `SIGNOFF FAIL`,
-18 checks passed and the one failure a stale pending row (the RTL
-comparison, which now passes; row removed). Structure, crossings,
-equivalence, the RTL comparison, the bench, gate simulation, coverage,
-mutants, placement, macros, power and the SDC pass; routing, DRC, LVS,
-antennas, slack, slew, clocks, grid, IR drop and the die-area goal are
-open, each in `signoff/pending` with its figure. The own floorplan, spare, scan-shift and
-four-state checks pass on A2S; the clock check fails.
+Stepping A0, release run A4. `make signoff` ran from a clean checkout
+(`runs/release-1.0.rst`: it started on 55536a5 and stopped at the global
+route, since `flow-finish` called the flow's own 30-pass route; commit
+018267b fixed the dependency and the run went on from the clock tree's
+database, which that commit does not change). No floorplan at the 44%
+outline of the requirements routed globally after the clock tree (A1
+12,312 overflow, F1b 22,693, F4a 50,562, J0 39,020), so the die is grown by
+20% at 2:1 (2872.24 by 1436.16 um, 29.0% utilization), which misses the
+die-area goal. On that outline the global route leaves 1,963 overflow and
+detailed routing 20,497 violations after five passes. Sign-off:
+`SIGNOFF OPEN`, 19 checks pass (structure, crossings, equivalence, the RTL
+comparison, the bench, gate simulation, coverage, mutants, placement,
+macros, power, parasitics, corners, the SDC checks and the lock); grid,
+routing, antennas, IR drop, DRC, LVS, slack, clocks, electrical and the
+die-area goal are open, each in `signoff/pending` with its figure. The own
+scan-shift, spare, floorplan and four-state checks pass; the clock check
+fails at ss and ff.
 
-Stepping B1. The change is written as patches and an ECO script on A0's
-routed database (`eco/`). Its rehearsal on run A2S finds every tap from
-names that survive the flow and stops on one buffer of 20 near the register
-file with no free spare in reach (run A1 lacked 33 cells).
-`signoff/aligner_b1.toml` is written and validated; B1 has no sign-off run
-yet, and release 1.0 is not made.
+Stepping B1, run B1R. The ECO script (`eco/b1_eco.tcl`) now finds every
+tap and builds the change from 67 spares within reach; on run A2S's
+database (rehearsal E6) its route of the change leaves 2,395 router
+violations on its own 135 nets, which pass through A0's densest
+violations, and the XOR through li1 finds 38 li1 polygons (the contacts'
+li1 enclosures at the spares' pins), so B1 is not metal-only by the
+requirements' measure. Run B1R on A4's database is recorded in
+`runs/release-1.0.rst`.
 
 Open (each in `signoff/pending` or `doc/design_review.rst`):
 
@@ -84,21 +95,23 @@ Open (each in `signoff/pending` or `doc/design_review.rst`):
   fb_bank0 but moved the overflow to the east end of the central channel
   (runs R2 3,231 and R5 2,944, `runs/r2-channel-loads.rst`), so those
   options stay off
-- the detailed route: run A3 repeats A2S's first five passes exactly and
-  reaches 12,789 violations after ten, 6 to 8% fewer a pass, too slow to
-  end within a session; most of A2S's violations lie in one square where
-  the control box, the bay's mouth and the fit unit meet
-- the ECO stage (`make flow-eco`, `flow/eco.tcl`) repairs hold and sizes
-  cells on a copy of A2S, but its route reroutes the whole die on an
-  unfinished route, so it is not yet a step of the flow
+- the detailed route: five passes leave 20,497 violations (A4); run A3
+  reaches 12,789 after ten passes and A3B 11,274 after eleven, 6 to 12%
+  fewer a pass, too slow to end within a session; most violations lie in
+  one square where the control box, the bay's mouth and the fit unit meet
+- the ECO stage of A0 (`make flow-eco`, `flow/eco.tcl`) repairs hold and
+  sizes cells on a copy of A2S, but its route reroutes the whole die from
+  the global route's guides; B1's ECO script now keeps guides on its own
+  nets only and puts other wires back, which the A0 stage does not yet do
 - the die-area goal (grown outline) and the 44% starting utilization
 - repair on the route: setup, hold, slew and capacitance, antennas
-- the clock trees: 5.6 ns mean insertion at ss after the tree and 7.8 ns on
-  the routed database, 1,388 ps of skew, SRAM clock windows at ff (FR6)
-- 172 supply pins of swapped clock delay cells on no net (fixed in
-  `flow/cts_post.tcl` for the next run, not yet rerun)
-- the B1 rehearsal's last buffer, B1 sign-off, hand-off for both steppings
-  and release 1.0
+- the clock trees: 7.8 ns mean insertion at ss on the routed database,
+  1,399 ps of skew, SRAM clock windows at ff (FR6)
+- 172 supply pins of the do-not-touch clock delay cells on no net (A4):
+  `global_connect` skips do-not-touch cells; fixed in `flow/cts_post.tcl`
+  (checked on A4's clock-tree database), not yet in a routed run
+- B1: the route of the change and the XOR through li1 (below and
+  `eco/README.rst`)
 - W1: the phase unwrap slips a turn on full-band noise above 1.5 samples of
   delay (2 of 160 blocks up to 1.5 samples, 72 of 80 at 32 samples); W5: two
   clock-gate mutants only an own check catches
@@ -162,6 +175,7 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the sky130A kit in
 | `make signoff` | the whole flow to GDS, the full sign-off run (recorded in `runs/signoff.csv`) and the own checks; fails when any of them fails (hours) |
 | `make handoff` | the hand-off views under `build/handoff/` (`doc/integration.rst`) |
 | `make -f eco/b1.mk b1` | the stepping B1 patches, ECO, XOR and spare report on the routed A0 database (`eco/README.rst`) |
+| `make signoff-b1` | after `make signoff`: `make -k -f eco/b1.mk b1`, the synthesis of the patched RTL and B1's whole sign-off, recorded in `runs/signoff.csv` (about an hour) |
 
 Every result is rebuilt from the committed files into `build/`. The
 sign-off configuration judges the base variant that `make` builds, or
