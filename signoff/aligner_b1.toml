@@ -79,17 +79,19 @@ reason = "addresses are byte addresses whose bits 1:0 are ignored (interface, AX
 
 # CROSSINGS
 
+# As for A0: one entry per reset port in the function mode. Shift mode only
+# shifts the chains and is not searched for crossings.
 [[crossing]]
 scheme = "synchroniser"
-from = ["rst_n", "axi_rst_n"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "reset ports, asynchronous to their clocks, sampled by the two-stage reset synchronizers"
+reason = "core reset port, asynchronous to clk, sampled by the two-stage core reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "in test mode the synchronizers are bypassed and the reset ports drive the flops directly, as scan requires"
+scheme = "synchroniser"
+from = ["axi_rst_n"]
+modes = ["func"]
+reason = "AXI reset port, asynchronous to axi_clk, sampled by the two-stage AXI reset synchronizer"
 
 # SCAN
 
