@@ -355,7 +355,7 @@ Standard-cell area is from synthesis, before scan replacement.
      - not recorded
      - not recorded
      - 1,963
-     - 21,394 after five passes (as A2S), 12,789 after ten; run again (A3B) the same passes repeat exactly, then 11,274 after eleven; A3B was still routing when this release landed
+     - 21,394 after five passes (as A2S), 12,789 after ten; run again (A3B) the same passes repeat exactly, then 11,274 after eleven and 10,430 after twelve; A3B was still routing when this release landed and leaves no database
      - as A2S
      - ``r2-channel-loads.rst``
    * - A4
@@ -378,3 +378,13 @@ Standard-cell area is from synthesis, before scan replacement.
      - E6: 16,758 router violations, 2,395 on the 135 touched nets; XOR 38 li1 polygons
      - 67 spares used
      - ``release-1.0.rst``
+   * - B1R
+     - 789c565 (ECO run again with ``ECO_EXTRA_NETS``), B1 sign-off configuration of 789c565
+     - B1 ECO on A4's database, finish, whole B1 sign-off (``SIGNOFF FAIL``, 18 checks pass), hand-off
+     - -19.80 at ss (sign-off)
+     - -766.7 at ss (sign-off)
+     - -1.263 at ss, -0.431 at ff (sign-off)
+     - as A4
+     - 16,573 router violations, 2,634 on the 136 touched nets; XOR 47 li1 polygons
+     - 67 spares used
+     - ``release-1.0.rst``, ``signoff.csv``

@@ -160,4 +160,80 @@ is identical.
 Run B1R: stepping B1 on run A4's database
 -----------------------------------------
 
-See below (filled in from the release clone's run).
+Figures of B1R's sign-off (``runs/signoff.csv``): setup -19.80 ns and hold
+-1.263 ns at ss, 51,213 synthesized cells of the patched RTL, wire length
+4,713,200 um, 129.06 mW. DRC: m1.2 4,016, m4.1 1,316, m2.2 1,188, m3.2
+352, m1.7 206, m2.7 60, ct.2 30, m1.1 26 and smaller rules. LVS: 302
+shorts, 1,146 wires on the 1 kbyte SRAMs' inner met1.
+
+In the same clone, ``make signoff-b1`` on 789c565 ran the patches, the
+benches (``b1-unit``, all ten bench runs, ``signoff --only
+lock,design`` and ``--only bench`` pass), the XOR's own test (A0 against
+itself passes, 0 layers differ over 30,044,292 shapes; a copy with one
+cell moved fails on 12 layers), and then the ECO, which stopped in
+detailed routing with DRT-1231 (no access point on ``ref_bank1/macro``
+pin ``din0[18]``, an untouched net). As the script's comment says, the
+net (``ref_bank1/net14193``) was named in ``ECO_EXTRA_NETS`` and the
+ECO, finish, spare report and XOR were run again (``make -k -f eco/b1.mk
+b1-eco b1-finish b1-spares b1-xor ECO_EXTRA_NETS=ref_bank1/net14193``),
+followed by ``signoff run signoff/aligner_b1.toml --record``. The
+synthesis of the patched RTL (``b1-synth``) had run in the first pass.
+
+======================================  ===================================================
+Step                                    Result
+======================================  ===================================================
+ECO, spares                             every tap found; 67 spares used (spare report:
+                                        2,843 of 2,910 counted spares free); slew misses
+                                        848 before and after (placement estimate); 6,144
+                                        patterns through the new gates match
+ECO, route                              136 nets rerouted with their guides, 1,840 wires
+                                        that the incremental global route took put back
+                                        before detailed routing; five passes: 25,622,
+                                        25,792, 25,251, 24,775, 24,644 markers in the
+                                        router's regions; 0 untouched wires changed
+ECO, own check                          16,573 router violations, 2,634 of them on the 136
+                                        touched nets: the script stops (a listed miss)
+XOR through li1                         fails: 47 li1 polygons differ within x 1019 to
+                                        1553 um, y 534 to 1125 um; every other layer
+                                        through li1 is identical
+B1 sign-off                             ``SIGNOFF FAIL``, 18 checks pass (lock, design,
+                                        size, bench, structure, equivalence with the
+                                        patched RTL, the RTL comparison, gate simulation,
+                                        coverage, mutants, placement, macros, corners,
+                                        parasitics, power, SDC, constrained, exceptions);
+                                        failed: crossings (configuration, below), frozen
+                                        (125 li1 changes), grid, routing, antenna, ir,
+                                        drc, lvs, slack, clocks, electrical, goals;
+                                        about 26 minutes
+======================================  ===================================================
+
+B1R's crossings check failed on a stale entry of ``signoff/aligner_b1.toml``
+(the shift-mode entry that A0's configuration had dropped). Commit 12cd5c3
+gives B1 A0's entries; ``signoff run signoff/aligner_b1.toml --only
+crossings`` on the same database then passes (4 of 4), which is not a
+sign-off run.
+
+Hand-off of B1
+~~~~~~~~~~~~~~
+
+``make handoff HANDOFF_B1_DB=build/eco-work/results/sky130hd/aligner/b1``
+in the same clone built B1's views in ``build/handoff/b1`` (A0's were up
+to date): GDS, LEF, netlist, timing models at ss, tt and ff, SPEF per
+corner, the SDC of both modes, the timing and IR summaries and the ECO's
+spare report (67 spares used, each with its place, what it became and its
+inputs). The source check found B1R's database and GDS among its
+sign-off's inputs (``6_final.odb`` sha256 e1494afa0aaa...,
+``6_final.gds`` 263dc947d33b...). ``timing.txt`` gives setup -19.802 ns
+at ss and hold -0.431 ns at ff (244 of 17,328 endpoints); ``ir.txt`` has
+no figure, as for A0.
+
+What is open
+------------
+
+Every open item, with its figure, stands in ``signoff/pending``: for A0
+under ``aligner:`` and the project's rows, for B1 under ``aligner_b1:``.
+The next runs, in order: the clock-tree fix of ``flow/cts_post.tcl`` in a
+new tree run (grid and IR), the guide-and-wire handling of B1's ECO in
+A0's own ECO stage (repair on the route without rerouting the die), a
+floorplan change at the east end of the central channel, and contacts at
+the spares' pins that stay inside the pin's li1 (XOR).

@@ -20,7 +20,7 @@ outlines. Its detailed route is not finished (below).
 stepping A0 (run A4, `make signoff` from a clean checkout) ends
 `SIGNOFF OPEN` with 19 checks passed and ten open, each in
 `signoff/pending` with its figure; stepping B1 (run B1R on A4's database)
-ends as given under Status. Every open item and its figure is listed
+ends `SIGNOFF FAIL` (18 checks pass), as given under Status. Every open item and its figure is listed
 below and in `runs/release-1.0.rst`.
 
 ## Targets and results
@@ -40,7 +40,7 @@ below and in `runs/release-1.0.rst`.
 | SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | routed: 8 of 10 at ss, 1 of 10 at ff | run A4, `make clock-check` |
 | clk and axi_clk mean insertion | within 50 ps | after the tree 33 ps apart at ss and 8 ps at ff (J2); on the routed database 2,020 ps at ss and 663 ps at ff (A4) | runs J2 and A4, `make clock-check` |
 | Power | none set | 129.1 mW (bench workload, `runs/signoff.csv`) | run A4 sign-off |
-| Detailed route, antennas, DRC, LVS | clean | A4: 20,497 router violations after five passes, 1,859 antenna nets, LVS 304 shorts, DRC fails (m1.2 3,808 and more); A3: 12,789 router violations after ten passes and 11,274 after eleven, not finished | run A4 sign-off, runs A3 and A3B |
+| Detailed route, antennas, DRC, LVS | clean | A4: 20,497 router violations after five passes, 1,859 antenna nets, LVS 304 shorts, DRC fails (m1.2 3,808 and more); A3: 12,789 router violations after ten passes and 10,430 after twelve (A3B), not finished | run A4 sign-off, runs A3 and A3B |
 | Static IR drop | 3% per rail | not measured; estimate 0.9% to 2.9% per strap from the grid's geometry (specification, Power grid) | run A4 sign-off could not count it (172 supply pins of do-not-touch delay cells on no net; fixed in `flow/cts_post.tcl` for the next tree run) |
 | Equivalence | proved | final against synthesized netlist and RTL against netlist both pass | run A4 sign-off (equiv, rtl) |
 | Scan chains | every flop in a chain | 9 chains, 7,903 scan flops, stitched on the final places; shift simulation passes on the final netlist | run A4, `make scan-shift` |
@@ -79,14 +79,24 @@ die-area goal are open, each in `signoff/pending` with its figure. The own
 scan-shift, spare, floorplan and four-state checks pass; the clock check
 fails at ss and ff.
 
-Stepping B1, run B1R. The ECO script (`eco/b1_eco.tcl`) now finds every
-tap and builds the change from 67 spares within reach; on run A2S's
-database (rehearsal E6) its route of the change leaves 2,395 router
-violations on its own 135 nets, which pass through A0's densest
-violations, and the XOR through li1 finds 38 li1 polygons (the contacts'
-li1 enclosures at the spares' pins), so B1 is not metal-only by the
-requirements' measure. Run B1R on A4's database is recorded in
-`runs/release-1.0.rst`.
+Stepping B1, run B1R (`runs/release-1.0.rst`). `make signoff-b1` in the
+same clone ran the patches, benches and the XOR's own test (all pass) and
+the ECO on A4's database: every tap found, 67 spares used, the new gates'
+simulation passes, and A0's wires are kept. The ECO stopped once on a
+macro pin without an access point (DRT-1231), and ran again with that net
+named in `ECO_EXTRA_NETS`, as the script provides. Its route of the change
+leaves 2,634 router violations on the 136 touched nets (16,573 in all),
+which run through A0's densest violations around the fit unit, so the
+script's own check fails; the XOR through li1 finds 47 li1 polygons, the
+li1 enclosures of the contacts at the spares' pins, so B1 is not
+metal-only by the requirements' measure. B1's sign-off: `SIGNOFF FAIL`,
+18 checks pass (equivalence with the patched RTL and the RTL comparison
+among them); frozen (the same li1 changes), routing, DRC, LVS, antennas,
+slack, electrical, clocks, grid, IR drop and the die-area goal stand in
+`signoff/pending` under `aligner_b1`. Its crossings check failed on a stale
+configuration entry; with A0's entries (this release) `--only crossings`
+passes on the same database. Hand-off views of both steppings build
+with `make handoff` (`runs/release-1.0.rst`).
 
 Open (each in `signoff/pending` or `doc/design_review.rst`):
 
@@ -96,7 +106,7 @@ Open (each in `signoff/pending` or `doc/design_review.rst`):
   (runs R2 3,231 and R5 2,944, `runs/r2-channel-loads.rst`), so those
   options stay off
 - the detailed route: five passes leave 20,497 violations (A4); run A3
-  reaches 12,789 after ten passes and A3B 11,274 after eleven, 6 to 12%
+  reaches 12,789 after ten passes and A3B 10,430 after twelve, 6 to 12%
   fewer a pass, too slow to end within a session; most violations lie in
   one square where the control box, the bay's mouth and the fit unit meet
 - the ECO stage of A0 (`make flow-eco`, `flow/eco.tcl`) repairs hold and
