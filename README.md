@@ -71,7 +71,7 @@ outline of the requirements routed globally after the clock tree (A1
 20% at 2:1 (2872.24 by 1436.16 um, 29.0% utilization), which misses the
 die-area goal. On that outline the global route leaves 1,963 overflow and
 detailed routing 20,497 violations after five passes. Sign-off:
-`SIGNOFF OPEN`, 19 checks pass (structure, crossings, equivalence, the RTL
+`SIGNOFF OPEN`, 19 checks pass (design, size, structure, crossings, equivalence, the RTL
 comparison, the bench, gate simulation, coverage, mutants, placement,
 macros, power, parasitics, corners, the SDC checks and the lock); grid,
 routing, antennas, IR drop, DRC, LVS, slack, clocks, electrical and the
