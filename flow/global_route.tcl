@@ -50,20 +50,24 @@ report_tns
 # do not end under overflow (runs A1 and R2, over 25 minutes on one thread),
 # so a route with overflow stops here unless the caller allows it, which a
 # judging run at this stage does (SKIP_INCREMENTAL_REPAIR = 1).
+# GRT_REPAIR_MAX_MARKERS lets repair run on a route that keeps at most that
+# many overflow markers; its incremental reroutes then allow congestion.
+set repair_limit [expr {[info exists ::env(GRT_REPAIR_MAX_MARKERS)] ? $::env(GRT_REPAIR_MAX_MARKERS) : 0}]
 if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
-  if {$markers > 0} {
-    error "global route: $markers overflow markers; repair on the route needs a route without overflow"
+  if {$markers > $repair_limit} {
+    error "global route: $markers overflow markers (at most $repair_limit allowed); repair on the route needs a route without overflow"
   }
+  set incremental_args [expr {$markers > 0 ? "-allow_congestion" : ""}]
   repair_design_helper
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+  global_route -end_incremental {*}$incremental_args -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
   estimate_parasitics -global_routing
   repair_timing_helper
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+  global_route -end_incremental {*}$incremental_args -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
   estimate_parasitics -global_routing
   report_worst_slack -max
