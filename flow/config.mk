@@ -60,11 +60,15 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_ROOT)/flow/synth_canonicalize.tcl
 # flow/outline.tcl sized the frozen outline, 2622.00 x 1311.04 um, for 44.0%
 # of the core outside the macros (558,941 um2 of cells after scan
 # replacement and 3% of spares). Every floorplan overflowed its global
-# route there after the tree (39,020 in run J0), so the die grows by 20% in
-# area at 2:1, the smallest of the steps tried (10%, 15%, 20%) that came
-# near a clean route (runs J1, J15, J2).
-export DIE_AREA ?= 0 0 2872.24 1436.16
-export CORE_AREA ?= 16.56 16.32 2855.68 1419.84
+# route there after the tree (39,020 in run J0). Grown by 20% in area at 2:1
+# it still left 1,963 (runs J2, A2, A4, A5); by 30%, 35% and 40% it left
+# about 2,500 (g30, stopped), 88 (g35) and 202 (g40). The 35% step with the
+# macro rows moved into their routing cells (flow/macros.tcl) and the bay's
+# mouth held to 45% (flow/guides.tcl) is run a35k
+# (runs/a5-routing-cells.rst).
+export DIE_AREA ?= 0 0 3046.12 1523.20
+export CORE_AREA ?= 16.56 16.32 3029.56 1506.88
+export BAY_MOUTH_DENSITY ?= 45
 
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/macros.tcl
@@ -135,7 +139,7 @@ override export KLAYOUT_TECH_FILE = $(MACRO_VIEWS)/sky130hd.lyt
 # in run A2, and run A2S stops it after five (21,394), with no antenna
 # repair after it, so that the stage ends within a session. Run A3 routes
 # A2's database with 20 passes on seven threads.
-export DETAILED_ROUTE_END_ITERATION ?= 4
+export DETAILED_ROUTE_END_ITERATION ?= 15
 export SKIP_INCREMENTAL_REPAIR = 1
 export ANTENNA_REPAIR = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -90,6 +90,21 @@ if {[info exists ::env(FEEDBACK_GAP_DENSITY)]} {
   }
 }
 
+# BAY MOUTH
+
+# Where the bay meets the central channel, by twiddle's south-east corner,
+# the AXI slave, the register file and the fit unit met twiddle's port 0
+# wires and the AXI wires coming down the bay. Placement g35 packed them to
+# 83% in a 100 um bin there, and the global route left most of its overflow
+# there (46 of 61 markers), detouring two-pin nets of the fit unit by up to
+# 1,200 um (setup -10.5 ns at the global route). BAY_MOUTH_DENSITY holds a
+# 200 by 150 um box there, 150 um west and 50 um east of twiddle's east
+# edge, to that density.
+if {[info exists ::env(BAY_MOUTH_DENSITY)]} {
+  create_blockage -region [list [expr {[$twiddle xMax] / $um - 150}] [expr {$central_top - 150}] \
+    [expr {[$twiddle xMax] / $um + 50}] $central_top] -max_density $::env(BAY_MOUTH_DENSITY)
+}
+
 # Placements R1 to R3 drew the output stream up and down the gaps at the
 # east edge, by its pins, and the fence then packed it into a 100 um column
 # at the channel's east end (50 um bins at 1.0, most of the remaining

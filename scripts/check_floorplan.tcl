@@ -69,9 +69,9 @@ set free_area [expr {[microns [$core dx]] * [microns [$core dy]] - $macro_area}]
 set counted [expr {$spares ? $cell_area : 1.03 * $cell_area}]
 set utilization [expr {100 * $counted / $free_area}]
 
-# The outline grown by 20% in area from the 44% outline of the requirements
-# plans 29.0% (specification, Sizes); the 44% is a listed miss.
-set planned 29.0
+# The outline grown by 35% in area from the 44% outline of the requirements
+# plans 23.1% (specification, Sizes); the 44% is a listed miss.
+set planned 23.1
 verdict [expr {abs($utilization - $planned) <= 1}] utilization [format "%.1f%% (%.1f +- 1, requirement 44) from %.0f um2 of cells%s over %.0f um2" \
   $utilization $planned $cell_area [expr {$spares ? " with $spares spares" : " and 3% for spares"}] $free_area]
 
@@ -104,14 +104,14 @@ foreach {row plan} [list north $north south $south] {
     if {![$inst isFixed]} {
       lappend problems "not fixed"
     }
-    if {$row eq "north" && [$core yMax] - [$box yMax] > 1000} {
-      lappend problems "not on the core's north edge"
-    }
-    if {$row eq "south" && $name ne "eq_coef" && [$box yMin] != [$core yMin]} {
-      lappend problems "not on the core's south edge"
-    }
-    if {$name eq "eq_coef" && [$box yMin] != [$core yMin] + 8 * 2720} {
-      lappend problems "not eight rows above the core's south edge"
+    # A row may stand up to one global routing cell (6.9 um) off its core
+    # edge, where flow/macros.tcl moves it so that its channel edge lies
+    # just inside a routing cell.
+    set off [expr {$row eq "north" ? [$core yMax] - [$box yMax] :
+                   $name eq "eq_coef" ? [$box yMin] - [$core yMin] - 8 * 2720 : [$box yMin] - [$core yMin]}]
+    if {$off < 0 || $off > 6900} {
+      lappend problems [expr {$name eq "eq_coef" ? "not within 6.9 um above eight rows over the core's south edge" :
+                              "not within 6.9 um of the core's $row edge"}]
     }
     if {[$box xMin] < $last_east} {
       lappend problems "out of the planned west-to-east order or overlapping"
