@@ -384,27 +384,43 @@ The outline of the requirements, 44% starting utilization on a 2:1 die, is
 2622.00 x 1311.04 um. No floorplan routed there: after the clock tree the
 global route overflowed by 12,312 (run A1), 22,693 (F1b), 50,562 (F4a) and
 39,020 (J0, the present macro rows). We grew the die at 2:1 in steps of 10%,
-15% and 20% of area, with the same scripts, and the 20% step was the
-smallest that came near a clean route (runs J1, J15, J2: 14,936, 12,728 and
-2,586 after the tree with 30 router passes). The die area goal of the
+15%, 20%, 30%, 35% and 40% of area, with the same scripts. The 20% step
+left 1,963 after 100 router passes (runs J2, A2, A4, A5); 30% about 2,500
+(g30, stopped), 35% 88 and 40% 202 (g35, g40). On the 35% step, with the
+macro rows moved into their global-routing cells and the bay's mouth held
+to 45% density (below), the route after the tree has no overflow (run
+a35k, ``runs/a5-routing-cells.rst``). The die area goal of the
 specification's limits (3,440,000 um2) is therefore missed and listed as
 pending.
 
 ==========================  ===============================================================
 Item                        Figure
 ==========================  ===============================================================
-Die                         2872.24 x 1436.16 um, 4.1250 mm2, aspect 2.000
-Core                        2839.12 x 1403.52 um at (16.56, 16.32), 516 rows of 2.72 um
+Die                         3046.12 x 1523.20 um, 4.6398 mm2, aspect 2.000
+Core                        3013.00 x 1490.56 um at (16.56, 16.32), 548 rows of 2.72 um
 Macros                      9 x (397.50 x 479.78) + 683.10 x 416.54 = 2,000,951 um2
-Core less macros            3,984,761 - 2,000,951 = 1,983,810 um2
-Cells at floorplan          558,981 um2 with scan (run J2)
-Utilization                 1.03 x 558,981 / 1,983,810 = 29.0%, planned 29 +- 1% (run J2)
-South row                   4 x 397.50 + 683.10 = 2,273.10 um of macros, 566.02 um of gaps
-North row                   5 x 397.50 = 1,987.50 um of macros, 851.62 um of gaps
-Central channel             939.76 - 496.10 = 443.66 um high
-South gaps, west to east    70.84, 112.18, 89.18, 107.18, 112.18, 74.46 um (run J2)
-North gaps, west to east    70.84, 112.18, 112.18, 286.98 (bay), 197.74, 71.70 um (run J2)
+Core less macros            4,491,057 - 2,000,951 = 2,490,106 um2
+Cells at floorplan          558,981 um2 with scan (run a35k)
+Utilization                 1.03 x 558,981 / 2,490,106 = 23.1%, planned 23.1 +- 1 (run a35k)
+South row                   4 x 397.50 + 683.10 = 2,273.10 um of macros, 739.90 um of gaps
+North row                   5 x 397.50 = 1,987.50 um of macros, 1,025.50 um of gaps
+Central channel             1020.68 - 498.14 = 522.54 um high
+South gaps, west to east    92.92, 147.14, 116.78, 140.30, 147.14, 95.62 um (run a35k)
+North gaps, west to east    92.92, 147.14, 147.14, 286.98 (bay), 257.54, 93.78 um (run a35k)
 ==========================  ===============================================================
+
+The global router counts a macro pin in its 6.9 um routing cell (cells
+counted from the die's origin) that holds the pin's lower edge, and the
+SRAM pins reach 1.06 um in from the macro edge. A pin whose cell lies
+mostly under the macro has no capacity to leave it: run A5 had 69 such
+markers at the channel edges. The south row and eq_coef therefore stand
+1.2 to 1.9 um of their top edge into its cell (south row at 18.36 um, 2.04
+um above the core edge; eq_coef 40.12 um), and the north row 0.3 to 1.2 um
+of its bottom edge into its cell (1020.68 um, 6.10 um below the core's top
+edge). Where the bay meets the central channel, by twiddle's south-east
+corner, a 200 by 150 um box is held to 45% cell density: the AXI slave,
+the register file and the fit unit packed a 100 um bin there to 83%, and
+the router then detoured fit-unit nets by up to 1,200 um (run g35).
 
 Utilization is the standard-cell area at floorplan, after scan replacement
 and with 3% for spares, over the core less the macros. The die margin of at
@@ -424,7 +440,7 @@ four-pin group (``addr1[3:1]``, ``csb1``) faces the die edge. Each group
 turns port 0 towards the middle column and port 1 towards the die edge:
 east for the reference banks and twiddle, west for the feedback banks. The
 end gaps then carry a read port only. eq_coef stays upright, port 0
-facing the central channel, eight rows (21.76 um) above the core edge. Those
+facing the central channel, eight rows (21.76 um) and 2.04 um above the core edge. Those
 rows hold the tie cells and the clock buffer of its deselected port 1, so
 none of their wires runs round the macro.
 

@@ -388,3 +388,53 @@ Standard-cell area is from synthesis, before scan replacement.
      - 16,573 router violations, 2,634 on the 136 touched nets; XOR 47 li1 polygons
      - 67 spares used
      - ``release-1.0.rst``, ``signoff.csv``
+   * - A5
+     - adac9d3 (clean checkout, ``make signoff``; clock tree with the supply fix of fddc311)
+     - GDS, whole sign-off (``SIGNOFF FAIL`` only on the stale grid and ir rows; 19 checks pass), own checks
+     - -19.65 at ss (sign-off)
+     - not read
+     - -1.277 at ss, -0.435 at ff (sign-off)
+     - 1,963
+     - 20,136 router violations after five passes; sign-off 18,639 router and 6,583 DRC violations
+     - 711,768 um2 of cells, 64,421 placed cells (sign-off)
+     - ``a5-routing-cells.rst``, ``signoff.csv``
+   * - g30, g35, g40
+     - adac9d3 with the outline grown by 30%, 35% and 40%
+     - global route after the tree
+     - g35 -10.51, g40 -13.10 (route estimates)
+     - g35 -452.9, g40 -434.0
+     - g35 -0.53, g40 -0.14 (route estimates)
+     - g30 about 2,500 (stopped), g35 88, g40 202
+     - not routed
+     - as A5
+     - ``a5-routing-cells.rst``
+   * - a35
+     - g35 with the macro rows moved into their routing cells (first rule)
+     - global route, detailed route stopped after four passes
+     - -11.23 (route estimates)
+     - -449.1
+     - -0.16 (route estimates)
+     - 93 (58 markers)
+     - 73,908, 51,592, 49,512, 20,955 router violations after passes 0 to 3
+     - as A5
+     - ``a5-routing-cells.rst``
+   * - a35k
+     - 0f9adbf (as variant a35k of its working tree)
+     - global route after the tree; detailed route running at landing
+     - -2.19 (route estimates)
+     - -55.76
+     - -0.02 (route estimates)
+     - 0
+     - 72,923 and 51,508 router violations after passes 0 and 1
+     - as A5
+     - ``a5-routing-cells.rst``
+   * - g35r, a35kr
+     - 02808e5 (repair on the route with overflow allowed) on g35's and a35k's trees
+     - global route with repair on the route and antenna repair
+     - g35r -26.03, a35kr -0.97 after repair (route estimates)
+     - g35r -669.1, a35kr -1.95
+     - g35r +0.09, a35kr +0.10
+     - 0 after repair
+     - not routed; a35kr's antenna repair 8,649 to 1,277 diodes in five iterations, not converged
+     - as A5
+     - ``a5-routing-cells.rst``
