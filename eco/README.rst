@@ -154,7 +154,9 @@ STATUS read data       D and DE of ``regs/ack_rdata[5]``
   each other net whose wire differs from its copy gets the copy back, and
   detailed routing runs ``ECO_ROUTE_END_ITERATION`` + 1 passes (five).
   Afterwards each untouched net's wire is compared with its copy again and
-  put back where routing changed it, with the count printed.
+  put back where routing changed it, with the count printed. The copies,
+  the guides and the restore are procedures of ``flow/wires.tcl``, which
+  A0's repair stage (``flow/eco.tcl``) uses too.
 * After routing, violations on the nets of the change stop the script. A0's
   own violations elsewhere are counted and left to sign-off.
 

@@ -998,45 +998,9 @@ set load_before [sta::max_capacitance_violation_count]
 # which gets guides for the touched nets only (below), does not route them
 # again. After routing, every wire of an untouched net that differs from A0's
 # is put back from its copy.
-set kept_wires [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set copy [odb::dbWire_create $block]
-  $copy append $wire
-  dict set kept_wires [$net getName] [list $copy [$wire count] [$wire length]]
-}
+source $::env(FLOW_DIR)/wires.tcl
+set kept_wires [wires_keep $block]
 puts "B1: [dict size $kept_wires] wires kept before routing opens"
-
-# Puts back each untouched net's wire that differs from its copy. Returns the
-# count and up to ten names. The last call frees the copies.
-proc restore_wires {last} {
-  set restored 0
-  set names {}
-  dict for {name entry} $::kept_wires {
-    lassign $entry copy count length
-    set net [$::block findNet $name]
-    if {![dict exists $::touched $name]} {
-      set wire [$net getWire]
-      if {$wire eq "NULL" || [$wire count] != $count || [$wire length] != $length} {
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
-        set wire [odb::dbWire_create $net]
-        $wire append $copy
-        incr restored
-        if {[llength $names] < 10} {
-          lappend names $name
-        }
-      }
-    }
-    if {$last} {
-      odb::dbWire_destroy $copy
-    }
-  }
-  return [concat $restored $names]
-}
 
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -1287,15 +1251,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/b1_con
 # scratch (on run A2S's database it went back to 50,000 violations within
 # its first pass). Only the touched nets keep their guides, so that A0's
 # other wires are read as they are and stay.
-set cleared 0
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && [llength [$net getGuides]] > 0} {
-    $net clearGuides
-    incr cleared
-  }
-}
+set cleared [wires_guides_on_touched $block $touched]
 puts "B1: guides kept on the [dict size $touched] touched nets, cleared on $cleared others"
-set restored [restore_wires 0]
+set restored [wires_restore $block $kept_wires $touched 0]
 puts "B1: [lindex $restored 0] wires of untouched nets taken by the global route and put back before detailed routing [lrange $restored 1 end]"
 
 
@@ -1309,7 +1267,7 @@ if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/b1_route_drc.rpt -ver
   error "B1: detailed routing stopped: $message"
 }
 
-set restored [restore_wires 1]
+set restored [wires_restore $block $kept_wires $touched 1]
 puts "B1: [lindex $restored 0] wires of untouched nets changed by detailed routing and put back as A0 had them [lrange $restored 1 end]"
 
 if {$fill_count > 0} {

@@ -87,7 +87,12 @@ report_round before
 # Fillers leave first so that repair has room. Each remaining instance is
 # recorded with its master, place and pin connections, which tells new,
 # resized, moved and reconnected cells apart after the round.
+# Every wire is kept in a copy before routing opens (flow/wires.tcl), so that
+# nets that the round does not touch keep the route's wires.
 remove_fillers
+source $::env(FLOW_DIR)/wires.tcl
+set kept_wires [wires_keep $block]
+puts "eco: [dict size $kept_wires] wires kept before routing opens"
 global_route -start_incremental
 
 proc instance_state {inst} {
@@ -233,6 +238,18 @@ foreach net [$block getNets] {
 }
 puts "eco: $extended more nets with extended wire ends"
 
+# Detailed routing can stop with DRT-1231 (a pin without access point) on a
+# net that was not touched; naming that net in ECO_EXTRA_NETS and running
+# again reroutes it too.
+if {[env_var_exists_and_non_empty ECO_EXTRA_NETS]} {
+  foreach name $::env(ECO_EXTRA_NETS) {
+    if {[$block findNet $name] eq "NULL"} {
+      error "eco: no net $name in ECO_EXTRA_NETS"
+    }
+    dict set touched $name 1
+  }
+}
+
 set rerouted 0
 dict for {name flag} $touched {
   set net [$block findNet $name]
@@ -249,6 +266,13 @@ puts "eco: wires of $rerouted nets removed"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# Only the touched nets keep guides; the wires that the incremental route
+# took from other nets are put back before detailed routing and again after.
+set cleared [wires_guides_on_touched $block $touched]
+puts "eco: guides kept on the [dict size $touched] touched nets, cleared on $cleared others"
+set restored [wires_restore $block $kept_wires $touched 0]
+puts "eco: [lindex $restored 0] wires of untouched nets taken by the global route and put back [lrange $restored 1 end]"
+
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -264,6 +288,8 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
   set route_args $::env(DETAILED_ROUTE_ARGS)
 }
 log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt {*}$route_args
+set restored [wires_restore $block $kept_wires $touched 1]
+puts "eco: [lindex $restored 0] wires of untouched nets changed by detailed routing and put back [lrange $restored 1 end]"
 if {![design_is_routed]} {
   error "eco: nets are left unrouted"
 }
