@@ -2,8 +2,11 @@ Sonneberg-ALN integration notes
 ===============================
 
 ``aligner`` is placed on the chip as one hard block of 2872.24 by 1436.16 um
-in sky130hd (grown by 20% in area from the 2622.00 by 1311.04 um of the
-requirements, which did not route), with its ten SRAM macros inside. Its signals use met1 to met4,
+in sky130hd in release 1.0 (grown by 20% in area from the 2622.00 by
+1311.04 um of the requirements, which did not route), with its ten SRAM
+macros inside. The flow now builds 3046.12 by 1523.20 um (grown by 35%,
+run a35k, the first outline whose global route has no overflow); its views
+are not yet built, and the pin places below change with it. Its signals use met1 to met4,
 and met5 carries its power grid only. The chip joins it at pins on the four
 die edges and feeds its supplies from met5 at the west and east edges.
 

@@ -14,14 +14,17 @@ synchronous AXI4-Lite clock.
 The picture is the GDS of run A4, the release run of stepping A0 (the
 outline grown by 20%, feedback banks turned to face the middle column),
 drawn by `make layout-picture` with met3, met4, the n-wells and the cell
-outlines. Its detailed route is not finished (below).
+outlines. Its detailed route is not finished (below). The flow now builds
+the outline grown by 35% (run a35k), which has no GDS yet.
 
-**Release 1.0** is the commit that carries this README. It is not signed off:
-stepping A0 (run A4, `make signoff` from a clean checkout) ends
-`SIGNOFF OPEN` with 19 checks passed and ten open, each in
-`signoff/pending` with its figure; stepping B1 (run B1R on A4's database)
-ends `SIGNOFF FAIL` (18 checks pass), as given under Status. Every open item and its figure is listed
-below and in `runs/release-1.0.rst`.
+**Release 1.0** is commit 477a2e0 (`runs/release-1.0.rst`). It is not signed
+off: stepping A0 (run A4, `make signoff` from a clean checkout) ended
+`SIGNOFF OPEN` with 19 checks passed and ten open; stepping B1 (run B1R on
+A4's database) ended `SIGNOFF FAIL` (18 checks pass). Since the release,
+run A5 (`make signoff` from a clean checkout) closed the grid and IR-drop
+misses, and the floorplan of run a35k routes globally without overflow
+after the clock tree (`runs/a5-routing-cells.rst`); the state of both
+steppings is given under Status.
 
 ## Targets and results
 
@@ -32,16 +35,16 @@ below and in `runs/release-1.0.rst`.
 | Line and branch coverage | 90% each | 99.29% and 97.16% | CI run C5, dedac0b |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | CI run C5, dedac0b |
 | Cells | about 38,000 estimated, about 42,000 placed | 51,265 standard cells after synthesis (0.509 mm2); 62,068 placed cells without the taps (scan, spares and buffers included) | runs F2 (synthesis) and F1b (placement), 7444c4f |
-| Utilization at floorplan, plan's definition | 44% starting utilization | 29.0% on the outline grown by 20% (558,981 um2 of cells after scan replacement and 3% for spares over 1,983,810 um2); 44.0% on the frozen outline did not route | run J2, floorplan check, 79eb409 |
-| Die area and aspect | at most 3,440,000 um2, 1.98 to 2.02 | 4,124,996 um2, 2.00 (2872.24 by 1436.16 um), a listed miss | run J2, 79eb409 |
+| Utilization at floorplan, plan's definition | 44% starting utilization | 23.1% on the outline grown by 35% (558,981 um2 of cells after scan replacement and 3% for spares over 2,490,106 um2); 44.0% on the frozen outline did not route | run a35k, floorplan check, 0f9adbf |
+| Die area and aspect | at most 3,440,000 um2, 1.98 to 2.02 | 4,639,850 um2, 2.00 (3046.12 by 1523.20 um), a listed miss; 4,124,996 um2 in runs A4 and A5 | run a35k, 0f9adbf |
 | Macro area | at least 2,000,000 um2 | 2,000,951 um2 | run J2 |
-| Global route on met1 to met4 | no overflow | after the tree: 1,963 on the grown outline with 100 passes (A2), 2,586 with 30 (J2); at the 44% outline 39,020 (J0) and 12,312 on the first floorplan (A1) | runs A2, J2, J0 (79eb409), A1; the release run A4 repeats 1,963; R2 3,231 and R5 2,944 with the write strips and the butterfly fence (this commit's scripts, options on) |
-| Setup and hold, extracted parasitics, both modes | no violation | setup -19.72 ns at ss (449 endpoints) and -2.52 ns at tt, hold -1.272 ns at ss and -0.433 ns at ff; no repair runs on the route | run A4 sign-off, 018267b |
-| SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | routed: 8 of 10 at ss, 1 of 10 at ff | run A4, `make clock-check` |
-| clk and axi_clk mean insertion | within 50 ps | after the tree 33 ps apart at ss and 8 ps at ff (J2); on the routed database 2,020 ps at ss and 663 ps at ff (A4) | runs J2 and A4, `make clock-check` |
-| Power | none set | 129.1 mW (bench workload, `runs/signoff.csv`) | run A4 sign-off |
-| Detailed route, antennas, DRC, LVS | clean | A4: 20,497 router violations after five passes, 1,859 antenna nets, LVS 304 shorts, DRC fails (m1.2 3,808 and more); A3: 12,789 router violations after ten passes and 10,430 after twelve (A3B), not finished | run A4 sign-off, runs A3 and A3B |
-| Static IR drop | 3% per rail | not measured; estimate 0.9% to 2.9% per strap from the grid's geometry (specification, Power grid) | run A4 sign-off could not count it (172 supply pins of do-not-touch delay cells on no net; fixed in `flow/cts_post.tcl` for the next tree run) |
+| Global route on met1 to met4 | no overflow | after the tree: 0 on the outline grown by 35% with the macro rows in their routing cells (a35k); 1,963 on the 20% outline (A2, A4, A5), 88 and 202 on the 35% and 40% outlines before the routing-cell rule (g35, g40); at the 44% outline 39,020 (J0) and 12,312 on the first floorplan (A1) | run a35k, 0f9adbf; runs A5 (adac9d3), g35, g40, J0 (79eb409), A1 |
+| Setup and hold, extracted parasitics, both modes | no violation | setup -19.65 ns at ss and -2.48 ns at tt, hold -1.277 ns at ss and -0.435 ns at ff, on the 20% outline; no repair runs on the route. On a35k's global route: setup -2.19 ns, and -0.97 ns after repair on the route (a35kr, estimates) | run A5 sign-off, adac9d3; a35k and a35kr route logs |
+| SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | routed: 8 of 10 at ss, 1 of 10 at ff | runs A4 and A5, `make clock-check` |
+| clk and axi_clk mean insertion | within 50 ps | after the tree 33 ps apart at ss and 8 ps at ff (J2); on the routed database 2,004 ps at ss and 660 ps at ff (A5) | runs J2 and A5, `make clock-check` |
+| Power | none set | 129.1 mW (bench workload, `runs/signoff.csv`) | run A5 sign-off |
+| Detailed route, antennas, DRC, LVS | clean | A5: 20,136 router violations after five passes (sign-off reads 18,639 and 6,583 DRC faults); A4: 1,859 antenna nets, LVS 304 shorts; a35k (no global overflow): 72,923, 51,508 and 49,233 after passes 0 to 2, still routing at this commit | run A5 sign-off, run A4 sign-off, run a35k |
+| Static IR drop | 3% per rail | VSS 21.3 mV (1.18%), VDD 21.0 mV (1.16%), fed from the met5 pins on the west and east edges | run A5 sign-off (ir), adac9d3 |
 | Equivalence | proved | final against synthesized netlist and RTL against netlist both pass | run A4 sign-off (equiv, rtl) |
 | Scan chains | every flop in a chain | 9 chains, 7,903 scan flops, stitched on the final places; shift simulation passes on the final netlist | run A4, `make scan-shift` |
 | Spares | 3% of the cell area, one within 100 um of every cell | 3,074 cells in 164 clusters, 3.75% on the final database, every cell within 76.8 um of one; reset spares near 94.7% of the register file | run A4, `make spare-check` |
@@ -51,15 +54,33 @@ Runs are listed in `runs/index.rst`, with a record of each run that
 decided something: `runs/a1-first-full-pass.rst` (the first full pass),
 `runs/f1-data-flow-floorplan.rst` (the floorplan redesigned from the data
 flow), `runs/j2-grown-outline.rst` (the turned banks, the grown outline
-and the routed run A2S, whose sign-off figures are in `runs/signoff.csv`)
-and `runs/r2-channel-loads.rst` (write strips, the second butterfly's
-fence, the east end of the channel, run A3 and the ECO stage).
+and the routed run A2S, whose sign-off figures are in `runs/signoff.csv`),
+`runs/r2-channel-loads.rst` (write strips, the second butterfly's
+fence, the east end of the channel, run A3 and the ECO stage),
+`runs/release-1.0.rst` (release runs A4 and B1R) and
+`runs/a5-routing-cells.rst` (run A5, the grown outlines, the macro edges in
+their routing cells, the floorplan a35k that routes globally, repair on
+the route).
 
 ## Status
 
 Neither stepping is signed off. Only `SIGNOFF PASS` from the installed
 `signoff` command signs a level off; no check of the project stands in for
 one of its checks, and no row of `signoff/pending` has a 'tool:' reason.
+
+Stepping A0 after the release. Run A5, `make signoff` from a clean
+checkout of adac9d3, repeated A4 on the 20% outline with the clock tree's
+supply fix: every supply pin is on its net and the static drop is 1.18%,
+so grid and IR drop pass (its verdict was `SIGNOFF FAIL` only because
+their pending rows still stood; they are removed). The outline grown by 35%
+with the macro rows moved into their global-routing cells and the bay's
+mouth held to 45% (run a35k, commit 0f9adbf) is the first floorplan whose
+global route after the tree has no overflow (setup -2.19 ns on its
+estimates, against -13.56 ns on the 20% outline). Its detailed route does
+not yet converge faster than the 20% outline's (51,508 after the second
+pass), since most of the router's faults lie in the dense control box and
+fit unit, not in the global overflow; it was still routing when this
+commit was made (`runs/a5-routing-cells.rst`).
 
 Stepping A0, release run A4. `make signoff` ran from a clean checkout
 (`runs/release-1.0.rst`: it started on 55536a5 and stopped at the global
@@ -100,26 +121,22 @@ with `make handoff` (`runs/release-1.0.rst`).
 
 Open (each in `signoff/pending` or `doc/design_review.rst`):
 
-- a global route without overflow (1,963 left over fb_bank0 and fb_bank1);
-  fencing fb_bank0's write registers and the second butterfly cleared
-  fb_bank0 but moved the overflow to the east end of the central channel
-  (runs R2 3,231 and R5 2,944, `runs/r2-channel-loads.rst`), so those
-  options stay off
-- the detailed route: five passes leave 20,497 violations (A4); run A3
-  reaches 12,789 after ten passes and A3B 10,430 after twelve, 6 to 12%
-  fewer a pass, too slow to end within a session; most violations lie in
-  one square where the control box, the bay's mouth and the fit unit meet
-- the ECO stage of A0 (`make flow-eco`, `flow/eco.tcl`) repairs hold and
-  sizes cells on a copy of A2S, but its route reroutes the whole die from
-  the global route's guides; B1's ECO script now keeps guides on its own
-  nets only and puts other wires back, which the A0 stage does not yet do
-- the die-area goal (grown outline) and the 44% starting utilization
-- repair on the route: setup, hold, slew and capacitance, antennas
+- the detailed route: on the 20% outline five passes leave 20,136
+  violations (A5); on a35k's outline, without global overflow, the first
+  three passes leave 72,923, 51,508 and 49,233; 60% of A5's faults lie in
+  two 200 um squares of the control box and the fit unit (met1 shorts), so
+  the next step lowers the density there and reserves more met1 and met2 in
+  the global route
+- repair on the route: it works once the route has no overflow (a35kr:
+  setup -2.19 to -0.97 ns, hold +0.10 ns on the route's estimates), but
+  antenna repair inserted 8,649 to 1,277 diodes in five rounds without
+  converging, so both stay off until the antenna count is understood
+- the ECO stage of A0 (`make flow-eco`, `flow/eco.tcl`) now keeps wires and
+  guides as B1's script does (`flow/wires.tcl`); it has not yet run on a
+  routed database
+- the die-area goal (outline grown by 35%) and the 44% starting utilization
 - the clock trees: 7.8 ns mean insertion at ss on the routed database,
-  1,399 ps of skew, SRAM clock windows at ff (FR6)
-- 172 supply pins of the do-not-touch clock delay cells on no net (A4):
-  `global_connect` skips do-not-touch cells; fixed in `flow/cts_post.tcl`
-  (checked on A4's clock-tree database), not yet in a routed run
+  1,404 ps of skew, SRAM clock windows at ff (FR6)
 - B1: the route of the change and the XOR through li1 (below and
   `eco/README.rst`)
 - W1: the phase unwrap slips a turn on full-band noise above 1.5 samples of
@@ -132,9 +149,10 @@ The RTL was frozen at commit 81d4e2a. Its synthesis had 50,951 standard
 cells and the ten macros, 508,358 um2 of standard cells, and 558,040 um2
 after scan replacement; at 44% of the core outside the macros this gives
 a die of 2622.00 by 1311.04 um (3.4375 mm2), which `flow/outline.tcl`
-computes. `flow/config.mk` now fixes the die grown by 20% (2872.24 by
-1436.16 um, core 16.56 16.32 2855.68 1419.84 um), since the 44% outline did
-not route (runs A1, F1b, F4a, J0). The plan's estimate of about 38,000 cells is
+computes. `flow/config.mk` now fixes the die grown by 35% (3046.12 by
+1523.20 um, core 16.56 16.32 3029.56 1506.88 um), since the 44% outline did
+not route (runs A1, F1b, F4a, J0) and the 20% outline left 1,963 overflow
+(runs A2, A4, A5). The plan's estimate of about 38,000 cells is
 corrected to the measured 51,265 (run F2), which is within the limits'
 76,000.
 
