@@ -157,3 +157,24 @@ commit builds a35k's database as the base variant.
   The next floorplan step holds that region to a lower density and reserves
   more met1 and met2 in the global route, so that it sees what the
   detailed router meets.
+
+B1S: stepping B1 on A5's database
+---------------------------------
+
+In A5's clone, ``make signoff-b1`` ran the patches and benches and then the
+ECO, which stopped on DRT-1231 at ``ref_bank1/macro`` pin ``din0[18]``, as in
+run B1R; ``make -k -f eco/b1.mk b1-eco b1-finish b1-spares b1-xor
+ECO_EXTRA_NETS=ref_bank1/net14193`` and B1's sign-off followed:
+
+* ECO: every tap found, 136 nets rerouted with guides, 1,869 wires that the
+  incremental global route took put back, 0 changed by detailed routing;
+  16,058 router violations, 2,555 on the change's nets, so the script's own
+  check fails (a listed miss). The same ECO with the shared wire procedures
+  of ``flow/wires.tcl``, run in the working tree, gave the same counts.
+* XOR through li1: 42 li1 polygons differ (contact enclosures at the
+  spares' pins), every other layer identical; sign-off's frozen check finds
+  121 li1 changes.
+* Sign-off: ``SIGNOFF FAIL``, 19 checks pass; grid and ir fail only on
+  their stale pending rows (every supply pin on its net, drop 21.3 mV,
+  1.18%), which are removed; open: frozen, routing, antenna, DRC, LVS,
+  slack (setup -19.71 ns, hold -1.266 ns at ss), clocks, electrical, goals.

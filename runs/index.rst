@@ -438,3 +438,13 @@ Standard-cell area is from synthesis, before scan replacement.
      - not routed; a35kr's antenna repair 8,649 to 1,277 diodes in five iterations, not converged
      - as A5
      - ``a5-routing-cells.rst``
+   * - B1S
+     - adac9d3 (ECO run again with ``ECO_EXTRA_NETS``), in A5's clone
+     - B1 ECO on A5's database, finish, whole B1 sign-off (``SIGNOFF FAIL`` only on the stale grid and ir rows; 19 checks pass)
+     - -19.71 at ss (sign-off)
+     - not read
+     - -1.266 at ss (sign-off)
+     - as A5
+     - 16,058 router violations, 2,555 on the 136 touched nets; XOR 42 li1 polygons
+     - as B1R
+     - ``a5-routing-cells.rst``, ``signoff.csv``

@@ -6,14 +6,14 @@ aligner,die_area_um2,4.125e+06
 aligner,die_aspect,1.99994
 aligner,excepted_endpoints,8
 aligner,exceptions,8
-aligner,hold_slack_ns,-1.27172
+aligner,hold_slack_ns,-1.27697
 aligner,max_delays_ns,36
 aligner,period_ns,12
-aligner,power_mw,129.085
-aligner,setup_slack_ns,-19.7155
+aligner,power_mw,129.083
+aligner,setup_slack_ns,-19.6477
 aligner,synth_cells,51265
 aligner,timed_endpoints,35274
-aligner,wire_length_um,4.70391e+06
+aligner,wire_length_um,4.70416e+06
 aligner_b1,bench_pair_cycles,13637
 aligner_b1,cell_area_um2,711768
 aligner_b1,core_area_um2,3.98476e+06
@@ -21,11 +21,11 @@ aligner_b1,die_area_um2,4.125e+06
 aligner_b1,die_aspect,1.99994
 aligner_b1,excepted_endpoints,8
 aligner_b1,exceptions,8
-aligner_b1,hold_slack_ns,-1.26283
+aligner_b1,hold_slack_ns,-1.26642
 aligner_b1,max_delays_ns,36
 aligner_b1,period_ns,12
-aligner_b1,power_mw,129.059
-aligner_b1,setup_slack_ns,-19.8019
+aligner_b1,power_mw,129.057
+aligner_b1,setup_slack_ns,-19.7098
 aligner_b1,synth_cells,51213
 aligner_b1,timed_endpoints,35278
-aligner_b1,wire_length_um,4.71316e+06
+aligner_b1,wire_length_um,4.71344e+06

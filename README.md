@@ -100,6 +100,13 @@ die-area goal are open, each in `signoff/pending` with its figure. The own
 scan-shift, spare, floorplan and four-state checks pass; the clock check
 fails at ss and ff.
 
+Stepping B1 after the release, run B1S on A5's database
+(`runs/a5-routing-cells.rst`): the same ECO (2,555 router violations on the
+change's 136 nets, 42 li1 polygons in the XOR, 121 li1 changes in the
+frozen check); grid and IR drop now pass, and B1's sign-off ends
+`SIGNOFF FAIL` only on their stale pending rows (removed), with 19 checks
+passed and the rest open as below.
+
 Stepping B1, run B1R (`runs/release-1.0.rst`). `make signoff-b1` in the
 same clone ran the patches, benches and the XOR's own test (all pass) and
 the ECO on A4's database: every tap found, 67 spares used, the new gates'
@@ -113,8 +120,8 @@ li1 enclosures of the contacts at the spares' pins, so B1 is not
 metal-only by the requirements' measure. B1's sign-off: `SIGNOFF FAIL`,
 18 checks pass (equivalence with the patched RTL and the RTL comparison
 among them); frozen (the same li1 changes), routing, DRC, LVS, antennas,
-slack, electrical, clocks, grid, IR drop and the die-area goal stand in
-`signoff/pending` under `aligner_b1`. Its crossings check failed on a stale
+slack, electrical, clocks, grid, IR drop and the die-area goal stood in
+`signoff/pending` under `aligner_b1` (grid and IR drop pass since B1S). Its crossings check failed on a stale
 configuration entry; with A0's entries (this release) `--only crossings`
 passes on the same database. Hand-off views of both steppings build
 with `make handoff` (`runs/release-1.0.rst`).
