@@ -146,11 +146,12 @@ commit builds a35k's database as the base variant.
   3,578, 2,401, 1,691 and 1,277 diodes in its five iterations and had not
   converged when the session's runs stopped. Repair on the route is the
   next run's setting once the antenna count is understood.
-* Detailed routing of a35k (7 threads, 15 passes) gives 72,923 and 51,508
-  violations after passes 0 and 1, about as many as a35 (73,908, 51,592,
-  49,512, 20,955 after four passes, stopped) and A5 (100,186, 69,688,
-  64,004, 30,803, 20,136). The global overflow was not the detailed
-  router's main cause. In A5's final report 60% of the 15,266 markers
+* Detailed routing of a35k (7 threads, 15 passes) gives 72,923, 51,508, 49,233, 10,742, 7,508, 6,356, 5,375, 5,006 and 4,263 after passes 0 to 8, against a35's 73,908, 51,592, 49,512 and 20,955 after four passes
+  (stopped) and A5's 100,186, 69,688, 64,004, 30,803 and 20,136. The first
+  three passes are as bad as on the overflowing routes, and the later ones
+  gain about 15% a pass; the route was still running when the session's
+  runs stopped, so a35k has no routed database. The global overflow was not
+  the detailed router's main cause. In A5's final report 60% of the 15,266 markers
   (10,000 shorts, 4,532 spacing, 668 non-sufficient metal; 9,656 on met1,
   3,522 on met2) lie in two 200 um squares at x 1400 to 1600 um, y 600 to
   1000 um: the control box and the fit unit, the densest logic of the die.

@@ -420,12 +420,12 @@ Standard-cell area is from synthesis, before scan replacement.
      - ``a5-routing-cells.rst``
    * - a35k
      - 0f9adbf (as variant a35k of its working tree)
-     - global route after the tree; detailed route running at landing
+     - global route after the tree; detailed route stopped in its tenth pass of 15 by the session's end
      - -2.19 (route estimates)
      - -55.76
      - -0.02 (route estimates)
      - 0
-     - 72,923 and 51,508 router violations after passes 0 and 1
+     - 72,923, 51,508, 49,233, 10,742 ... 4,263 router violations after passes 0 to 8
      - as A5
      - ``a5-routing-cells.rst``
    * - g35r, a35kr

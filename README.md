@@ -43,7 +43,7 @@ steppings is given under Status.
 | SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | routed: 8 of 10 at ss, 1 of 10 at ff | runs A4 and A5, `make clock-check` |
 | clk and axi_clk mean insertion | within 50 ps | after the tree 33 ps apart at ss and 8 ps at ff (J2); on the routed database 2,004 ps at ss and 660 ps at ff (A5) | runs J2 and A5, `make clock-check` |
 | Power | none set | 129.1 mW (bench workload, `runs/signoff.csv`) | run A5 sign-off |
-| Detailed route, antennas, DRC, LVS | clean | A5: 20,136 router violations after five passes (sign-off reads 18,639 and 6,583 DRC faults); A4: 1,859 antenna nets, LVS 304 shorts; a35k (no global overflow): 72,923, 51,508 and 49,233 after passes 0 to 2, still routing at this commit | run A5 sign-off, run A4 sign-off, run a35k |
+| Detailed route, antennas, DRC, LVS | clean | A5: 20,136 router violations after five passes (sign-off reads 18,639 and 6,583 DRC faults); A4: 1,859 antenna nets, LVS 304 shorts; a35k (no global overflow): 72,923, 51,508, 49,233, 10,742, 7,508, 6,356, 5,375, 5,006 and 4,263 after passes 0 to 8 of 15, still routing when the session's runs stopped (no database) | run A5 sign-off, run A4 sign-off, run a35k |
 | Static IR drop | 3% per rail | VSS 21.3 mV (1.18%), VDD 21.0 mV (1.16%), fed from the met5 pins on the west and east edges | run A5 sign-off (ir), adac9d3 |
 | Equivalence | proved | final against synthesized netlist and RTL against netlist both pass | run A4 sign-off (equiv, rtl) |
 | Scan chains | every flop in a chain | 9 chains, 7,903 scan flops, stitched on the final places; shift simulation passes on the final netlist | run A4, `make scan-shift` |
@@ -76,11 +76,11 @@ their pending rows still stood; they are removed). The outline grown by 35%
 with the macro rows moved into their global-routing cells and the bay's
 mouth held to 45% (run a35k, commit 0f9adbf) is the first floorplan whose
 global route after the tree has no overflow (setup -2.19 ns on its
-estimates, against -13.56 ns on the 20% outline). Its detailed route does
-not yet converge faster than the 20% outline's (51,508 after the second
-pass), since most of the router's faults lie in the dense control box and
-fit unit, not in the global overflow; it was still routing when this
-commit was made (`runs/a5-routing-cells.rst`).
+estimates, against -13.56 ns on the 20% outline). Its detailed route
+converges faster than the 20% outline's after the third pass (10,742
+against 30,803) but slowly after it (72,923, 51,508, 49,233, 10,742, 7,508, 6,356, 5,375, 5,006 and 4,263 after passes 0 to 8), and it was still routing when the
+session's runs stopped, so a35k has no routed database, GDS or sign-off
+yet (`runs/a5-routing-cells.rst`).
 
 Stepping A0, release run A4. `make signoff` ran from a clean checkout
 (`runs/release-1.0.rst`: it started on 55536a5 and stopped at the global
@@ -129,8 +129,8 @@ with `make handoff` (`runs/release-1.0.rst`).
 Open (each in `signoff/pending` or `doc/design_review.rst`):
 
 - the detailed route: on the 20% outline five passes leave 20,136
-  violations (A5); on a35k's outline, without global overflow, the first
-  three passes leave 72,923, 51,508 and 49,233; 60% of A5's faults lie in
+  violations (A5); on a35k's outline, without global overflow, nine passes
+  leave 4,263 (about 15% fewer a pass at the end); 60% of A5's faults lie in
   two 200 um squares of the control box and the fit unit (met1 shorts), so
   the next step lowers the density there and reserves more met1 and met2 in
   the global route
