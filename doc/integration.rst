@@ -72,30 +72,31 @@ Pins
 ----
 
 Every signal pin lies on the die edge that faces its neighbour in the slot.
-The table is from the A1 database (``pins.tsv``).
+The table is from run A6's database on the 3046.12 by 1523.20 um outline
+(the pin places are set when the pins are placed, before global placement,
+and no later stage moves them).
 
 ======  =====  ====================================================  =====  ==================
 Edge    Layer  Ports                                                 Pins   Span along edge
 ======  =====  ====================================================  =====  ==================
-west    met3   ``fwd_in[191:0]``, ``ref_valid``, ``ref_data[63:0]``  257    y 594.0 to 809.5
-east    met3   ``fwd_out[191:0]``                                    192    y 585.8 to 766.7
-east    met3   ``out_valid``, ``out_last``, ``out_edge``,            68     y 438.3 to 643.6
+west    met3   ``fwd_in[191:0]``, ``ref_data[63:0]``                 256    y 697.3 to 981.6
+west    met3   ``ref_valid``                                         1      y 555.9
+east    met3   ``fwd_out[191:0]``                                    192    y 696.7 to 870.1
+east    met3   ``out_valid``, ``out_last``, ``out_edge``,            68     y 859.9 to 1003.3
                ``out_data[63:0]``, ``out_ready``
-north   met2   ``s_axi_*`` (AXI4-Lite slave)                         110    x 481.9 to 646.1
-north   met2   ``fb_valid``, ``fb_data[63:0]``                       65     x 1975.0 to 2017.8
-south   met2   ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``,       24     x 942.8 to 995.7
+north   met2   ``s_axi_*`` (AXI4-Lite slave)                         110    x 1601.5 to 1878.0
+north   met2   ``fb_valid``, ``fb_data[63:0]``                       65     x 2286.0 to 2533.0
+south   met2   ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``,       24     x 1856.8 to 1867.4
                ``scan_en``, ``test_mode``, ``scan_in[8:0]``,
                ``scan_out[8:0]``
-west    met5   ``VDD`` and ``VSS``, 30 pins each                     60     y 18.6 to 1292.2
-east    met5   ``VDD`` and ``VSS``, 30 pins each                     60     y 18.6 to 1292.2
+west    met5   ``VDD`` and ``VSS``, 46 pins each                     92     y 20.6 to 1498.2
+east    met5   ``VDD`` and ``VSS``, 46 pins each                     92     y 20.6 to 1498.2
 ======  =====  ====================================================  =====  ==================
 
-The redesigned floorplan (specification, Physical plan) keeps every port on
-its edge but moves three groups: the AXI pins to the bay east of twiddle
-(about x 1380 to 1690 um), the feedback pins to the gap between fb_bank0 and
-fb_bank1, and the clock, reset and scan pins to the gap between eq_coef and
-fb_bank2 (about x 1655 to 1690 um). Their spans are *to be updated* from the
-first routed database of that floorplan.
+The AXI pins lie over the bay east of twiddle, the feedback pins over the
+gap between fb_bank0 and fb_bank1, and the clock, reset and scan pins in
+the gap between eq_coef and fb_bank2 (specification, Physical plan). Spans
+are pin centres.
 
 Signal pins are 0.30 by 0.80 um on met3 and 0.14 by 0.49 um on met2. The
 abstract obstructs met1 to met5 over the whole block, so the chip routes

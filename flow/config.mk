@@ -91,7 +91,13 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/guides.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/detail_place.tcl
-export PLACE_DENSITY = 0.58
+# At 0.58 the global placement of run A6 (a35k's settings) packed the
+# control box and the through bus's register columns to 0.72 and 0.73 of a
+# 100 um bin, and the detailed route of a35k left most of its violations in
+# the control box and the fit unit (met1 shorts). At 0.50 (variant p50) the
+# densest bins are 0.68 and 0.67, and the global route after repair on it
+# ends with setup -0.05 ns (A6: -2.19 ns without repair).
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 # Routability inflation raised the placer's target density to 0.8 and pushed
 # the cells out of the central channel into the macro rows, where their nets
@@ -131,15 +137,18 @@ export USE_FILL = 1
 # (flow/flow.mk, flow-views).
 override export KLAYOUT_TECH_FILE = $(MACRO_VIEWS)/sky130hd.lyt
 
-# The global route after the tree still overflows on the grown outline
-# (1,963 in run A2), so detailed routing starts from it. The incremental
-# route after repair does not end under overflow (runs A1 and R2, over 25
-# minutes on one thread), so timing is repaired after the tree only.
+# Repair on the route runs since the global route ends without overflow
+# (a35k, p50): on run p50r it took setup from -1.16 to -0.05 ns and hold to
+# +0.10 ns on the route's estimates, with no overflow after its incremental
+# reroutes. On the 20% outline, whose route overflowed, its incremental
+# route did not end (runs A1 and R2). Antenna repair at the global route
+# stays off: on a35k it inserted 8,649 to 1,277 diodes in each of five
+# rounds without converging (run a35kr).
 # Detailed routing left 64,446 violations after three passes of 13 minutes
 # in run A2, and run A2S stops it after five (21,394), with no antenna
 # repair after it, so that the stage ends within a session. Run A3 routes
 # A2's database with 20 passes on seven threads.
 export DETAILED_ROUTE_END_ITERATION ?= 15
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 export ANTENNA_REPAIR = 0
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
