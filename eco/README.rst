@@ -134,7 +134,7 @@ STATUS read data       D and DE of ``regs/ack_rdata[5]``
   from its own cluster, since a ``nor4_1`` or ``nand4_1`` drives only about
   30 um within the 0.75 ns slew limit.
 * Placement of the gates, the choice of spares within ``ECO_REACH_UM``
-  (150 um), repeaters every ``ECO_SEGMENT_UM`` (300 um), the slew and load
+  (220 um; 150 um up to run B1S), repeaters every ``ECO_SEGMENT_UM`` (300 um), the slew and load
   guard and the simulation of the new gates (6,144 patterns) against their
   functions are as in the first rehearsal. When the spares cannot build the
   change, the script prints each function that it needed, how many were

@@ -3,7 +3,11 @@ load_design $::env(ECO_DB) $::env(ECO_SDC)
 
 set block [ord::get_db_block]
 set um [expr {double([$block getDbUnitsPerMicron])}]
-set reach_um [expr {[info exists ::env(ECO_REACH_UM)] ? $::env(ECO_REACH_UM) : 150}]
+# Spares are taken within this distance of each gate. On the floorplan
+# placed at a density of 0.50 (run p50r) the register file spreads further
+# and the last of eleven NOR4 gates of the read term found no free nor4
+# within 150 um of (1538.6, 954.9) um; within 220 um every gate has one.
+set reach_um [expr {[info exists ::env(ECO_REACH_UM)] ? $::env(ECO_REACH_UM) : 220}]
 set reach [expr {$reach_um * $um}]
 
 # NAMES
