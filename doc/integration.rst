@@ -1,25 +1,20 @@
 Sonneberg-ALN integration notes
 ===============================
 
-``aligner`` is placed on the chip as one hard block of 2872.24 by 1436.16 um
-in sky130hd in release 1.0 (grown by 20% in area from the 2622.00 by
-1311.04 um of the requirements, which did not route), with its ten SRAM
-macros inside. The flow now builds 3046.12 by 1523.20 um (grown by 35%,
-run a35k, the first outline whose global route has no overflow); its views
-are not yet built, and the pin places below change with it. Its signals use met1 to met4,
-and met5 carries its power grid only. The chip joins it at pins on the four
-die edges and feeds its supplies from met5 at the west and east edges.
+``aligner`` is placed on the chip as one hard block of 3046.12 by
+1523.20 um in sky130hd in release 1.1 (grown by 35% in area from the
+2622.00 by 1311.04 um of the requirements, which did not route), with its
+ten SRAM macros inside. Its signals use met1 to met4, and met5 carries its
+power grid only. The chip joins it at pins on the four die edges and feeds
+its supplies from met5 at the west and east edges.
 
-Figures come from run A1, the first full pass of stepping A0, where no
-newer run replaces them. The views of release 1.0 come from run A4 (A0,
-``make signoff`` from a clean checkout) and run B1R (B1 on A4's database),
-and are summarized in the run record of release 1.0; the views of run A2S
-are in its own hand-off record. The pin places of the grown outline differ
-from run A1's table below, which is not yet redrawn from A4's
-``pins.tsv``. No run signed off (A4 ends ``SIGNOFF OPEN`` with its misses
-listed), so the timing and layout figures describe a block that is still
-being closed. A figure that no run has produced yet is marked *to be
-updated*.
+The views of release 1.1 come from run A7 (A0, ``make signoff`` from a
+clean checkout) and run B1A7 (B1 on A7's database), summarized in the run
+record of A7. Figures come from run A1, the first full pass of stepping
+A0, where no newer run replaces them; such a table says so. No run signed
+off (A7 ends ``SIGNOFF FAIL`` with its misses listed in the README), so the
+timing and layout figures describe a block that is still being closed. A
+figure that no run has produced yet is marked *to be updated*.
 
 Views
 -----
@@ -117,20 +112,20 @@ Inside the block, each clock has its own tree, and the trees are built to
 equal mean insertion at the registers. In scan shift, both clocks run at
 25 MHz (40 ns).
 
-Clock figures of run A1 (mean arrival from the sign-off clocks check, pin
-latency range from the timing models):
+Clock figures of run A7 on the routed database (mean and range of the
+registers' clock arrival from the project's clock check, ``make
+clock-check``, with the sign-off parasitics; the typical corner is not in
+that check):
 
-==============  ====================  ====================  =====================  =====================
-Corner          ``clk`` mean arrival  ``clk`` pin latency   ``axi_clk`` mean       ``axi_clk`` pin
-                                                            arrival                latency
-==============  ====================  ====================  =====================  =====================
-ss 1.60 V 100C  5.464 ns              3.04 to 5.96 ns       5.364 ns               5.07 to 6.80 ns
-tt 1.80 V 25C   2.984 ns              1.70 to 3.32 ns       3.045 ns               2.86 to 4.03 ns
-ff 1.95 V -40C  1.921 ns              1.12 to 2.14 ns       1.923 ns               1.80 to 2.61 ns
-==============  ====================  ====================  =====================  =====================
+==============  ===============================  ===============================
+Corner          ``clk`` arrival, mean (range)    ``axi_clk`` arrival, mean (range)
+==============  ===============================  ===============================
+ss 1.60 V 100C  5.587 ns (4.894 to 6.504)        5.492 ns (5.190 to 5.814)
+ff 1.95 V -40C  1.953 ns (1.717 to 2.300)        1.917 ns (1.809 to 2.030)
+==============  ===============================  ===============================
 
-The ``clk`` pin loads its driver with 0.25 pF at ss, ``axi_clk`` with
-6 fF (run A1 models). The chip's tree must allow for the latency of the
+The ``clk`` pin loads its driver with 0.29 pF at ss (run A7 sign-off, over
+its 0.199 pF limit), ``axi_clk`` with 6 fF (run A1 models). The chip's tree must allow for the latency of the
 models when it balances the block against its own registers.
 
 Resets
@@ -209,8 +204,8 @@ the chip's met5 grid must join every one of them. Inside, met5 straps cross
 met4 straps and the SRAMs' supply bars, and met1 rails feed the cells. The
 SRAMs' ``vccd1`` and ``vssd1`` are on ``VDD`` and ``VSS``.
 
-On the bench workload the block takes 129.8 mW at tt (run A1 sign-off), of
-which 73.7 mW is in the macros, about 72 mA on each rail at 1.80 V.
+On the bench workload the block takes 126.7 mW at tt (run A7 sign-off), of
+which 73.7 mW is in the macros, about 70 mA on each rail at 1.80 V.
 
 The specification limits the block's own static drop to 3% of each rail
 (54 mV at 1.80 V), from its met5 pins to the cells, with 4 mW taken in every
@@ -221,13 +216,14 @@ own grid within its total budget less the block's share.
 Item                       Figure
 =========================  ====================================================
 Block limit, per rail      3% (54 mV), the specification's
-Block drop, ``VDD``        *to be updated*: not measured in run A1
-Block drop, ``VSS``        *to be updated*: not measured in run A1
+Block drop, ``VDD``        19.7 mV worst, 1.10% (run A7 sign-off)
+Block drop, ``VSS``        20.1 mV worst, 1.11% (run A7 sign-off)
 =========================  ====================================================
 
-Run A1's sign-off could not count the drop, since 41 delay cells of the
-clock trees had their supply pins on no net. The flow now connects them, and the next
-sign-off run gives the share.
+The block thus uses about 37% of its own 3% limit on each rail (static,
+with ideal supplies at its 92 met5 pin shapes per rail). Run A1's sign-off
+could not count the drop, since 41 delay cells of the clock trees had
+their supply pins on no net; the flow connects them since run A5.
 
 Scan
 ----
@@ -298,4 +294,4 @@ What was not run
   chip-level timing or layout has used them yet.
 * Flat timing of the block inside a chip, and the pin skew that the
   ``clk`` to ``axi_clk`` paths tolerate.
-* The static drop (not counted in run A1) and every B1 view.
+* B1's views beyond those of its hand-off build (run record of A7).

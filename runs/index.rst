@@ -448,3 +448,43 @@ Standard-cell area is from synthesis, before scan replacement.
      - 16,058 router violations, 2,555 on the 136 touched nets; XOR 42 li1 polygons
      - as B1R
      - ``a5-routing-cells.rst``, ``signoff.csv``
+   * - A6
+     - a79bb74, clean clone, ``make signoff`` (stopped in the detailed route)
+     - global route after the tree (repeats a35k exactly); global placement's densest 100 um bins 0.73 and 0.72
+     - -2.19 (route estimates)
+     - -55.76
+     - -0.02 (route estimates)
+     - 0
+     - not routed (stopped in the second pass)
+     - as A5
+     - ``a7-placement-density.rst``
+   * - a6adj, p50adj
+     - A6's and p50's trees with ``GRT_LAYER_ADJUST = 0.4 0.3 0.1 0.1``
+     - global route, stopped (not converging)
+     - not reached
+     - not reached
+     - not reached
+     - a6adj 1,696, 1,363, 2,562, 3,196 markers after 10 to 40 extra passes; p50adj 1,734, 1,747
+     - not routed
+     - as A5
+     - ``a7-placement-density.rst``
+   * - p50, p50r
+     - a79bb74 with ``PLACE_DENSITY=0.50`` (p50), and repair on the route (p50r); then 8398a82's settings
+     - detailed route (15 passes), finish, sign-off not recorded (``SIGNOFF FAIL``, 21 checks pass)
+     - -1.16 before and -0.05 after repair (route estimates); -0.239 at ss (sign-off)
+     - -0.09 (route estimates)
+     - +0.10 (route estimates); -0.014 at ff, shift (sign-off)
+     - 0
+     - 840 router violations after 15 passes (58,403 after pass 0); sign-off DRC m4.1 1,312, m1.2 23, m4.2 9, m2.2 4, ct.2 1
+     - as A5
+     - ``a7-placement-density.rst``
+   * - p50re
+     - 8398a82, ``flow/eco.tcl`` on a copy of p50r's route
+     - repair stage, stopped in its detailed route
+     - -0.082 before repair (own extraction)
+     - not read
+     - +0.335 before repair (own extraction)
+     - not applicable
+     - 759,976 after the first pass of the stage's route (5,229 nets' wires removed)
+     - as A5
+     - ``a7-placement-density.rst``

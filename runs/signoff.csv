@@ -1,19 +1,19 @@
 name,figure,value
 aligner,bench_pair_cycles,13638
-aligner,cell_area_um2,711768
-aligner,core_area_um2,3.98476e+06
-aligner,die_area_um2,4.125e+06
-aligner,die_aspect,1.99994
+aligner,cell_area_um2,719843
+aligner,core_area_um2,4.49106e+06
+aligner,die_area_um2,4.63985e+06
+aligner,die_aspect,1.99982
 aligner,excepted_endpoints,8
 aligner,exceptions,8
-aligner,hold_slack_ns,-1.27697
+aligner,hold_slack_ns,-0.013811
 aligner,max_delays_ns,36
 aligner,period_ns,12
-aligner,power_mw,129.083
-aligner,setup_slack_ns,-19.6477
+aligner,power_mw,126.687
+aligner,setup_slack_ns,-0.239119
 aligner,synth_cells,51265
-aligner,timed_endpoints,35274
-aligner,wire_length_um,4.70416e+06
+aligner,timed_endpoints,35020
+aligner,wire_length_um,4.30781e+06
 aligner_b1,bench_pair_cycles,13637
 aligner_b1,cell_area_um2,711768
 aligner_b1,core_area_um2,3.98476e+06

@@ -11,20 +11,21 @@ synchronous AXI4-Lite clock.
 
 ![Stepping A0, routed](runs/layout.png)
 
-The picture is the GDS of run A4, the release run of stepping A0 (the
-outline grown by 20%, feedback banks turned to face the middle column),
-drawn by `make layout-picture` with met3, met4, the n-wells and the cell
-outlines. Its detailed route is not finished (below). The flow now builds
-the outline grown by 35% (run a35k), which has no GDS yet.
+The picture is the GDS of run A7, `make signoff` from a clean checkout of
+commit 8398a82 (the outline grown by 35%, placement at a density of 0.50,
+repair on the global route), drawn by `make layout-picture` with met3,
+met4, the n-wells and the cell outlines: the reference banks west, the
+feedback banks east, twiddle over eq_coef in the middle column, and the
+central channel between the rows.
 
-**Release 1.0** is commit 477a2e0 (`runs/release-1.0.rst`). It is not signed
-off: stepping A0 (run A4, `make signoff` from a clean checkout) ended
-`SIGNOFF OPEN` with 19 checks passed and ten open; stepping B1 (run B1R on
-A4's database) ended `SIGNOFF FAIL` (18 checks pass). Since the release,
-run A5 (`make signoff` from a clean checkout) closed the grid and IR-drop
-misses, and the floorplan of run a35k routes globally without overflow
-after the clock tree (`runs/a5-routing-cells.rst`); the state of both
-steppings is given under Status.
+**Release 1.1** is the design and flow of commit f58e28e: run A7 built and
+signed stepping A0 from a clean checkout, and run B1A7 stepping B1 on A7's
+database (`runs/a7-placement-density.rst`). It is not signed off: A0 ends
+`SIGNOFF FAIL` with 21 checks passed and eight open (routing, antenna,
+DRC, LVS, slack, clocks, electrical, the die-area goal), each in
+`signoff/pending` with its figure; B1's state is given under Status.
+Release 1.0 was commit 477a2e0 (runs A4 and B1R, `runs/release-1.0.rst`)
+on the 20% outline.
 
 ## Targets and results
 
@@ -34,21 +35,21 @@ steppings is given under Status.
 | Bench runs on the RTL | every run passes | 14 of 14 | CI run C5, dedac0b |
 | Line and branch coverage | 90% each | 99.29% and 97.16% | CI run C5, dedac0b |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | CI run C5, dedac0b |
-| Cells | about 38,000 estimated, about 42,000 placed | 51,265 standard cells after synthesis (0.509 mm2); 62,068 placed cells without the taps (scan, spares and buffers included) | runs F2 (synthesis) and F1b (placement), 7444c4f |
+| Cells | about 38,000 estimated, about 42,000 placed | 51,265 standard cells after synthesis (0.509 mm2); 64,791 placed cells in the routed block as sign-off counts them (scan, spares, tree and repair buffers included), 719,843 um2 | runs F2 (synthesis, 7444c4f) and A7 (sign-off, 8398a82) |
 | Utilization at floorplan, plan's definition | 44% starting utilization | 23.1% on the outline grown by 35% (558,981 um2 of cells after scan replacement and 3% for spares over 2,490,106 um2); 44.0% on the frozen outline did not route | run a35k, floorplan check, 0f9adbf |
 | Die area and aspect | at most 3,440,000 um2, 1.98 to 2.02 | 4,639,850 um2, 2.00 (3046.12 by 1523.20 um), a listed miss; 4,124,996 um2 in runs A4 and A5 | run a35k, 0f9adbf |
 | Macro area | at least 2,000,000 um2 | 2,000,951 um2 | run J2 |
-| Global route on met1 to met4 | no overflow | after the tree: 0 on the outline grown by 35% with the macro rows in their routing cells (a35k); 1,963 on the 20% outline (A2, A4, A5), 88 and 202 on the 35% and 40% outlines before the routing-cell rule (g35, g40); at the 44% outline 39,020 (J0) and 12,312 on the first floorplan (A1) | run a35k, 0f9adbf; runs A5 (adac9d3), g35, g40, J0 (79eb409), A1 |
-| Setup and hold, extracted parasitics, both modes | no violation | setup -19.65 ns at ss and -2.48 ns at tt, hold -1.277 ns at ss and -0.435 ns at ff, on the 20% outline; no repair runs on the route. On a35k's global route: setup -2.19 ns, and -0.97 ns after repair on the route (a35kr, estimates) | run A5 sign-off, adac9d3; a35k and a35kr route logs |
-| SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | routed: 8 of 10 at ss, 1 of 10 at ff | runs A4 and A5, `make clock-check` |
-| clk and axi_clk mean insertion | within 50 ps | after the tree 33 ps apart at ss and 8 ps at ff (J2); on the routed database 2,004 ps at ss and 660 ps at ff (A5) | runs J2 and A5, `make clock-check` |
-| Power | none set | 129.1 mW (bench workload, `runs/signoff.csv`) | run A5 sign-off |
-| Detailed route, antennas, DRC, LVS | clean | A5: 20,136 router violations after five passes (sign-off reads 18,639 and 6,583 DRC faults); A4: 1,859 antenna nets, LVS 304 shorts; a35k (no global overflow): 72,923, 51,508, 49,233, 10,742, 7,508, 6,356, 5,375, 5,006 and 4,263 after passes 0 to 8 of 15, still routing when the session's runs stopped (no database) | run A5 sign-off, run A4 sign-off, run a35k |
-| Static IR drop | 3% per rail | VSS 21.3 mV (1.18%), VDD 21.0 mV (1.16%), fed from the met5 pins on the west and east edges | run A5 sign-off (ir), adac9d3 |
-| Equivalence | proved | final against synthesized netlist and RTL against netlist both pass | run A4 sign-off (equiv, rtl) |
-| Scan chains | every flop in a chain | 9 chains, 7,903 scan flops, stitched on the final places; shift simulation passes on the final netlist | run A4, `make scan-shift` |
-| Spares | 3% of the cell area, one within 100 um of every cell | 3,074 cells in 164 clusters, 3.75% on the final database, every cell within 76.8 um of one; reset spares near 94.7% of the register file | run A4, `make spare-check` |
-| Crossings, structure, four-state reset | pass | pass | run A4 sign-off, `make final-xcheck` |
+| Global route on met1 to met4 | no overflow | 0 after the tree and 0 after repair on the route (A7; placement at 0.50); 1,963 on the 20% outline (A2, A4, A5); at the 44% outline 39,020 (J0) and 12,312 on the first floorplan (A1) | run A7, 8398a82; runs A5 (adac9d3), J0 (79eb409), A1 |
+| Setup and hold, extracted parasitics, both modes | no violation | setup -0.239 ns at ss (31 of 17,204 endpoints), hold -0.014 ns at ff in shift mode (one endpoint, `rst_n` into the core reset synchronizer); A5 on the 20% outline: -19.65 and -1.277 ns | run A7 sign-off, 8398a82 |
+| SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | routed: 10 of 10 at ss, 7 of 10 at ff (fb_bank0, fb_bank1, ref_bank2 lag by 10 ps against at least 14 to 16) | run A7, `make clock-check` |
+| clk and axi_clk mean insertion | within 50 ps | on the routed database 94 ps apart at ss and 36 ps at ff; `clk` skew 1,095 ps at ss and 402 ps at ff against 360 (own check) | run A7, `make clock-check` |
+| Power | none set | 126.7 mW (bench workload, `runs/signoff.csv`) | run A7 sign-off |
+| Detailed route, antennas, DRC, LVS | clean | 840 router violations after 15 passes (656 met4 stubs at the SRAM pins of the north-south macro edges, 123 met1 shorts); 1,668 antenna nets; DRC m4.1 1,312 (the same stubs), m1.2 23, m4.2 9, m2.2 4, ct.2 1; LVS 17 shorts | run A7 sign-off, 8398a82 |
+| Static IR drop | 3% per rail | 20.06 mV (1.11%) worst rail, fed from the met5 pins on the west and east edges | run A7 sign-off (ir), 8398a82 |
+| Equivalence | proved | final against synthesized netlist and RTL against netlist both pass (one of 23,556 compare points on 20,000 random cycles, `out_stream.guard[16]`) | run A7 sign-off (equiv, rtl) |
+| Scan chains | every flop in a chain | 9 chains, 7,776 scan flops, stitched on the final places; shift simulation passes on the final netlist | run A7, `make scan-shift` |
+| Spares | 3% of the cell area, one within 100 um of every cell | 3,354 cells in 222 clusters, 3.66% on the final database, every cell within 78.9 um of one; reset spares near 94.4% of the register file and 95.6% of the fit unit | run A7, `make spare-check` |
+| Crossings, structure, four-state reset | pass | pass; floorplan check passes | run A7 sign-off, `make final-xcheck`, `make floorplan-check` |
 
 Runs are listed in `runs/index.rst`, with a record of each run that
 decided something: `runs/a1-first-full-pass.rst` (the first full pass),
@@ -60,7 +61,8 @@ fence, the east end of the channel, run A3 and the ECO stage),
 `runs/release-1.0.rst` (release runs A4 and B1R) and
 `runs/a5-routing-cells.rst` (run A5, the grown outlines, the macro edges in
 their routing cells, the floorplan a35k that routes globally, repair on
-the route).
+the route) and `runs/a7-placement-density.rst` (the placement density,
+variant p50r, release run A7 and B1 on it).
 
 ## Status
 
@@ -68,84 +70,53 @@ Neither stepping is signed off. Only `SIGNOFF PASS` from the installed
 `signoff` command signs a level off; no check of the project stands in for
 one of its checks, and no row of `signoff/pending` has a 'tool:' reason.
 
-Stepping A0 after the release. Run A5, `make signoff` from a clean
-checkout of adac9d3, repeated A4 on the 20% outline with the clock tree's
-supply fix: every supply pin is on its net and the static drop is 1.18%,
-so grid and IR drop pass (its verdict was `SIGNOFF FAIL` only because
-their pending rows still stood; they are removed). The outline grown by 35%
-with the macro rows moved into their global-routing cells and the bay's
-mouth held to 45% (run a35k, commit 0f9adbf) is the first floorplan whose
-global route after the tree has no overflow (setup -2.19 ns on its
-estimates, against -13.56 ns on the 20% outline). Its detailed route
-converges faster than the 20% outline's after the third pass (10,742
-against 30,803) but slowly after it (72,923, 51,508, 49,233, 10,742, 7,508, 6,356, 5,375, 5,006 and 4,263 after passes 0 to 8), and it was still routing when the
-session's runs stopped, so a35k has no routed database, GDS or sign-off
-yet (`runs/a5-routing-cells.rst`).
+Stepping A0, run A7 (release 1.1). A clean clone of 8398a82 with an empty
+build folder and `HOME` ran `make signoff` (`runs/a7-placement-density.rst`).
+The placement density of 0.50 (in place of 0.58, which packed the control
+box and the through bus's register columns to 0.73 of a 100 um bin) and
+repair on the global route (0 overflow before and after it; setup -0.05 ns,
+hold +0.10 ns on its estimates) let the detailed route reach 840 violations
+in its 15 passes, against 3,084 after ten passes for a35k and 20,136 on the
+20% outline. Sign-off: `SIGNOFF FAIL`, 21 checks pass; open: routing (840,
+of which 656 are met4 stubs where routes meet SRAM pins on the north-south
+macro edges), DRC (the same stubs as 1,312 m4.1 faults, and 37 others in
+the control box and below fb_bank0), LVS (17 shorts), antennas (1,668 nets,
+no antenna repair runs), slack (setup -0.239 ns at ss on 31 endpoints,
+hold -0.014 ns on one input path), clocks (port-register skew 0.599 ns on
+`clk`, clock slew up to 302.8 ps at tt at fb_bank0's read capture flops),
+electrical (1,338 slew misses at ss, no repair on the routed database) and
+the die-area goal. Grid, IR drop (1.11%), equivalence, the RTL comparison,
+crossings, structure, the SDC checks and the rest pass. Variant p50r, run
+from the same settings before A7, gave the same database (equal SHA-256 of
+`6_final.odb`).
 
-Stepping A0, release run A4. `make signoff` ran from a clean checkout
-(`runs/release-1.0.rst`: it started on 55536a5 and stopped at the global
-route, since `flow-finish` called the flow's own 30-pass route; commit
-018267b fixed the dependency and the run went on from the clock tree's
-database, which that commit does not change). No floorplan at the 44%
-outline of the requirements routed globally after the clock tree (A1
-12,312 overflow, F1b 22,693, F4a 50,562, J0 39,020), so the die is grown by
-20% at 2:1 (2872.24 by 1436.16 um, 29.0% utilization), which misses the
-die-area goal. On that outline the global route leaves 1,963 overflow and
-detailed routing 20,497 violations after five passes. Sign-off:
-`SIGNOFF OPEN`, 19 checks pass (design, size, structure, crossings, equivalence, the RTL
-comparison, the bench, gate simulation, coverage, mutants, placement,
-macros, power, parasitics, corners, the SDC checks and the lock); grid,
-routing, antennas, IR drop, DRC, LVS, slack, clocks, electrical and the
-die-area goal are open, each in `signoff/pending` with its figure. The own
-scan-shift, spare, floorplan and four-state checks pass; the clock check
-fails at ss and ff.
+Stepping B1, run B1A7 on A7's database: see the run record; its figures
+are in `signoff/pending` under `aligner_b1`.
 
-Stepping B1 after the release, run B1S on A5's database
-(`runs/a5-routing-cells.rst`): the same ECO (2,555 router violations on the
-change's 136 nets, 42 li1 polygons in the XOR, 121 li1 changes in the
-frozen check); grid and IR drop now pass, and B1's sign-off ends
-`SIGNOFF FAIL` only on their stale pending rows (removed), with 19 checks
-passed and the rest open as below.
-
-Stepping B1, run B1R (`runs/release-1.0.rst`). `make signoff-b1` in the
-same clone ran the patches, benches and the XOR's own test (all pass) and
-the ECO on A4's database: every tap found, 67 spares used, the new gates'
-simulation passes, and A0's wires are kept. The ECO stopped once on a
-macro pin without an access point (DRT-1231), and ran again with that net
-named in `ECO_EXTRA_NETS`, as the script provides. Its route of the change
-leaves 2,634 router violations on the 136 touched nets (16,573 in all),
-which run through A0's densest violations around the fit unit, so the
-script's own check fails; the XOR through li1 finds 47 li1 polygons, the
-li1 enclosures of the contacts at the spares' pins, so B1 is not
-metal-only by the requirements' measure. B1's sign-off: `SIGNOFF FAIL`,
-18 checks pass (equivalence with the patched RTL and the RTL comparison
-among them); frozen (the same li1 changes), routing, DRC, LVS, antennas,
-slack, electrical, clocks, grid, IR drop and the die-area goal stood in
-`signoff/pending` under `aligner_b1` (grid and IR drop pass since B1S). Its crossings check failed on a stale
-configuration entry; with A0's entries (this release) `--only crossings`
-passes on the same database. Hand-off views of both steppings build
-with `make handoff` (`runs/release-1.0.rst`).
+Release 1.0 (runs A4 and B1R, `runs/release-1.0.rst`) was built on the 20%
+outline, whose global route left 1,963 overflow and detailed route 20,497
+violations; run A5 repeated it with the clock tree's supply fix, which
+closed grid and IR drop (`runs/a5-routing-cells.rst`).
 
 Open (each in `signoff/pending` or `doc/design_review.rst`):
 
-- the detailed route: on the 20% outline five passes leave 20,136
-  violations (A5); on a35k's outline, without global overflow, nine passes
-  leave 4,263 (about 15% fewer a pass at the end); 60% of A5's faults lie in
-  two 200 um squares of the control box and the fit unit (met1 shorts), so
-  the next step lowers the density there and reserves more met1 and met2 in
-  the global route
-- repair on the route: it works once the route has no overflow (a35kr:
-  setup -2.19 to -0.97 ns, hold +0.10 ns on the route's estimates), but
-  antenna repair inserted 8,649 to 1,277 diodes in five rounds without
-  converging, so both stay off until the antenna count is understood
-- the ECO stage of A0 (`make flow-eco`, `flow/eco.tcl`) now keeps wires and
-  guides as B1's script does (`flow/wires.tcl`); it has not yet run on a
-  routed database
+- the detailed route (A7, 840 violations): the met4 stubs at the SRAM pins
+  of the turned banks and twiddle need a way in that the router takes
+  (access from met3 through a via inside the pin, or an ECO patch to the
+  width of 0.3 um); the met1 shorts sit in the control box (x 1550 um, y
+  860 um), whose units are moved onto cells that the placer had put in
+  their box, and below fb_bank0's south-east corner
+- antennas: repair at the global route did not converge (a35kr); repair
+  after the detailed route is not yet tried
+- the repair stage on the routed database (`flow/eco.tcl`): on p50r it
+  removed the wires of 5,229 nets and its route rose to 759,976 violations
+  after one pass, so slew, the last setup and hold misses and the clock
+  slew are not yet repaired after routing
 - the die-area goal (outline grown by 35%) and the 44% starting utilization
-- the clock trees: 7.8 ns mean insertion at ss on the routed database,
-  1,404 ps of skew, SRAM clock windows at ff (FR6)
-- B1: the route of the change and the XOR through li1 (below and
-  `eco/README.rst`)
+- the clock trees: port-register skew and clock slew at fb_bank0 (above),
+  and the own clock check (`signoff/pending`, `clock_check`)
+- B1: the route of the change (572 violations on its nets on p50r) and the
+  XOR through li1 (`eco/README.rst`)
 - W1: the phase unwrap slips a turn on full-band noise above 1.5 samples of
   delay (2 of 160 blocks up to 1.5 samples, 72 of 80 at 32 samples); W5: two
   clock-gate mutants only an own check catches
