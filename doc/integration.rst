@@ -12,7 +12,7 @@ The views of release 1.1 come from run A7 (A0, ``make signoff`` from a
 clean checkout) and run B1A7 (B1 on A7's database), summarized in the run
 record of A7. Figures come from run A1, the first full pass of stepping
 A0, where no newer run replaces them; such a table says so. No run signed
-off (A7 ends ``SIGNOFF FAIL`` with its misses listed in the README), so the
+off (A7 ends ``SIGNOFF OPEN`` with its misses listed in the README), so the
 timing and layout figures describe a block that is still being closed. A
 figure that no run has produced yet is marked *to be updated*.
 

@@ -528,11 +528,15 @@ placement off, since its inflation pushed cells into the macro rows in runs
 P5 and P6. Each gap mouth has a soft blockage 40 um deep, so the wires can
 turn. Gaps under 60 um, which carry only their macros' wires and pins, are
 held to 25% density and the tie rows under eq_coef to 20%. The other gaps
-are left to the placer's density of 58%, since the central channel cannot
-hold the rest of the cells at a density that routes (see below).
+are left to the placer's density of 50%. At 58% the placer packed the
+control box and the through bus's register columns to 73% of a 100 um bin,
+and the detailed route left most of its violations there (runs a35k, A6);
+at 50% the densest bins are 67 to 68% and the detailed route of run A7
+ends with 840 violations.
 
 The two through-bus stages are fixed in 60 um columns of the central channel
-at one third and two thirds of the die width (874.0 and 1748.0 um), in slots
+at one third and two thirds of the die width (1015.4 and 2030.7 um on the
+35% outline), in slots
 of 24 sites so that a flop can be sized up in place.
 
 Crossing table

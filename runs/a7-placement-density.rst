@@ -113,8 +113,9 @@ Sign-off of p50r
 
 ``signoff run signoff/aligner.toml -D variant=p50r --out
 build/signoff/p50r`` (not recorded; run A7 below repeats it from a clean
-checkout): ``SIGNOFF FAIL``, 21 checks pass, open: routing, antenna, drc,
-lvs, slack, clocks, electrical, goals.
+checkout): ``SIGNOFF FAIL``, 21 checks pass (the lock among them), open:
+routing, antenna, drc, lvs, slack, clocks, electrical, goals; the record
+check fails since the run was not recorded.
 
 * slack: setup -0.239 ns at ss (31 of 17,204 endpoints, worst
   ``unit[1].butterfly/im_first[3]`` to ``bottom_result[6]``); hold

@@ -21,7 +21,7 @@ central channel between the rows.
 **Release 1.1** is the design and flow of commit f58e28e: run A7 built and
 signed stepping A0 from a clean checkout, and run B1A7 stepping B1 on A7's
 database (`runs/a7-placement-density.rst`). It is not signed off: A0 ends
-`SIGNOFF FAIL` with 21 checks passed and eight open (routing, antenna,
+`SIGNOFF OPEN` with 20 checks passed and eight open (routing, antenna,
 DRC, LVS, slack, clocks, electrical, the die-area goal), each in
 `signoff/pending` with its figure; B1's state is given under Status.
 Release 1.0 was commit 477a2e0 (runs A4 and B1R, `runs/release-1.0.rst`)
@@ -77,7 +77,7 @@ box and the through bus's register columns to 0.73 of a 100 um bin) and
 repair on the global route (0 overflow before and after it; setup -0.05 ns,
 hold +0.10 ns on its estimates) let the detailed route reach 840 violations
 in its 15 passes, against 3,084 after ten passes for a35k and 20,136 on the
-20% outline. Sign-off: `SIGNOFF FAIL`, 21 checks pass; open: routing (840,
+20% outline. Sign-off: `SIGNOFF OPEN`, 20 checks pass (the lock is compared in the working tree); open: routing (840,
 of which 656 are met4 stubs where routes meet SRAM pins on the north-south
 macro edges), DRC (the same stubs as 1,312 m4.1 faults, and 37 others in
 the control box and below fb_bank0), LVS (17 shorts), antennas (1,668 nets,
