@@ -233,6 +233,22 @@ the release run A4 (run B1R) are in the run record of release 1.0 in
 * ``b1-finish`` takes the ECO's database even when the script stopped on
   its own check, so that sign-off judges it.
 
+Release 1.1
+-----------
+
+Run B1A7 (``make signoff-b1`` on run A7's database, the floorplan placed at
+a density of 0.50; run record of A7 in ``runs/``):
+
+* every tap is found; the spares within 220 um build the change (68 used,
+  3,064 free); within 150 um the eleventh NOR4 of the read term had no
+  free nor4 near (1538.6, 954.9) um, since the register file is spread
+  further at 0.50;
+* the route of the change leaves 572 router violations on its 137 nets
+  (1,454 in all, with A0's 840), in the control box where A0's own
+  violations lie, so the script stops on its own check;
+* the XOR through li1 finds 37 li1 polygons (the contact enclosures at the
+  spares' pins), and sign-off's frozen check 125 li1 changes.
+
 Not run
 -------
 

@@ -103,9 +103,12 @@ The non-sufficient metal markers are short met4 stubs where a route meets
 an SRAM pin on a macro edge that runs north to south: the pins of the
 banks turned to face the middle column (for example ``dout1[29]`` of
 fb_bank0, a 1.06 by 0.38 um met4 pin at its east edge x = 2280.74 um) and
-twiddle's west edge. Met4 runs north to south, so the route reaches such a
-pin across its narrow side and leaves a 0.21 by 0.19 um piece; the kit's
-deck reads each as an m4.1 fault (0.3 um minimum width). They have stood
+twiddle's west edge. Each marker is a 0.21 by 0.19 um piece at the pin's
+outer end; the kit's deck reads each as an m4.1 fault (0.3 um minimum
+width). The likely cause, read from the markers and the LEF but not yet
+from the wires themselves, is that met4 runs north to south, so a route
+meets such a pin across its narrow side; access from met3 through a via
+inside the pin would avoid it. They have stood
 since the banks were turned (A4: m4.1 1,316 along the macro edges).
 
 Sign-off of p50r
@@ -188,3 +191,29 @@ p50r's run compared it and passed::
    ir_drop_mv       20.06   (1.11%; VDD 19.7 mV, 1.10%)
    placed_cells     64,791  cell_area_um2  719,843  wire_length_um 4,307,806
    power_mw         126.69
+
+Run B1A7: stepping B1 on A7's database
+--------------------------------------
+
+In A7's clone, brought to commit f58e28e (B1's reach of 220 um; no A0 file
+changes), ``make signoff-b1`` ran the patches and benches (the bin path's
+unit bench 145,383 checks, all top-level runs pass), the XOR's own test
+(A0 against itself passes, a moved cell fails on 12 layers), the ECO, the
+finish, the spare report, the XOR, the synthesis of the patched RTL and
+B1's whole sign-off:
+
+* ECO: every tap found; 68 spares used within 220 um, 3,064 left free;
+  the new gates' 6,144 simulated patterns match (2,306 set the flag, 163
+  clear it, 233 read it); 137 nets rerouted with guides, 590 wires that the
+  incremental global route took put back, none changed by detailed
+  routing. The route leaves 1,454 router violations, 572 on the change's
+  nets (B1S on A5: 2,555), so the script stops on its own check (a listed
+  miss); ``b1-finish`` takes its database so that sign-off judges it.
+* XOR through li1: 37 li1 polygons differ, between (1001.6, 533.5) and
+  (1694.3, 991.7) um: the contact enclosures at the spares' pins.
+* Sign-off: see ``signoff/pending`` under ``aligner_b1`` for each open
+  item; equivalence with the patched RTL and the RTL comparison pass, as
+  do the bench, coverage, mutants, structure, crossings, grid, IR drop and
+  the SDC checks. Slack, clocks and electrical are A0's figures; the
+  change adds routing faults in the control box (258 shorts in sign-off's
+  count) and six LVS shorts.

@@ -54,3 +54,16 @@ From ``ir.txt``::
 Spares placed (``spares.tsv``): 261 each of a21oi, a22oi, buf, inv, mux2,
 nand2, nand4, nor2, nor4, o21ai and xor2, 78 sdfrtp, 183 sdfxtp and 222
 conb ties, none used in A0.
+
+B1
+--
+
+``make handoff HANDOFF_B1_DB=build/eco-work/results/sky130hd/aligner/b1``
+built B1's views from run B1A7's database and sign-off (``6_final.odb``
+sha256 cf124c23e721..., ``6_final.gds`` 51e67ce4dc9e...; verdict
+``SIGNOFF OPEN``); A0's views were up to date. The timing models took 35.2,
+34.0 and 32.8 s (ss, tt, ff), the abstract 9.7 s. B1's timing summary
+gives A0's figures within 2 ps (setup -0.239 ns at ss on 31 of 17,205
+endpoints, hold at ff +0.060 ns in the function mode); its drop is 20.1 mV
+(1.11%) on VSS. ``eco_spares.rpt`` lists the 68 spares that B1 uses, where
+they stand and what each became, and the 3,064 left free.

@@ -488,3 +488,23 @@ Standard-cell area is from synthesis, before scan replacement.
      - 759,976 after the first pass of the stage's route (5,229 nets' wires removed)
      - as A5
      - ``a7-placement-density.rst``
+   * - A7
+     - 8398a82, clean clone, ``make signoff``
+     - GDS, whole sign-off (``SIGNOFF OPEN``, 20 checks pass), own checks (scan, spares, floorplan, four-state pass; clock check fails)
+     - -0.239 at ss (sign-off)
+     - -2.894 (31 endpoints)
+     - -0.014 at ff, shift (sign-off)
+     - 0 before and after repair on the route
+     - 840 router violations; DRC m4.1 1,312, m1.2 23, m4.2 9, m2.2 4, ct.2 1; LVS 17 shorts; 1,668 antenna nets
+     - 64,791 placed, 719,843 um2 (sign-off)
+     - ``a7-placement-density.rst``, ``handoff-a7.rst``, ``signoff.csv``
+   * - B1A7
+     - f58e28e, in A7's clone, ``make signoff-b1``
+     - B1 ECO on A7's database, finish, whole B1 sign-off (``SIGNOFF OPEN``, 20 checks pass)
+     - -0.239 at ss (sign-off)
+     - not read
+     - -0.014 at ff, shift (sign-off)
+     - as A7
+     - 1,454 router violations, 572 on the 137 touched nets; XOR 37 li1 polygons; LVS 23 shorts
+     - as A7 with 68 spares used
+     - ``a7-placement-density.rst``, ``signoff.csv``

@@ -90,8 +90,19 @@ crossings, structure, the SDC checks and the rest pass. Variant p50r, run
 from the same settings before A7, gave the same database (equal SHA-256 of
 `6_final.odb`).
 
-Stepping B1, run B1A7 on A7's database: see the run record; its figures
-are in `signoff/pending` under `aligner_b1`.
+Stepping B1, run B1A7 (release 1.1): `make signoff-b1` on A7's database
+(commit f58e28e). The patches and benches pass; the ECO finds every tap,
+builds the change from 68 spares within 220 um (its 6,144 simulated
+patterns match) and keeps every untouched wire, but its route leaves 572
+router violations on the change's 137 nets in the control box, so the
+script stops on its own check; the XOR through li1 finds 37 li1 polygons
+(the contact enclosures at the spares' pins), so B1 is not yet metal-only
+by the requirements' measure. B1's sign-off: `SIGNOFF OPEN`, 20 checks pass
+(equivalence with the patched RTL and the RTL comparison among them);
+open: frozen (125 li1 changes), routing, antenna, DRC, LVS (23 shorts),
+slack, clocks, electrical and the die-area goal, each under `aligner_b1`
+in `signoff/pending`. Hand-off views of both steppings build with `make
+handoff` (`runs/handoff-a7.rst`).
 
 Release 1.0 (runs A4 and B1R, `runs/release-1.0.rst`) was built on the 20%
 outline, whose global route left 1,963 overflow and detailed route 20,497
