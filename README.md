@@ -18,9 +18,9 @@ met4, the n-wells and the cell outlines: the reference banks west, the
 feedback banks east, twiddle over eq_coef in the middle column, and the
 central channel between the rows.
 
-**Release 1.1** is the design and flow of commit f58e28e: run A7 built and
-signed stepping A0 from a clean checkout, and run B1A7 stepping B1 on A7's
-database (`runs/a7-placement-density.rst`). It is not signed off: A0 ends
+**Release 1.1** is the design and flow of commit f58e28e: run A7 built
+stepping A0 from a clean checkout and ran its sign-off, and run B1A7 did
+the same for stepping B1 on A7's database (`runs/a7-placement-density.rst`). It is not signed off: A0 ends
 `SIGNOFF OPEN` with 20 checks passed and eight open (routing, antenna,
 DRC, LVS, slack, clocks, electrical, the die-area goal), each in
 `signoff/pending` with its figure; B1's state is given under Status.
@@ -126,7 +126,7 @@ Open (each in `signoff/pending` or `doc/design_review.rst`):
 - the die-area goal (outline grown by 35%) and the 44% starting utilization
 - the clock trees: port-register skew and clock slew at fb_bank0 (above),
   and the own clock check (`signoff/pending`, `clock_check`)
-- B1: the route of the change (572 violations on its nets on p50r) and the
+- B1: the route of the change (572 violations on its nets, B1A7) and the
   XOR through li1 (`eco/README.rst`)
 - W1: the phase unwrap slips a turn on full-band noise above 1.5 samples of
   delay (2 of 160 blocks up to 1.5 samples, 72 of 80 at 32 samples); W5: two
