@@ -16,6 +16,7 @@ model-check:
 # UNIT BENCHES
 
 unit:
+	python3 tests/unit/test_pin_patches.py
 	sh tests/unit/run_butterfly.sh
 	sh tests/unit/run_bin_path.sh
 	sh tests/unit/run_axi_regs.sh

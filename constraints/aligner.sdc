@@ -84,12 +84,15 @@ set_input_delay {*}$axi -max 0.0 [get_ports test_mode]
 
 # rst_n is asynchronous and reaches the core through a two-flop synchronizer,
 # or straight to the control flops while test_mode bypasses it. Its wire is
-# bounded to one core period, and the hold check is dropped, since it has no
-# meaning for an asynchronous input. The zero input delay only gives the
-# timer a start for the bound, which replaces the clock relationship.
-set_input_delay 0.0 -clock clk [get_ports rst_n]
+# bounded to one core period; the zero input delay only gives the timer a
+# start for the bound, which replaces the clock relationship. Its hold is
+# timed as in scan shift, where the tester drives it like any other core
+# input (from the mean register arrival), so that the flow repairs it: with
+# the hold check dropped here, run A7 missed it in shift mode at ff by
+# 0.014 ns (rst_n to the synchronizer's first stage).
+set_input_delay 0.0 -clock clk -max [get_ports rst_n]
+set_input_delay {*}$core -min 0.0 [get_ports rst_n]
 set_max_delay 12.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
 
 # axi_rst_n is the same for the AXI domain, bounded to one AXI period.
 set_input_delay 0.0 -clock axi_clk [get_ports axi_rst_n]

@@ -70,6 +70,10 @@ export DIE_AREA ?= 0 0 3046.12 1523.20
 export CORE_AREA ?= 16.56 16.32 3029.56 1506.88
 export BAY_MOUTH_DENSITY ?= 45
 
+# Gates whose outputs are constant leave the netlist before the floorplan's
+# tie repair (flow/constants.tcl): synthesis keeps the hierarchy, and run
+# A7 signed off 19 such nets with 294 slew misses, up to 13.2 ns.
+export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/constants.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_ROOT)/flow/pins.tcl
@@ -104,6 +108,13 @@ export GPL_TIMING_DRIVEN = 1
 # crossed the macros (runs P5 and P6). The channel guides set the spread.
 export GPL_ROUTABILITY_DRIVEN = 0
 export HOLD_SLACK_MARGIN = 0.1
+# Margins for the routed parasitics. Run A7's repair on the global route
+# ended at setup -0.05 ns, and sign-off read -0.239 ns at ss; of its 1,444
+# slew misses at ss, 1,150 on 392 nets were 0.75 to 0.95 ns against the
+# 0.75 ns limit, which the route's estimates had placed under it.
+export SETUP_SLACK_MARGIN = 0.2
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Floorplan options tried in runs Q and R (runs/r2-channel-loads.rst), all
 # off here: none beat run A2's global route (1,963 overflow; R5 2,944, R2
@@ -151,4 +162,11 @@ override export KLAYOUT_TECH_FILE = $(MACRO_VIEWS)/sky130hd.lyt
 export DETAILED_ROUTE_END_ITERATION ?= 15
 export SKIP_INCREMENTAL_REPAIR = 0
 export ANTENNA_REPAIR = 0
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Antennas are repaired after the detailed route, in the route's own step:
+# diodes where check_antennas finds a violation, and the route again from
+# its wires, one round, which takes about as long as the route itself. Run
+# A7, with no repair, left 1,668 nets breaking the rule; on its route, one
+# round inserted 6,171 diodes and its route began at 20,688 violations and
+# not at A7's 58,403 (run p50b, flow/route_antenna.tcl).
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1

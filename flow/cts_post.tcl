@@ -157,8 +157,24 @@ proc mean_error {pins target} {
   return $error
 }
 
+# The tree builder puts its root buffer at the middle of the registers, and
+# in run A7 the clk port drove 1.2 mm of wire to it: 290 fF against the 199
+# fF that the port's driving cell allows at ss. A clkbuf_16 at the port
+# drives that wire. The AXI chain below is chosen with it in place.
+set clk_port [$block findBTerm clk]
+set clk_location [lmap value [lrange [$clk_port getFirstPinLocation] 1 2] {expr {double($value) / $um}}]
+insert_buffer -net [get_nets [[$clk_port getNet] getName]] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+  -buffer_name clk_port_buffer -net_name clk_port_buffer -location $clk_location
+set_dont_touch [get_cells clk_port_buffer]
+
 set axi_port [$block findBTerm axi_clk]
 set axi_location [lmap value [lrange [$axi_port getFirstPinLocation] 1 2] {expr {double($value) / $um}}]
+# The last cell of the chain drives the wire to the AXI tree's root: a
+# clkdlybuf4s25_1 there carried 219 fF in run A7 (98 fF allowed at ss), so
+# a clkbuf_4 takes that place, and the delay cells stand before it.
+insert_buffer -net [get_nets [[$axi_port getNet] getName]] -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
+  -buffer_name axi_clk_root_buffer -net_name axi_clk_root_buffer -location $axi_location
+set_dont_touch [get_cells axi_clk_root_buffer]
 set axi_chain {}
 foreach stage {0 1 2} {
   insert_buffer -net [get_nets [[$axi_port getNet] getName]] -buffer_cell sky130_fd_sc_hd__clkdlybuf4s25_1 \

@@ -21,5 +21,4 @@ if {[llength $::macro_clock_pins] == 0} {
 }
 puts "Macro clock pins off the tree: [llength $::macro_clock_pins]"
 
-# conb_1 abutting some cells breaks npc.2
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source $::env(FLOW_DIR)/padding.tcl

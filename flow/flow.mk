@@ -60,7 +60,32 @@ flow-route: flow-views
 	else \
 	  $(ORFS) NUM_CORES=7 run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt; \
 	fi
+	$(ORFS) NUM_CORES=7 5_2_route
+	if [ -f $(ROUTE_RESULTS)/5_2_route.patched ] && [ $(ROUTE_RESULTS)/5_2_route.patched -nt $(ROUTE_RESULTS)/5_2_route.odb ]; then \
+	  echo "route: the pin patches of $(FLOW_VARIANT) are in its detailed route"; \
+	else \
+	  $(MAKE) --no-print-directory flow-pin-patches; \
+	fi
 	$(ORFS) NUM_CORES=7 route
+
+# Metal patches where the detailed route meets a turned SRAM's met4 pin
+# across its narrow side (flow/pin_patches.py), on the route's database
+# before the fill; the route's own database stays as 5_2_route_unpatched.odb.
+PATCH_REPORT = $(FLOW_WORK)/reports/sky130hd/aligner/$(FLOW_VARIANT)/pin_patches.txt
+# Antenna repair on a saved detailed route (flow/route_antenna.tcl), as the
+# route's own step does it in the route's session; run p50b used it on
+# A7's route.
+.PHONY: flow-route-antenna
+flow-route-antenna: flow-views
+	$(ORFS) NUM_CORES=7 run RUN_SCRIPT=$(CURDIR)/flow/route_antenna.tcl RUN_LOG_NAME_STEM=5_2b_antenna
+
+.PHONY: flow-pin-patches
+flow-pin-patches:
+	cp $(ROUTE_RESULTS)/5_2_route.odb $(ROUTE_RESULTS)/5_2_route_unpatched.odb
+	mkdir -p $(dir $(PATCH_REPORT))
+	PATCH_IN=$(ROUTE_RESULTS)/5_2_route_unpatched.odb PATCH_OUT=$(ROUTE_RESULTS)/5_2_route.odb \
+	  PATCH_LOG=$(PATCH_REPORT) openroad -python -no_init -exit flow/pin_patches.py
+	touch $(ROUTE_RESULTS)/5_2_route.patched
 
 # One round of repair on the routed database (flow/eco.tcl). It keeps the
 # route's own database as 5_route_pre_eco.odb and writes the stamp last, so

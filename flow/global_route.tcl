@@ -39,7 +39,7 @@ puts "global route: $markers overflow markers in [file tail $report]"
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source $::env(FLOW_DIR)/padding.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -66,6 +66,7 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
   estimate_parasitics -global_routing
   repair_timing_helper
   global_route -start_incremental
+  source $::env(FLOW_DIR)/port_buffers.tcl
   detailed_placement
   global_route -end_incremental {*}$incremental_args -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 

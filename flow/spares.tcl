@@ -345,7 +345,7 @@ foreach point $points {
 # Supplies first, since global_connect skips dont_touch cells
 global_connect
 set_dont_touch [get_cells $gate_names]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source $::env(FLOW_DIR)/padding.tcl
 
 puts [format "spares: %d cells in %d clusters, %d of them with reset flops, %.0f um2 (%.2f%% of %.0f um2)" \
   $placed [llength $points] $reset_clusters $placed_area [expr {100 * $placed_area / $cell_area}] $cell_area]

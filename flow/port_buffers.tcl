@@ -1,0 +1,51 @@
+# OUTPUT PORT BUFFERS
+# Repair can leave an output port on the net of a cell that also drives
+# logic: in run A7 scan_out[4] and scan_out[6] shared the last scan flop's Q
+# net with functional loads and a repair buffer, which sign-off's port check
+# fails. Each such port gets a buffer of its own beside its pin, between the
+# net and the port. Sourced between global_route -start_incremental and the
+# legalization that follows, so that the incremental route takes the nets.
+proc buffer_shared_outputs {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+  if {$master eq "NULL"} {
+    error "port buffers: no sky130_fd_sc_hd__buf_2"
+  }
+  set core [$block getCoreArea]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 1} {
+      continue
+    }
+    set name [$bterm getName]
+    regsub -all {[\[\]]} $name _ stem
+    set buffer [odb::dbInst_create $block $master "port_buffer_$stem"]
+    set port_net [odb::dbNet_create $block "port_buffer_${stem}net"]
+    [$buffer findITerm A] connect $net
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm X] connect $port_net
+    lassign [$bterm getFirstPinLocation] found x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  global_connect
+  puts "port buffers: $count output ports that shared their net got a buffer"
+}
+buffer_shared_outputs
