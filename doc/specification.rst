@@ -629,6 +629,52 @@ The met4 and met1 runs between straps add a few microvolts. The north row
 comes closest to the limit, because five macros share one pair at each
 edge, and the sign-off measurement decides.
 
+Netlist, legalization and routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis keeps the hierarchy, so a module input that its parent ties to a
+constant stays a signal inside the module, with the gates behind it. Before
+the floorplan's tie repair every gate whose outputs are all constant
+(OpenSTA's propagation from the tie cells) leaves the netlist, and each of
+its nets that still reaches a kept pin or a port is driven by a tie cell
+(``flow/constants.tcl``). In run A7 19 such nets held 294 of the 1,444 slew
+misses at ss, up to 13.2 ns on an ``xnor2_1`` of tied inputs with 74 loads,
+since the resizer does not buffer a constant net. The step stops if the
+flow's SDC holds any case analysis, so that the scan and test logic is never
+taken for constant.
+
+Repair on the placement, the tree and the global route works to margins:
+0.2 ns of setup and 20% of the slew and capacitance limits, since run A7's
+route estimate ended at -0.05 ns against -0.239 ns at sign-off and 1,150 of
+its slew misses lay between 0.75 and 0.95 ns. Output ports that share their
+net with logic get a buffer of their own on the global route
+(``flow/port_buffers.tcl``; ``scan_out[4]`` and ``scan_out[6]`` in A7).
+
+Every legalization keeps a site free on each side of the register file's,
+the AXI slave's and the output stream's cells (``flow/padding.tcl``): of the
+184 router markers that run A7 left away from macro pins, 109 lay where the
+AXI bus enters the control box and 35 below fb_bank0's south-east corner
+among the output stream's cells.
+
+Antennas are repaired after the detailed route, in its own step: diodes
+where a net breaks the rule, then the route again from its wires, one round.
+
+The SRAMs' signal pins are met4 rectangles of 0.38 by 1.06 um at the macro
+edge. On a turned bank the pin lies across met4's routing direction, and
+the detailed router ends its met4 wire on the pin's outer edge, where wire
+and pin overlap over 0.15 to 0.21 um, under met4's 0.3 um minimum width:
+656 router markers and 1,312 m4.1 errors in run A7, at every connected pin
+of the turned banks and twiddle. Access from met3 below the pin is not
+offered by the router for a pin on the top routing layer, and moving the
+macros by a fraction of the met4 pitch only traded the markers for spacing
+errors (a one-macro trial with 32 connected pins). After the detailed route,
+``flow/pin_patches.py`` adds to each such wire's net a rectangle as wide as
+the wire over the pin's whole short side, so that wire and pin meet over
+their full width, unless it would come within met4's spacing of another
+net. On A7's route it drew 674 patches and held back 25, and a LEF-based
+met4 check counted 42 width errors (1,312 before) and the same 9 spacing
+errors as before.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -639,9 +685,14 @@ pins a tree of their own, so they are taken off the net first
 capture flops through a ``clkbuf_1`` and a delay cell (``flow/cts_post.tcl``).
 The delay cell is chosen after timing repair among six clock buffer and delay
 cells, for chains of 116 to 429 ps at ff and 315 to 1,196 ps at ss by the
-Liberty tables, each trial timed on a fresh wire estimate. One delay cell
-after the ``axi_clk`` port, chosen the same way, brings the AXI registers'
-mean insertion nearest that of ``clk``.
+Liberty tables, each trial timed on a fresh wire estimate. Three delay cells
+after the ``axi_clk`` port, chosen the same way one after the other, bring
+the AXI registers' mean insertion nearest that of ``clk``; a ``clkbuf_4``
+after them drives the wire to the AXI tree's root, which loaded the last
+delay cell with 219 fF in run A7 (98 fF allowed at ss). A ``clkbuf_16`` at
+the ``clk`` port drives the 1.2 mm to the core tree's root, which the tree
+builder places at the middle of the registers: in run A7 the port itself
+drove it, 290 fF against the 199 fF that its driving cell allows.
 
 The SDC puts 0.36 ns of setup and 0.05 ns of hold uncertainty on both
 clocks, with 5% derates and 10% on the SRAMs. Port budgets count from the

@@ -7,4 +7,8 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
-source $::env(FLOW_DIR)/padding.tcl
+# conb_1 abutting some cells breaks npc.2. The units' padding of
+# flow/padding.tcl starts with the clock tree's legalization: here the
+# flow's placement optimizer (improve_placement) breaks instance padding
+# (one violation in run A8's first try stopped the step with DPL-0033).
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -1,7 +1,8 @@
 # PLACEMENT PADDING
-# Set before each legalization of the flow (detailed placement, the clock
+# Set before each legalization of the flow from the clock tree on (the
 # tree's, the route's repair, the antenna repair): padding lives only in
-# the session that sets it.
+# the session that sets it. Detailed placement keeps the tie padding only
+# (flow/detail_place.tcl).
 # conb_1 beside some cells breaks npc.2 (kit rule).
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Run A7's detailed route ended with 184 markers other than at macro pins,
