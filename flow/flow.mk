@@ -52,6 +52,10 @@ flow-cts: flow-views
 # flow's own global route (30 passes, stopping on overflow with GRT-0116)
 # never stands in for it.
 ROUTE_RESULTS = $(FLOW_WORK)/results/sky130hd/aligner/$(FLOW_VARIANT)
+# The detailed route, with its antenna round, is the longest step: ten
+# threads from run A8 on (seven before), pinned, since the router repeats
+# its result exactly only at a fixed thread count.
+ROUTE_CORES = 10
 
 flow-route: flow-views
 	$(ORFS) cts
@@ -60,7 +64,7 @@ flow-route: flow-views
 	else \
 	  $(ORFS) NUM_CORES=7 run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt; \
 	fi
-	$(ORFS) NUM_CORES=7 5_2_route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) 5_2_route
 	if [ -f $(ROUTE_RESULTS)/5_2_route.patched ] && [ $(ROUTE_RESULTS)/5_2_route.patched -nt $(ROUTE_RESULTS)/5_2_route.odb ]; then \
 	  echo "route: the pin patches of $(FLOW_VARIANT) are in its detailed route"; \
 	else \
