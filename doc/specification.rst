@@ -650,14 +650,20 @@ its slew misses lay between 0.75 and 0.95 ns. Output ports that share their
 net with logic get a buffer of their own on the global route
 (``flow/port_buffers.tcl``; ``scan_out[4]`` and ``scan_out[6]`` in A7).
 
-Every legalization keeps a site free on each side of the register file's,
-the AXI slave's and the output stream's cells (``flow/padding.tcl``): of the
+Every legalization from the clock tree on keeps a site free on each side
+of the register file's, the AXI slave's and the output stream's cells
+(``flow/padding.tcl``; the detailed placement's optimizer breaks instance
+padding, so that step keeps the tie padding only): of the
 184 router markers that run A7 left away from macro pins, 109 lay where the
 AXI bus enters the control box and 35 below fb_bank0's south-east corner
 among the output stream's cells.
 
 Antennas are repaired after the detailed route, in its own step: diodes
 where a net breaks the rule, then the route again from its wires, one round.
+On run A7's route one round took the nets that break the rule from 1,668 to
+397 and ended the route at 854 violations (run p50b). The detailed route
+runs on ten threads, pinned, since the router repeats its result exactly
+only at a fixed thread count.
 
 The SRAMs' signal pins are met4 rectangles of 0.38 by 1.06 um at the macro
 edge. On a turned bank the pin lies across met4's routing direction, and

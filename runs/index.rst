@@ -508,3 +508,23 @@ Standard-cell area is from synthesis, before scan replacement.
      - 1,454 router violations, 572 on the 137 touched nets; XOR 37 li1 polygons; LVS 23 shorts
      - as A7 with 68 spares used
      - ``a7-placement-density.rst``, ``signoff.csv``
+   * - p50b
+     - 3c50382's ``flow/route_antenna.tcl`` on a copy of A7's route, three rounds asked
+     - antenna repair after the detailed route; stopped in its second round
+     - not read
+     - not read
+     - not read
+     - as A7
+     - 854 router violations after the first round's 16 passes (20,688 after its first); 397 antenna nets after one round (A7 1,668)
+     - as A7 with 6,171 diodes
+     - ``a8-route-classes.rst``
+   * - A8
+     - 3c50382 to ad69bd8, clean clone, ``make signoff`` (resumed after DPL-0033 and to route on ten threads)
+     - detailed route's antenna round, when the session ended; no sign-off
+     - -0.68 before and -0.00 after repair (route estimates)
+     - not read
+     - +0.10 (route estimates)
+     - 0 before and after repair on the route
+     - 1,010 router violations after 16 passes; antenna round: 1,547 nets, 5,489 diodes, 12,783 after its fifth pass
+     - 410 constant gates removed before the floorplan
+     - ``a8-route-classes.rst``

@@ -61,8 +61,10 @@ fence, the east end of the channel, run A3 and the ECO stage),
 `runs/release-1.0.rst` (release runs A4 and B1R) and
 `runs/a5-routing-cells.rst` (run A5, the grown outlines, the macro edges in
 their routing cells, the floorplan a35k that routes globally, repair on
-the route) and `runs/a7-placement-density.rst` (the placement density,
-variant p50r, release run A7 and B1 on it).
+the route), `runs/a7-placement-density.rst` (the placement density,
+variant p50r, release run A7 and B1 on it) and `runs/a8-route-classes.rst`
+(the causes of A7's open classes, the flow's fixes, antenna repair on A7's
+route, and run A8, which did not reach sign-off).
 
 ## Status
 
@@ -90,6 +92,24 @@ crossings, structure, the SDC checks and the rest pass. Variant p50r, run
 from the same settings before A7, gave the same database (equal SHA-256 of
 `6_final.odb`).
 
+After release 1.1 the flow takes each of A7's open classes at its cause
+(`runs/a8-route-classes.rst`): constant gates, which synthesis keeps behind
+tied module inputs, leave the netlist before the floorplan (410 gates; 19
+such nets held A7's worst slew misses, up to 13.2 ns); repair works to
+margins of 0.2 ns and 20% slew and capacitance; buffers at the `clk` port,
+after the AXI delay chain and on output ports that share a net; `rst_n`
+hold is timed as in shift mode; the register file's, AXI slave's and output
+stream's cells keep a site free each side from the clock tree on; one round
+of antenna repair follows the detailed route (on A7's route it took the
+antenna nets from 1,668 to 397, and the route ended at 854, run p50b); and
+met4 patches join the route to the turned SRAMs' pins over full width (on
+A7's route a met4 check from the LEF and DEF went from 1,312 width faults,
+sign-off's m4.1 count, to 42). Run A8 (`make signoff` from a clean clone)
+reached the global route with 0 overflow and setup -0.00 ns after repair on
+its estimates, and the detailed route with 1,010 violations after 16
+passes; the session ended in its antenna round, so A8 has no sign-off and
+A7's figures stand in `signoff/pending`.
+
 Stepping B1, run B1A7 (release 1.1): `make signoff-b1` on A7's database
 (commit f58e28e). The patches and benches pass; the ECO finds every tap,
 builds the change from 68 spares within 220 um (its 6,144 simulated
@@ -111,21 +131,24 @@ closed grid and IR drop (`runs/a5-routing-cells.rst`).
 
 Open (each in `signoff/pending` or `doc/design_review.rst`):
 
-- the detailed route (A7, 840 violations): the met4 stubs at the SRAM pins
-  of the turned banks and twiddle need a way in that the router takes
-  (access from met3 through a via inside the pin, or an ECO patch to the
-  width of 0.3 um); the met1 shorts sit in the control box (x 1550 um, y
-  860 um), whose units are moved onto cells that the placer had put in
-  their box, and below fb_bank0's south-east corner
-- antennas: repair at the global route did not converge (a35kr); repair
-  after the detailed route is not yet tried
+- the detailed route (A7, 840 violations): the met4 pin patches
+  (`flow/pin_patches.py`) are judged on A7's route by the router's own
+  check in a one-macro trial and a LEF-based met4 check, not yet by a
+  sign-off (25 patches held back for spacing leave 42 width faults); the
+  met1 shorts in the control box and below fb_bank0 meet the units'
+  padding, not yet judged after a detailed route
+- antennas: the round after the detailed route (397 nets left on A7's
+  route, p50b) costs as long as the route, and A8's round began at 52,802
+  violations against p50b's 20,688, not yet explained
 - the repair stage on the routed database (`flow/eco.tcl`): on p50r it
   removed the wires of 5,229 nets and its route rose to 759,976 violations
   after one pass, so slew, the last setup and hold misses and the clock
   slew are not yet repaired after routing
 - the die-area goal (outline grown by 35%) and the 44% starting utilization
-- the clock trees: port-register skew and clock slew at fb_bank0 (above),
-  and the own clock check (`signoff/pending`, `clock_check`)
+- the clock trees: port-register skew and clock slew at fb_bank0 (above;
+  its leaf also carries both of fb_bank0's macro clock leads across the
+  macro), and the own clock check (`signoff/pending`, `clock_check`; the
+  AXI root buffer left A8's tree means 148 ps apart at the worst scene)
 - B1: the route of the change (572 violations on its nets, B1A7) and the
   XOR through li1 (`eco/README.rst`)
 - W1: the phase unwrap slips a turn on full-band noise above 1.5 samples of
@@ -182,10 +205,11 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the sky130A kit in
 |---|---|
 | `make ci` | the test command: model check, unit benches, the gated-clock check, `signoff run --only lock,design,bench,mutants,coverage`, synthesis through global placement with the floorplan and placement checks, and `signoff run --early` on the placed database |
 | `make cases` | regenerates the bench vectors in `tests/cases/` from the model |
-| `make unit` | the unit benches of the butterfly, the per-bin path and the AXI and register file |
+| `make unit` | the geometry cases of the met4 pin patches, and the unit benches of the butterfly, the per-bin path and the AXI and register file |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make flow-global-place` | synthesis, floorplan and global placement |
 | `make flow-place`, `flow-cts`, `flow-route`, `flow-finish` | the flow's later stages, each from the saved database of the one before; `FLOW_VARIANT=name` keeps a variant's results apart |
+| `make flow-route-antenna`, `make flow-pin-patches` | antenna repair on a saved detailed route; the met4 pin patches (both run inside `flow-route`'s steps; `runs/a8-route-classes.rst`) |
 | `make flow-trial-route`, `make flow-budget` | a trial global route of the placed database; the crossing table |
 | `make own-checks` | scan shift, spares, clocks (ss and ff), floorplan and the four-state check on the final database and netlist |
 | `make layout-picture` | `runs/layout.png` from the final GDS |
