@@ -5,8 +5,8 @@ Run A7 (``runs/a7-placement-density.rst``) ended ``SIGNOFF OPEN`` with the
 detailed route at 840 violations. This record reads its open classes,
 gives the cause found for each and the fix now in the flow, and records
 what the runs of this session showed before the session ended. Run A8 is
-``make signoff`` from a clean clone; it had reached the antenna round of
-its detailed route when the session ended, so none of its figures is a
+``make signoff`` from a clean clone; it was stopped in the antenna round
+of its detailed route, so none of its figures is a
 sign-off figure, and the open rows of ``signoff/pending`` still give A7's.
 
 Causes read on A7's database
@@ -119,9 +119,10 @@ A8: ``make signoff`` from a clean clone (3c50382 through ad69bd8)
    2,858, 2,353, 2,022, 1,774, 1,245, 1,123, 1,011, 1,011, 1,011 and
    1,010 over its 16 passes (A7: 840). Its antenna round found 1,547
    nets, inserted 5,489 diodes, and its route began at 52,802 (p50b
-   20,688) and read 24,636, 21,971, 14,878 and 12,783 after its next
-   passes, when the session ended. Pin patches, finish, GDS, sign-off and
-   the own checks did not run.
+   20,688) and read 24,636, 21,971, 14,878, 12,783, 12,050 and 11,754
+   after its next six passes, where it was stopped, since it could not
+   end and be signed off within the session. Pin patches, finish, GDS,
+   sign-off and the own checks did not run.
 
 Not done
 --------

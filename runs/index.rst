@@ -520,11 +520,11 @@ Standard-cell area is from synthesis, before scan replacement.
      - ``a8-route-classes.rst``
    * - A8
      - 3c50382 to ad69bd8, clean clone, ``make signoff`` (resumed after DPL-0033 and to route on ten threads)
-     - detailed route's antenna round, when the session ended; no sign-off
+     - detailed route's antenna round (stopped after seven passes); no sign-off
      - -0.68 before and -0.00 after repair (route estimates)
      - not read
      - +0.10 (route estimates)
      - 0 before and after repair on the route
-     - 1,010 router violations after 16 passes; antenna round: 1,547 nets, 5,489 diodes, 12,783 after its fifth pass
+     - 1,010 router violations after 16 passes; antenna round: 1,547 nets, 5,489 diodes, 11,754 after its seventh pass
      - 410 constant gates removed before the floorplan
      - ``a8-route-classes.rst``

@@ -107,8 +107,10 @@ A7's route a met4 check from the LEF and DEF went from 1,312 width faults,
 sign-off's m4.1 count, to 42). Run A8 (`make signoff` from a clean clone)
 reached the global route with 0 overflow and setup -0.00 ns after repair on
 its estimates, and the detailed route with 1,010 violations after 16
-passes; the session ended in its antenna round, so A8 has no sign-off and
-A7's figures stand in `signoff/pending`.
+passes; its antenna round (52,802 violations after the first pass, 11,754
+after the seventh) was stopped, since it could not end and be signed off in
+the session, so A8 has no sign-off and A7's figures stand in
+`signoff/pending`.
 
 Stepping B1, run B1A7 (release 1.1): `make signoff-b1` on A7's database
 (commit f58e28e). The patches and benches pass; the ECO finds every tap,
