@@ -153,20 +153,23 @@ override export KLAYOUT_TECH_FILE = $(MACRO_VIEWS)/sky130hd.lyt
 # +0.10 ns on the route's estimates, with no overflow after its incremental
 # reroutes. On the 20% outline, whose route overflowed, its incremental
 # route did not end (runs A1 and R2). Antenna repair at the global route
-# stays off: on a35k it inserted 8,649 to 1,277 diodes in each of five
-# rounds without converging (run a35kr).
+# runs one iteration without margin (flow/route_post.tcl): five iterations
+# at a 30% margin inserted 8,649 to 1,277 diodes in each round on a35k
+# without converging (run a35kr).
 # Detailed routing left 64,446 violations after three passes of 13 minutes
 # in run A2, and run A2S stops it after five (21,394), with no antenna
 # repair after it, so that the stage ends within a session. Run A3 routes
 # A2's database with 20 passes on seven threads.
 export DETAILED_ROUTE_END_ITERATION ?= 15
 export SKIP_INCREMENTAL_REPAIR = 0
-export ANTENNA_REPAIR = 0
+export ANTENNA_REPAIR = 1
 # Antennas are repaired after the detailed route, in the route's own step:
 # diodes where check_antennas finds a violation, and the route again from
 # its wires, one round, which takes about as long as the route itself. Run
 # A7, with no repair, left 1,668 nets breaking the rule; on its route, one
 # round inserted 6,171 diodes and its route began at 20,688 violations and
-# not at A7's 58,403 (run p50b, flow/route_antenna.tcl).
+# not at A7's 58,403 (run p50b, flow/route_antenna.tcl). In run A8 that
+# round began at 52,802 and took longer than the route, so from run A9 on
+# the global route inserts diodes first and the round takes the rest.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1

@@ -80,7 +80,8 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
 # The antenna repair of the POST hook inserted 7,793 diodes in run A1 and
 # then rerouted 9,020 nets incrementally on one thread for over 15 minutes
 # under the overflow. With ANTENNA_REPAIR = 0 antennas stay unrepaired here,
-# and sign-off counts them.
+# and only the round after the detailed route repairs them; from run A9 on
+# the hook runs one iteration on the route without overflow.
 if {![info exists ::env(ANTENNA_REPAIR)] || $::env(ANTENNA_REPAIR)} {
   source $::env(FLOW_DIR)/route_post.tcl
 }
