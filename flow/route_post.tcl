@@ -7,6 +7,26 @@
 # not converge (run a35kr); the one round after the detailed route of run
 # A8 moved 2,520 cells for 5,489 diodes and its route began again at 52,802
 # violations.
+#
+# The repair's legalization puts diodes beside padded cells: run A9's first
+# try stopped at check_placement (DPL-0011 on 95 cells, 93 of them in the
+# padded units and two spare ties). The units' padding is cleared for the
+# repair: it only leaves the router room and the cells keep their places.
+# The tie padding stands for a kit rule (npc.2): diode_2 has no npc shape
+# in the kit's cell layout, so a diode beside a tie is allowed, and any
+# other cell there stops the step below.
+set padded [get_cells -quiet {regs/* axi_slave/* out_stream/*}]
+if {[llength $padded] > 0} {
+  set_placement_padding -instances $padded -left 0 -right 0
+}
 repair_antennas -iterations 1
+
+source $::env(FLOW_DIR)/tie_neighbours.tcl
+set faults [tie_neighbours]
+if {[llength $faults] > 0} {
+  error "antenna repair: [llength $faults] ties within a site of a cell other than a diode: [lrange $faults 0 9]"
+}
+puts "antenna repair: every tie keeps a free site on each side or a diode there"
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
