@@ -165,7 +165,12 @@ set clk_port [$block findBTerm clk]
 set clk_location [lmap value [lrange [$clk_port getFirstPinLocation] 1 2] {expr {double($value) / $um}}]
 insert_buffer -net [get_nets [[$clk_port getNet] getName]] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
   -buffer_name clk_port_buffer -net_name clk_port_buffer -location $clk_location
-set_dont_touch [get_cells clk_port_buffer]
+# insert_buffer adds a number to the name it is given, so the buffer is
+# found as the port net's load (run A8 set no dont_touch here: STA-0349).
+proc port_load {port} {
+  [[lindex [[$port getNet] getITerms] 0] getInst] getName
+}
+set_dont_touch [get_cells [port_load $clk_port]]
 
 set axi_port [$block findBTerm axi_clk]
 set axi_location [lmap value [lrange [$axi_port getFirstPinLocation] 1 2] {expr {double($value) / $um}}]
@@ -174,7 +179,7 @@ set axi_location [lmap value [lrange [$axi_port getFirstPinLocation] 1 2] {expr 
 # a clkbuf_4 takes that place, and the delay cells stand before it.
 insert_buffer -net [get_nets [[$axi_port getNet] getName]] -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
   -buffer_name axi_clk_root_buffer -net_name axi_clk_root_buffer -location $axi_location
-set_dont_touch [get_cells axi_clk_root_buffer]
+set_dont_touch [get_cells [port_load $axi_port]]
 set axi_chain {}
 foreach stage {0 1 2} {
   insert_buffer -net [get_nets [[$axi_port getNet] getName]] -buffer_cell sky130_fd_sc_hd__clkdlybuf4s25_1 \
