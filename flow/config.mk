@@ -137,6 +137,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/test_logic.tcl
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Each SRAM clock lead is a sibling of its capture flops' leaf buffer
+# (flow/cts_post.tcl). On A8's placement, with the tree step alone, it
+# left 2 register clock pins above 250 ps of slew at ss against 52 (worst
+# at fb_bank0's read capture 219 ps against 308), and every SRAM clock
+# inside its window at ss and ff after the trim (4 to 43 ps above the low
+# bound at ff), on the step's estimates (runs/a9-antenna-first.rst).
+export MACRO_LEADS = sibling
 export FLOW_SDC = $(SDC_FILE)
 
 # ROUTING

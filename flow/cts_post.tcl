@@ -67,7 +67,8 @@ proc driver_cell {pin} {
 # DELAY CHAINS
 
 # Each macro clock pin gets a chain of two cells of its own beside the pin:
-# a clkbuf_1 and then a delay cell chosen among those below once timing
+# a clkbuf_1 lead on the leaf net of its capture flops and then a delay
+# cell chosen among those below once timing
 # repair has settled the placement (TRIM). The chains span 116 to 429 ps at
 # ff and 315 to 1,196 ps at ss by the Liberty tables, against the 160 to
 # 461 ps of a clkdlybuf4s25 alone, which left some macros 20 to 40 ps short
@@ -75,6 +76,14 @@ proc driver_cell {pin} {
 # A replaced cell's nets lose their wires until the estimate is renewed, so
 # each trial renews it; insert_buffer after such a renewal stops the
 # estimator (EST-0104), so every cell is inserted before the first trial.
+# MACRO_LEADS = sibling (the setting in flow/config.mk) puts
+# the lead beside the leaf's buffer instead (below).
+set ::sibling_leads [expr {[info exists ::env(MACRO_LEADS)] && $::env(MACRO_LEADS) eq "sibling"}]
+set ::lead_cells {
+  sky130_fd_sc_hd__clkbuf_16
+  sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkbuf_4
+}
 set ::delay_cells {
   sky130_fd_sc_hd__clkbuf_2
   sky130_fd_sc_hd__clkdlybuf4s15_1
@@ -85,10 +94,13 @@ set ::delay_cells {
 }
 
 # The cell of the most slack against the window at the worst scene
-proc choose_cell {name scorer} {
+proc choose_cell {name scorer {cells {}}} {
+  if {$cells eq {}} {
+    set cells $::delay_cells
+  }
   unset_dont_touch [get_cells $name]
   set best_cell ""
-  foreach cell $::delay_cells {
+  foreach cell $cells {
     replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
     estimate_parasitics -placement
     set trial [{*}$scorer]
@@ -134,9 +146,34 @@ dict for {macro figures} $macro_figures {
     insert_buffer -load_pins [list $macro_pin] -buffer_cell sky130_fd_sc_hd__clkdlybuf4s25_1 \
       -buffer_name ${terminal}_delay -net_name ${terminal}_delay -location $location
     set delay [driver_cell $macro_pin]
-    insert_buffer -load_pins [get_pins -of_objects $delay -filter "direction == input"] \
-      -buffer_cell sky130_fd_sc_hd__clkbuf_1 \
-      -buffer_name ${terminal}_lead -net_name ${terminal}_lead -location $location
+    set delay_input [get_pins -of_objects $delay -filter "direction == input"]
+    if {!$::sibling_leads} {
+      insert_buffer -load_pins $delay_input -buffer_cell sky130_fd_sc_hd__clkbuf_1 \
+        -buffer_name ${terminal}_lead -net_name ${terminal}_lead -location $location
+      set_dont_touch [list $delay [driver_cell $delay_input]]
+      continue
+    }
+    # With MACRO_LEADS = sibling the lead is a sibling of the leaf's
+    # buffer: a clkbuf_16 beside it, on the same input net, that drives only
+    # the wire to the delay cell at the pin. In run A7 the leaf of fb_bank0's read capture flops carried both
+    # macro clock leads across the macro (x 1,877 to 2,322 um, y 1,044 to
+    # 1,469 um) and its flops saw 302.8 ps of clock slew at tt. A clkbuf_4
+    # lead on the leaf net itself put five macros 105 to 333 ps past the
+    # window at ss with the fastest delay cell (trial of this flow step on
+    # run A8's placement), so the lead skips the leaf's buffer.
+    set leaf_driver [sta::sta_to_db_inst [driver_cell $delay_input]]
+    set parent [[$leaf_driver findITerm A] getNet]
+    set lead_name "[string map {/ _} $macro]_${terminal}_lead"
+    set lead [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $lead_name]
+    set lead_net [odb::dbNet_create $block $lead_name]
+    $lead_net setSigType CLOCK
+    set delay_db [sta::sta_to_db_inst $delay]
+    [$delay_db findITerm A] disconnect
+    [$delay_db findITerm A] connect $lead_net
+    [$lead findITerm A] connect $parent
+    [$lead findITerm X] connect $lead_net
+    $lead setLocation {*}[$leaf_driver getLocation]
+    $lead setPlacementStatus PLACED
     set_dont_touch [list $delay [driver_cell [get_pins -of_objects $delay -filter "direction == input"]]]
   }
 }
@@ -287,6 +324,15 @@ dict for {macro figures} $macro_figures {
     set macro_pin [get_pins $macro/$terminal]
     set name [get_full_name [driver_cell $macro_pin]]
     lassign [choose_cell $name [list window_slack $macro_pin $flop_clocks $hold]] cell slack
+    # A pin still outside its window gets a weaker lead, whose delay
+    # scales between the corners as the tree's buffers do, and its delay
+    # cell is chosen again behind it.
+    if {$::sibling_leads && $slack < 0} {
+      set lead [get_full_name [driver_cell [get_pins -of_objects [get_cells $name] -filter "direction == input"]]]
+      lassign [choose_cell $lead [list window_slack $macro_pin $flop_clocks $hold] $::lead_cells] lead_cell slack
+      lassign [choose_cell $name [list window_slack $macro_pin $flop_clocks $hold]] cell slack
+      set cell "$lead_cell, $cell"
+    }
     puts [format "%-18s %s: %s, %.0f ps inside the window" $macro $terminal $cell [expr {$slack * 1e12}]]
   }
 }
