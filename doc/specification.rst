@@ -687,11 +687,16 @@ Clock tree
 Clocks are routed on met3 and met4. The tree builder balances ``clk``, with
 its nine gated branches, and ``axi_clk``. It would give the twenty SRAM clock
 pins a tree of their own, so they are taken off the net first
-(``flow/cts_pre.tcl``) and then hung on the leaf of the latest of their
-capture flops through a ``clkbuf_1`` and a delay cell (``flow/cts_post.tcl``).
-The delay cell is chosen after timing repair among six clock buffer and delay
-cells, for chains of 116 to 429 ps at ff and 315 to 1,196 ps at ss by the
-Liberty tables, each trial timed on a fresh wire estimate. Three delay cells
+(``flow/cts_pre.tcl``) and then driven from the tree beside the leaf buffer
+of the latest of their capture flops: a lead buffer there, on the leaf
+buffer's own input net, drives the wire to a delay cell beside the pin
+(``flow/cts_post.tcl``, ``MACRO_LEADS = sibling``). Run A7 hung the leads on
+the leaf net itself, and fb_bank0's leaf then crossed the macro and gave its
+capture flops 302.8 ps of clock slew at tt. The delay cell is chosen after
+timing repair among six clock buffer and delay cells, each trial timed on a
+fresh wire estimate; a pin still outside its window then gets a clkbuf_8 or
+clkbuf_4 lead in place of the clkbuf_16 if that brings it in, and its delay
+cell is chosen again. Three delay cells
 after the ``axi_clk`` port, chosen the same way one after the other, bring
 the AXI registers' mean insertion nearest that of ``clk``; a ``clkbuf_4``
 after them drives the wire to the AXI tree's root, which loaded the last
