@@ -528,3 +528,23 @@ Standard-cell area is from synthesis, before scan replacement.
      - 1,010 router violations after 16 passes; antenna round: 1,547 nets, 5,489 diodes, 11,754 after its seventh pass
      - 410 constant gates removed before the floorplan
      - ``a8-route-classes.rst``
+   * - A9
+     - a2c0c42, in a copy of A8's clean clone with A8's databases to the clock tree, ``make signoff``
+     - detailed route's antenna round (2,979 after 13 of its 16 passes when recorded); no sign-off yet
+     - -0.68 before and -0.00 after repair (route estimates, as A8)
+     - -0.00 (route estimates)
+     - +0.10 (route estimates)
+     - 0 before and after repair on the route
+     - 1,144 router violations after 16 passes; global route's antenna repair 4,188 diodes and 559 jumpers; round after the route: 550 nets, 2,607 diodes, 28,396 after its first pass and 2,979 after its thirteenth
+     - as A8 with the diodes
+     - ``a9-antenna-first.rst``
+   * - A10
+     - ef8b7c7, clean clone, ``make flow-cts`` and the global route step (four threads)
+     - global route (stopped there)
+     - -0.71 before and +0.14 after repair (route estimates)
+     - 0.00 (route estimates)
+     - +0.10 (route estimates)
+     - 0 before and after repair on the route
+     - not routed; 4,173 diodes, 535 jumpers, 209 antenna nets left by the global route's estimate
+     - as A8, tree with sibling leads
+     - ``a9-antenna-first.rst``

@@ -112,6 +112,20 @@ after the seventh) was stopped, since it could not end and be signed off in
 the session, so A8 has no sign-off and A7's figures stand in
 `signoff/pending`.
 
+Run A9 (`runs/a9-antenna-first.rst`) moved the bulk of the antenna repair
+before the detailed route: one iteration on the global route (4,188 diodes,
+559 jumpers; the units' padding cleared for it, and a check that only
+diodes stand beside ties). On A8's placement and tree, the detailed route
+ended its 16 passes at 1,144 violations (655 of them the SRAM pins' met4,
+which the pin patches take), and the round after it found 550 antenna nets
+(A8 1,547), inserted 2,607 diodes and began at 28,396 violations (A8
+52,802); it read 2,979 after thirteen of the round's 16 passes, and its
+finish and sign-off had not run when these records were written, so A7's
+figures stand. Run A10 (a clean clone of the present flow, with the
+sibling SRAM clock leads) reached the global route with 0 overflow and
+setup +0.14 ns after repair on its estimates, and waits there for its
+detailed route.
+
 Stepping B1, run B1A7 (release 1.1): `make signoff-b1` on A7's database
 (commit f58e28e). The patches and benches pass; the ECO finds every tap,
 builds the change from 68 spares within 220 um (its 6,144 simulated
@@ -133,24 +147,28 @@ closed grid and IR drop (`runs/a5-routing-cells.rst`).
 
 Open (each in `signoff/pending` or `doc/design_review.rst`):
 
-- the detailed route (A7, 840 violations): the met4 pin patches
-  (`flow/pin_patches.py`) are judged on A7's route by the router's own
-  check in a one-macro trial and a LEF-based met4 check, not yet by a
+- the detailed route (A7 840, A8 1,010, A9 1,144 violations): the met4 pin
+  patches (`flow/pin_patches.py`) are judged on A7's route by the router's
+  own check in a one-macro trial and a LEF-based met4 check, not yet by a
   sign-off (25 patches held back for spacing leave 42 width faults); the
-  met1 shorts in the control box and below fb_bank0 meet the units'
-  padding, not yet judged after a detailed route
-- antennas: the round after the detailed route (397 nets left on A7's
-  route, p50b) costs as long as the route, and A8's round began at 52,802
-  violations against p50b's 20,688, not yet explained
+  met1 and met2 shorts sit in two spots, the control box where the AXI bus
+  enters it and the output stream's fence edge under fb_bank0 (A9 280 and
+  194 markers), the cells with the most met1 and met2 guides of the die
+  (`scripts/guide_density.py`); the units' padding did not lower them
+- antennas: the round after the detailed route still costs over an hour
+  (A9: 550 nets, 2,607 diodes after 4,188 diodes on the global route)
 - the repair stage on the routed database (`flow/eco.tcl`): on p50r it
   removed the wires of 5,229 nets and its route rose to 759,976 violations
   after one pass, so slew, the last setup and hold misses and the clock
   slew are not yet repaired after routing
 - the die-area goal (outline grown by 35%) and the 44% starting utilization
-- the clock trees: port-register skew and clock slew at fb_bank0 (above;
-  its leaf also carries both of fb_bank0's macro clock leads across the
-  macro), and the own clock check (`signoff/pending`, `clock_check`; the
-  AXI root buffer left A8's tree means 148 ps apart at the worst scene)
+- the clock trees: port-register skew; clock slew at the SRAMs' capture
+  flops, for which the flow now hangs each SRAM clock lead beside its leaf
+  buffer rather than on the leaf net (`MACRO_LEADS = sibling`, judged on the
+  tree step's estimates only); the own clock check's 50 ps between the
+  trees' means (148 ps on A8's tree: the delay cells slow down about 2.7
+  times from ff to ss and the core tree 2.49 times, so no chain of them
+  meets both corners)
 - B1: the route of the change (572 violations on its nets, B1A7) and the
   XOR through li1 (`eco/README.rst`)
 - W1: the phase unwrap slips a turn on full-band noise above 1.5 samples of
@@ -194,6 +212,7 @@ The project's own checks, each seen to fail once on a bad input:
 | crossing table | `make flow-budget` | the wires through each gap and each cut of the central channel against the tracks there (a sizing aid, not a sign-off check) |
 | congestion map | `scripts/congestion_map.py` | overflow per 20 um square, and the share over the macros |
 | GDS XOR | `make -f eco/b1.mk b1-xor` | A0 and B1 identical through li1 (`eco/README.rst`) |
+| ties beside diodes | inside the global route's antenna repair (`flow/tie_neighbours.tcl`); by hand: `TIE_DB=<odb> openroad -no_init -exit tests/flow/tie_neighbours_test.tcl` | nothing but a diode (no npc shape) within a site of a tie after the repair's legalization; the test needs a placed database and is not in `make ci` |
 
 ## Building
 
@@ -234,6 +253,7 @@ A2S was judged so, with the settings that `flow/config.mk` now holds).
 | `model/` | the bit-accurate reference model and the vector generator |
 | `tests/cases/` | bench vectors written by `model/make_cases.py` |
 | `tests/unit/` | unit benches and the gated-clock check |
+| `tests/flow/` | checks of flow scripts on a built database (run by hand) |
 | `constraints/` | SDC for the modes `func` and `shift` and for the flow |
 | `flow/` | OpenROAD-flow-scripts configuration and the hook scripts |
 | `scripts/` | the project's own checks, the crossing table, the congestion map, the layout picture, the hand-off scripts, the CI driver |
