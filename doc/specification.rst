@@ -528,7 +528,14 @@ placement off, since its inflation pushed cells into the macro rows in runs
 P5 and P6. Each gap mouth has a soft blockage 40 um deep, so the wires can
 turn. Gaps under 60 um, which carry only their macros' wires and pins, are
 held to 25% density and the tie rows under eq_coef to 20%. The other gaps
-are left to the placer's density of 50%. At 58% the placer packed the
+are left to the placer's density of 50%. The control box's north-east
+corner, under the bay mouth's box (150 um west to 20 um east of twiddle's
+east edge, 150 to 300 um below the north row), is held to 40%: there the
+register file met the AXI bus's entry at 0.61 to 0.71 of the area in cells,
+and the detailed routes of runs A8 and A9 left 183 and 280 met1 and met2
+markers. The output stream's fence keeps 40 um below the north row, as the
+other fences do (20 um up to run A10, where its edge met the mouth of the
+gap east of fb_bank0). At 58% the placer packed the
 control box and the through bus's register columns to 73% of a 100 um bin,
 and the detailed route left most of its violations there (runs a35k, A6);
 at 50% the densest bins are 67 to 68% and the detailed route of run A7

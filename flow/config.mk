@@ -69,6 +69,12 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_ROOT)/flow/synth_canonicalize.tcl
 export DIE_AREA ?= 0 0 3046.12 1523.20
 export CORE_AREA ?= 16.56 16.32 3029.56 1506.88
 export BAY_MOUTH_DENSITY ?= 45
+# The control box's north-east corner under the bay mouth's box, held to
+# 40% from run A11 on (flow/guides.tcl): on A10's floorplan it took that
+# spot's cells from 0.61 to 0.23 of its area at placement, and its cells
+# with 120 or more met1 and met2 guides from 21 to 6 (placement k1,
+# runs/a11-route-spots.rst).
+export CONTROL_CORNER_DENSITY ?= 40
 
 # Gates whose outputs are constant leave the netlist before the floorplan's
 # tie repair (flow/constants.tcl): synthesis keeps the hierarchy, and run
@@ -120,7 +126,7 @@ export CAP_MARGIN = 20
 # off here: none beat run A2's global route (1,963 overflow; R5 2,944, R2
 # 3,231), so the settings stay those of J2's placement. A variant sets them
 # on make's command line: WRITE_STRIPS = 1, BUTTERFLY_FENCE = 1,
-# FENCE_OUTLIERS = spread, FENCE_SPREAD, FEEDBACK_GAP_DENSITY,
+# FENCE_OUTLIERS = spread, FENCE_SPREAD, FEEDBACK_GAP_DENSITY, OUT_STREAM_WEST,
 # EAST_GAP_DENSITY, SPARE_EXTRA_BUFFERS, and for the global route
 # GRT_LAYER_ADJUST (four shares, met1 to met4) and CLEAR_CLOCK_NDR = 0.
 

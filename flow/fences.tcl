@@ -105,7 +105,17 @@ proc fence_boxes {} {
   if {[info exists ::env(BUTTERFLY_FENCE)] && $::env(BUTTERFLY_FENCE)} {
     lappend fences butterfly1 [list [expr {$bay_west + 20}] [expr {$central_bottom + 40}] [expr {($gap_east + $group_east) / 2}] [expr {$central_top - 20}]] [list {unit\[1\].butterfly/}]
   }
-  lappend fences out_stream [list [expr {$gap_west - 100}] [expr {$central_bottom + 20}] [expr {$core_right - 5}] [expr {$central_top - 20}]] {out_stream/}
+  # Its top edge keeps 40 um below the north row, as the other fences do.
+  # At 20 um (up to run A10) it met the mouth of the gap east of fb_bank0,
+  # and the cells clamped onto that edge under fb_bank0's south-east corner
+  # held the route's densest met1 and met2 guides and a third of the
+  # markers away from the SRAM pins (runs A8, A9).
+  # OUT_STREAM_WEST moves its west edge from 100 um west of fb_bank0's east
+  # edge (-100, the setting) to the given offset: at 0 (placement k3) the
+  # guides under fb_bank0's corner thinned, but the unit packed at the east
+  # end of the channel instead (runs/a11-route-spots.rst).
+  set out_west [expr {[info exists ::env(OUT_STREAM_WEST)] ? $::env(OUT_STREAM_WEST) : -100}]
+  lappend fences out_stream [list [expr {$gap_west + $out_west}] [expr {$central_bottom + 20}] [expr {$core_right - 5}] [expr {$central_top - 40}]] {out_stream/}
   return $fences
 }
 

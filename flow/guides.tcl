@@ -105,6 +105,20 @@ if {[info exists ::env(BAY_MOUTH_DENSITY)]} {
     [expr {[$twiddle xMax] / $um + 50}] $central_top] -max_density $::env(BAY_MOUTH_DENSITY)
 }
 
+# Below the bay mouth's box, the control box's north-east corner drew the
+# register file to the AXI bus's entry: 0.71 of a 120 by 100 um box in
+# cells on A10's clock tree (x 1,480 to 1,600 um, y 800 to 900 um), where
+# A8's and A9's detailed routes left 183 and 280 markers (met1 shorts) and
+# A10's global route its densest guides outside the output stream. The
+# control box itself holds its units at 11% of its area. CONTROL_CORNER_DENSITY
+# holds a 170 by 150 um box under the bay mouth's (150 um west and 20 um
+# east of twiddle's east edge) to that density, so that the placer spreads
+# the register file west and south inside its box.
+if {[info exists ::env(CONTROL_CORNER_DENSITY)]} {
+  create_blockage -region [list [expr {[$twiddle xMax] / $um - 150}] [expr {$central_top - 300}] \
+    [expr {[$twiddle xMax] / $um + 20}] [expr {$central_top - 150}]] -max_density $::env(CONTROL_CORNER_DENSITY)
+}
+
 # Placements R1 to R3 drew the output stream up and down the gaps at the
 # east edge, by its pins, and the fence then packed it into a 100 um column
 # at the channel's east end (50 um bins at 1.0, most of the remaining
