@@ -11,6 +11,7 @@ It prints the densest cells and, for each --box, the densest cell inside
 it. It fails on a line that it cannot read and on a file with no guide.
 
     guide_density.py route.guide [--cell 6.9] [--top 12] [--box X0,Y0,X1,Y1 ...]
+                     [--level N ...]
 """
 import argparse
 import collections
@@ -65,6 +66,8 @@ def main():
     parser.add_argument("--dbu", type=float, default=1000.0, help="database units per um")
     parser.add_argument("--top", type=int, default=12)
     parser.add_argument("--box", action="append", default=[], help="x0,y0,x1,y1 in um")
+    parser.add_argument("--level", type=int, action="append", default=[],
+                        help="also count the cells with at least this many guides (die and boxes)")
     args = parser.parse_args()
     try:
         counts = read_guides(args.guides, args.cell, args.dbu)
@@ -74,11 +77,24 @@ def main():
     print(f"met1 and met2 guides per {args.cell} um cell, densest first")
     for (gx, gy), count in counts.most_common(args.top):
         print(f"  x {gx * args.cell:8.1f}  y {gy * args.cell:8.1f}  {count}")
+    levels = sorted(args.level)
+    if levels:
+        print("die: " + ", ".join(f"{sum(1 for count in counts.values() if count >= level)} cells at {level} or more"
+                                  for level in levels))
     for box in args.box:
-        x0, y0, x1, y1 = (float(value) for value in box.split(","))
+        try:
+            x0, y0, x1, y1 = (float(value) for value in box.split(","))
+        except ValueError:
+            print(f"guide_density: box needs four numbers: {box}", file=sys.stderr)
+            return 1
         inside = [count for (gx, gy), count in counts.items()
                   if x0 <= gx * args.cell < x1 and y0 <= gy * args.cell < y1]
-        print(f"box {box}: densest cell {max(inside) if inside else 0}")
+        line = f"box {box}: densest cell {max(inside) if inside else 0}"
+        if inside:
+            line += f", mean {sum(inside) / len(inside):.0f}"
+        for level in levels:
+            line += f", {sum(1 for count in inside if count >= level)} at {level} or more"
+        print(line)
     return 0
 
 

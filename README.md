@@ -211,6 +211,7 @@ The project's own checks, each seen to fail once on a bad input:
 | gated clocks | `sh tests/unit/run_unit_clocks.sh` | every bench run with a monitor on each clock gate: still while idle, running through a block |
 | crossing table | `make flow-budget` | the wires through each gap and each cut of the central channel against the tracks there (a sizing aid, not a sign-off check) |
 | congestion map | `scripts/congestion_map.py` | overflow per 20 um square, and the share over the macros |
+| guide density | `scripts/guide_density.py route.guide [--box ...] [--level N]`; for a placement, `scripts/place_guides.tcl` writes the guides first | met1 and met2 guides per 6.9 um routing cell, the measure that points to the detailed route's markers away from the SRAM pins (a measuring aid, not a sign-off check) |
 | GDS XOR | `make -f eco/b1.mk b1-xor` | A0 and B1 identical through li1 (`eco/README.rst`) |
 | ties beside diodes | inside the global route's antenna repair (`flow/tie_neighbours.tcl`); by hand: `TIE_DB=<odb> openroad -no_init -exit tests/flow/tie_neighbours_test.tcl` | nothing but a diode (no npc shape) within a site of a tie after the repair's legalization; the test needs a placed database and is not in `make ci` |
 
