@@ -165,7 +165,11 @@ dict for {macro figures} $macro_figures {
     set parent [[$leaf_driver findITerm A] getNet]
     set lead_name "[string map {/ _} $macro]_${terminal}_lead"
     set lead [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $lead_name]
-    set lead_net [odb::dbNet_create $block $lead_name]
+    # The net takes a name of its own: with the cell's name on it too (run
+    # A10), the netlist that sign-off writes declares a wire and a cell of
+    # one name, which Yosys refuses, and sign-off found no parasitics for
+    # the 20 lead nets.
+    set lead_net [odb::dbNet_create $block ${lead_name}_net]
     $lead_net setSigType CLOCK
     set delay_db [sta::sta_to_db_inst $delay]
     [$delay_db findITerm A] disconnect
