@@ -66,11 +66,13 @@ scan-shift:
 spare-check:
 	SPARE_DB=$(FINAL)/6_final.odb openroad -no_init -exit scripts/check_spares.tcl
 
-# Both corners run, and the target fails when either fails.
+# Both corners run, and the target fails when either fails. CLOCK_PARASITICS
+# names the sign-off run's extraction (a variant judged with its own --out).
+CLOCK_PARASITICS ?= build/signoff/aligner/parasitics
 clock-check:
 	status=0; \
-	CLOCK_DB=$(FINAL)/6_final.odb CLOCK_CORNER=slow CLOCK_SPEF=build/signoff/aligner/parasitics/ss_100C_1v60.spef openroad -no_init -exit scripts/check_clocks.tcl || status=1; \
-	CLOCK_DB=$(FINAL)/6_final.odb CLOCK_CORNER=fast CLOCK_SPEF=build/signoff/aligner/parasitics/ff_n40C_1v95.spef openroad -no_init -exit scripts/check_clocks.tcl || status=1; \
+	CLOCK_DB=$(FINAL)/6_final.odb CLOCK_CORNER=slow CLOCK_SPEF=$(CLOCK_PARASITICS)/ss_100C_1v60.spef openroad -no_init -exit scripts/check_clocks.tcl || status=1; \
+	CLOCK_DB=$(FINAL)/6_final.odb CLOCK_CORNER=fast CLOCK_SPEF=$(CLOCK_PARASITICS)/ff_n40C_1v95.spef openroad -no_init -exit scripts/check_clocks.tcl || status=1; \
 	exit $$status
 
 floorplan-check:
