@@ -33,11 +33,27 @@ proc buffer_shared_outputs {} {
     set name [$bterm getName]
     regsub -all {[\[\]]} $name _ stem
     set buffer [odb::dbInst_create $block $master "port_buffer_$stem"]
-    set port_net [odb::dbNet_create $block "port_buffer_${stem}net"]
-    [$buffer findITerm A] connect $net
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm X] connect $port_net
+    # The port keeps its net, and the cells move to a new one: a net that
+    # keeps the port's name after the port has left it is written to the
+    # netlist as the port itself. On placement k1 (run A11) repair had named
+    # the shared net scan_out[5], and sign-off's netlist then had the buffer
+    # driving its own input and fighting the net's driver (a loop, 13
+    # registers' next states changed, every gate-level bench failed).
+    set inner_net [odb::dbNet_create $block "port_buffer_${stem}in"]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
+    # Another output port on the same net moves with the cells, and gets a
+    # buffer of its own in its turn.
+    foreach other [$net getBTerms] {
+      if {[$other getName] ne $name} {
+        $other disconnect
+        $other connect $inner_net
+      }
+    }
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm X] connect $net
     lassign [$bterm getFirstPinLocation] found x y
     set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
