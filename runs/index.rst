@@ -539,12 +539,52 @@ Standard-cell area is from synthesis, before scan replacement.
      - as A8 with the diodes
      - ``a9-antenna-first.rst``
    * - A10
-     - ef8b7c7, clean clone, ``make flow-cts`` and the global route step (four threads)
-     - global route (stopped there)
+     - ef8b7c7, clean clone, ``make flow-cts`` and the global route step (four threads); then ``make signoff ROUTE_CORES=8 SKIP_ANTENNA_REPAIR_POST_DRT=1``
+     - ``SIGNOFF FAIL``, 12 pass: seven classes could not read the netlist (a lead net named as its cell)
      - -0.71 before and +0.14 after repair (route estimates)
-     - 0.00 (route estimates)
+     - see A10R
+     - see A10R
+     - 0 before and after repair on the route
+     - 905 router violations after 16 passes (650 NS met4 at SRAM pins; 87 in the control spot, 152 at the output stream's corner); no antenna round
+     - as A8, tree with sibling leads
+     - ``a9-antenna-first.rst``, ``a11-route-spots.rst``
+   * - A10R
+     - A10's final database with the 20 lead nets renamed (``scripts/rename_clashing_nets.tcl``), ``signoff run -D variant=a10r``
+     - ``SIGNOFF FAIL``, 20 pass; failed: record (power figure missing from the csv); open: routing, antenna, drc, lvs, slack, clocks, electrical, goals
+     - -0.037 at ss (2 endpoints)
+     - not read
+     - +0.076
+     - as A10
+     - sign-off routing 258, DRC m4.1 38 (A7 1,312), LVS 25 shorts, 527 antenna nets, 357 slew misses at ss; power 128.02 mW
+     - as A10
+     - ``a11-route-spots.rst``
+   * - k1, k2, k3, k5
+     - A10's synthesis and floorplan, ``do-place`` with the control corner at 40% and the output stream's fence top at -40 um (k1), with outliers spread (k2), fence west edge at fb_bank0's east edge (k3), both (k5)
+     - placement and its global-route guides (``scripts/place_guides.tcl``)
+     - not read
+     - not read
+     - not read
+     - not read
+     - routing cells at 140 or more met1/met2 guides: A10 30, k1 36, k2 67, k3 37, k5 34 (by spot in the record)
+     - as A10
+     - ``a11-route-spots.rst``
+   * - A11
+     - placement k1 (settings of 011d2ee) in the working checkout's build folder: tree, global route (four threads), detailed route (seven threads, no antenna round), pin patches, finish
+     - detailed route; sign-off as A11R
+     - -0.75 before and -0.02 after repair (route estimates)
+     - see A11R
      - +0.10 (route estimates)
      - 0 before and after repair on the route
-     - not routed; 4,173 diodes, 535 jumpers, 209 antenna nets left by the global route's estimate
-     - as A8, tree with sibling leads
-     - ``a9-antenna-first.rst``
+     - 722 router violations after 16 passes (641 NS met4 at SRAM pins; 52 in the control corner, 0 at the output stream's corner); 4,238 diodes, 535 jumpers on the global route
+     - as A10 with the control corner at 40%
+     - ``a11-route-spots.rst``
+   * - A11R
+     - A11's final database with 21 clashing net names renamed, ``signoff run -D variant=k1r`` in the working checkout
+     - ``SIGNOFF FAIL``, 21 pass; failed: record (the csv holds A7's figures); open: routing, antenna, drc, lvs, slack, clocks, electrical, goals
+     - -0.174 at ss (13 endpoints)
+     - not read
+     - +0.061
+     - as A11
+     - sign-off routing 100, 18 shorts; DRC m4.1 48, m4.2 10, m1.2 11, m2.2 4; LVS 8 shorts; 548 antenna nets; 328 slew misses at ss; power 128.79 mW, IR 1.10%
+     - as A11
+     - ``a11-route-spots.rst``

@@ -40,13 +40,13 @@ on the 20% outline.
 | Die area and aspect | at most 3,440,000 um2, 1.98 to 2.02 | 4,639,850 um2, 2.00 (3046.12 by 1523.20 um), a listed miss; 4,124,996 um2 in runs A4 and A5 | run a35k, 0f9adbf |
 | Macro area | at least 2,000,000 um2 | 2,000,951 um2 | run J2 |
 | Global route on met1 to met4 | no overflow | 0 after the tree and 0 after repair on the route (A7; placement at 0.50); 1,963 on the 20% outline (A2, A4, A5); at the 44% outline 39,020 (J0) and 12,312 on the first floorplan (A1) | run A7, 8398a82; runs A5 (adac9d3), J0 (79eb409), A1 |
-| Setup and hold, extracted parasitics, both modes | no violation | setup -0.239 ns at ss (31 of 17,204 endpoints), hold -0.014 ns at ff in shift mode (one endpoint, `rst_n` into the core reset synchronizer); A5 on the 20% outline: -19.65 and -1.277 ns | run A7 sign-off, 8398a82 |
-| SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | routed: 10 of 10 at ss, 7 of 10 at ff (fb_bank0, fb_bank1, ref_bank2 lag by 10 ps against at least 14 to 16) | run A7, `make clock-check` |
-| clk and axi_clk mean insertion | within 50 ps | on the routed database 94 ps apart at ss and 36 ps at ff; `clk` skew 1,095 ps at ss and 402 ps at ff against 360 (own check) | run A7, `make clock-check` |
-| Power | none set | 126.7 mW (bench workload, `runs/signoff.csv`) | run A7 sign-off |
-| Detailed route, antennas, DRC, LVS | clean | 840 router violations after 15 passes (656 met4 stubs at the SRAM pins of the north-south macro edges, 123 met1 shorts); 1,668 antenna nets; DRC m4.1 1,312 (the same stubs), m1.2 23, m4.2 9, m2.2 4, ct.2 1; LVS 17 shorts | run A7 sign-off, 8398a82 |
-| Static IR drop | 3% per rail | 20.06 mV (1.11%) worst rail, fed from the met5 pins on the west and east edges | run A7 sign-off (ir), 8398a82 |
-| Equivalence | proved | final against synthesized netlist and RTL against netlist both pass (one of 23,556 compare points on 20,000 random cycles, `out_stream.guard[16]`) | run A7 sign-off (equiv, rtl) |
+| Setup and hold, extracted parasitics, both modes | no violation | setup -0.174 ns at ss (13 of 17,202 endpoints), hold passes (A11R); setup -0.037 ns (2 endpoints), hold +0.076 ns (A10R); A7: -0.239 ns and -0.014 ns | runs A11R (011d2ee, working build) and A10R (ef8b7c7) sign-off; A7, 8398a82 |
+| SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | routed: 10 of 10 at ss, 6 of 10 at ff (fb_bank0 12 ps against 14, fb_bank1 -4, fb_bank2 3, ref_bank0 1) | run A10R, `make clock-check` on its extraction |
+| clk and axi_clk mean insertion | within 50 ps | on the routed database 14 ps apart at ss and 80 ps at ff; `clk` skew 1,755 ps at ss and 658 ps at ff against 360 (own check) | run A10R, `make clock-check` on its extraction |
+| Power | none set | 128.02 mW (bench workload; A7 126.7 mW in `runs/signoff.csv`) | run A10R sign-off |
+| Detailed route, antennas, DRC, LVS | clean | 722 router violations after 16 passes (641 met4 at the SRAM pins, which the pin patches take; 52 in the control box); 548 antenna nets (no round after the route); DRC m4.1 48, m4.2 10, m1.2 11, m2.2 4; LVS 8 shorts. A10R: 905, 527, m4.1 38 and m1.2 29, 25 shorts; A7: 840, 1,668, m4.1 1,312, 17 shorts | run A11R sign-off (011d2ee, working build); A10R (ef8b7c7); A7 (8398a82) |
+| Static IR drop | 3% per rail | 19.9 mV (1.10%) on VDD, fed from the met5 pins on the west and east edges | run A11R sign-off (ir); A7 1.11% |
+| Equivalence | proved | final against synthesized netlist and RTL against netlist both pass (one of 23,556 compare points on 20,000 random cycles, `out_stream.guard[16]`) | runs A10R and A11R sign-off (equiv, rtl); A7 |
 | Scan chains | every flop in a chain | 9 chains, 7,776 scan flops, stitched on the final places; shift simulation passes on the final netlist | run A7, `make scan-shift` |
 | Spares | 3% of the cell area, one within 100 um of every cell | 3,354 cells in 222 clusters, 3.66% on the final database, every cell within 78.9 um of one; reset spares near 94.4% of the register file and 95.6% of the fit unit | run A7, `make spare-check` |
 | Crossings, structure, four-state reset | pass | pass; floorplan check passes | run A7 sign-off, `make final-xcheck`, `make floorplan-check` |
@@ -64,7 +64,10 @@ their routing cells, the floorplan a35k that routes globally, repair on
 the route), `runs/a7-placement-density.rst` (the placement density,
 variant p50r, release run A7 and B1 on it) and `runs/a8-route-classes.rst`
 (the causes of A7's open classes, the flow's fixes, antenna repair on A7's
-route, and run A8, which did not reach sign-off).
+route, and run A8, which did not reach sign-off), `runs/a9-antenna-first.rst`
+(antenna repair on the global route, run A9) and `runs/a11-route-spots.rst`
+(runs A10 and A11: the two spots of router markers, the sign-offs A10R and
+A11R; the layout picture `runs/layout.png` is A10's final GDS).
 
 ## Status
 
@@ -120,11 +123,33 @@ ended its 16 passes at 1,144 violations (655 of them the SRAM pins' met4,
 which the pin patches take), and the round after it found 550 antenna nets
 (A8 1,547), inserted 2,607 diodes and began at 28,396 violations (A8
 52,802); it read 2,979 after thirteen of the round's 16 passes, and its
-finish and sign-off had not run when these records were written, so A7's
-figures stand. Run A10 (a clean clone of the present flow, with the
-sibling SRAM clock leads) reached the global route with 0 overflow and
-setup +0.14 ns after repair on its estimates, and waits there for its
-detailed route.
+finish and sign-off had not run when its records were written (the
+session's stop ended it). A7 remains the last clean-clone sign-off that
+wrote `runs/signoff.csv` in full; the table above and `signoff/pending`
+give A10R's and A11R's figures where those runs reached them.
+
+Runs A10 and A11 (`runs/a11-route-spots.rst`) routed in detail without the
+antenna round after the route (it runs on a saved route as `make
+flow-route-antenna`), so that route, finish and sign-off fit in a session.
+A10 (`make signoff`, clean clone of ef8b7c7, sibling SRAM clock leads)
+ended at 905 router violations (650 of them the SRAM pins' met4); its
+sign-off could not read the final netlist, since each SRAM clock lead and
+its net had one name (fixed in the flow; `scripts/rename_clashing_nets.tcl`
+renames them on an older database), and judged again so (A10R) it passes
+20 classes, among them equivalence, the RTL comparison, gate-level
+simulation, power and IR drop. A11 holds the control box's north-east
+corner to 40% and keeps the output stream's fence 40 um below the north
+row (placement k1, judged first by its guides, `scripts/place_guides.tcl`
+and `scripts/guide_density.py`): its detailed route ended at 722 (641 at
+the SRAM pins, 52 in the control box, none at the output stream's corner
+under fb_bank0, where A10 had 152), and its sign-off (A11R, run in the
+working checkout's build folder, not a clean clone) counts 18 shorts
+against A10's 70 and A7's 46. A11's netlist first failed equivalence and
+every gate-level bench: a port buffer had moved `scan_out[5]` off a net
+that repair had named `scan_out[5]`, which the netlist writes as the port
+itself; the flow's port buffers now keep the port on its net
+(`tests/flow/port_buffers_test.tcl` fails with the old script on k1's
+tree).
 
 Stepping B1, run B1A7 (release 1.1): `make signoff-b1` on A7's database
 (commit f58e28e). The patches and benches pass; the ECO finds every tap,
@@ -147,28 +172,31 @@ closed grid and IR drop (`runs/a5-routing-cells.rst`).
 
 Open (each in `signoff/pending` or `doc/design_review.rst`):
 
-- the detailed route (A7 840, A8 1,010, A9 1,144 violations): the met4 pin
-  patches (`flow/pin_patches.py`) are judged on A7's route by the router's
-  own check in a one-macro trial and a LEF-based met4 check, not yet by a
-  sign-off (25 patches held back for spacing leave 42 width faults); the
-  met1 and met2 shorts sit in two spots, the control box where the AXI bus
-  enters it and the output stream's fence edge under fb_bank0 (A9 280 and
-  194 markers), the cells with the most met1 and met2 guides of the die
-  (`scripts/guide_density.py`); the units' padding did not lower them
-- antennas: the round after the detailed route still costs over an hour
-  (A9: 550 nets, 2,607 diodes after 4,188 diodes on the global route)
+- the detailed route (A10 905, A11 722 violations): 641 of A11's are the
+  turned SRAMs' met4 pins, which the pin patches take (sign-off DRC m4.1
+  38 on A10R against A7's 1,312; 23 to 33 patches held back for spacing);
+  52 remain in the control box's corner where the register file's and AXI
+  slave's nets meet (x 1,480-1,520 um, y 760-800 um), moved there from
+  under the bay mouth by the 40% density; A11 is not a clean-clone run
+- antennas: the round after the detailed route was left out of A10 and
+  A11 (527 and 548 nets); it costs three hours after a route of two (A9),
+  and runs on a saved route as `make flow-route-antenna`
 - the repair stage on the routed database (`flow/eco.tcl`): on p50r it
   removed the wires of 5,229 nets and its route rose to 759,976 violations
   after one pass, so slew, the last setup and hold misses and the clock
   slew are not yet repaired after routing
 - the die-area goal (outline grown by 35%) and the 44% starting utilization
-- the clock trees: port-register skew; clock slew at the SRAMs' capture
-  flops, for which the flow now hangs each SRAM clock lead beside its leaf
-  buffer rather than on the leaf net (`MACRO_LEADS = sibling`, judged on the
-  tree step's estimates only); the own clock check's 50 ps between the
-  trees' means (148 ps on A8's tree: the delay cells slow down about 2.7
-  times from ff to ss and the core tree 2.49 times, so no chain of them
-  meets both corners)
+- the clock trees: port-register skew (A11R 0.601 ns on two spare flops);
+  clock slew at tt (A11R 291 ps on 9 pins, worst `spare_7_11_sdfxtp_0`,
+  which hangs on a trunk net of the tree); clk skew in the own check
+  (1,755 ps at ss on A10R); four SRAM clocks up to 18 ps short of their
+  window at ff (A10R); the trees' means 80 ps apart at ff (A10R; the delay
+  cells slow down about 2.7 times from ff to ss and the core tree 2.49
+  times, so no chain of them meets both corners)
+- the spare check on A10R: 4 spare flops not FIRM after the global
+  route's antenna repair, and two spare flops off a leaf of the tree
+- electrical on A11R: 328 slew misses at ss, worst 4.128 ns at fb_bank0's
+  `din0[28]`, not yet traced
 - B1: the route of the change (572 violations on its nets, B1A7) and the
   XOR through li1 (`eco/README.rst`)
 - W1: the phase unwrap slips a turn on full-band noise above 1.5 samples of
