@@ -242,6 +242,7 @@ The project's own checks, each seen to fail once on a bad input:
 | guide density | `scripts/guide_density.py route.guide [--box ...] [--level N]`; for a placement, `scripts/place_guides.tcl` writes the guides first | met1 and met2 guides per 6.9 um routing cell, the measure that points to the detailed route's markers away from the SRAM pins (a measuring aid, not a sign-off check) |
 | GDS XOR | `make -f eco/b1.mk b1-xor` | A0 and B1 identical through li1 (`eco/README.rst`) |
 | ties beside diodes | inside the global route's antenna repair (`flow/tie_neighbours.tcl`); by hand: `TIE_DB=<odb> openroad -no_init -exit tests/flow/tie_neighbours_test.tcl` | nothing but a diode (no npc shape) within a site of a tie after the repair's legalization; the test needs a placed database and is not in `make ci` |
+| port buffers | inside the global route step (`flow/port_buffers.tcl`); by hand: `PORT_DB=<4_cts.odb> openroad -no_init -exit tests/flow/port_buffers_test.tcl` | each buffered output port is driven by its buffer alone, and no net carries a port's name without the port (the netlist would write it as the port); seen to fail with run A10's script on A11's tree; not in `make ci` |
 
 ## Building
 
