@@ -1,6 +1,6 @@
 # OUTPUT PORT BUFFERS
-# Repair can leave an output port on the net of a cell that also drives
-# logic: in run A7 scan_out[4] and scan_out[6] shared the last scan flop's Q
+# Repair can leave an output port on the net of a cell other than a buffer,
+# or on a net that also drives logic: in run A7 scan_out[4] and scan_out[6] shared the last scan flop's Q
 # net with functional loads and a repair buffer, which sign-off's port check
 # fails. Each such port gets a buffer of its own beside its pin, between the
 # net and the port. Sourced between global_route -start_incremental and the
@@ -27,7 +27,16 @@ proc buffer_shared_outputs {} {
         incr loads
       }
     }
-    if {$loads == 0 && [llength [$net getBTerms]] == 1} {
+    # A port alone on the net of a buffer keeps it. Repair can also take a
+    # port's buffer away and size its driver up instead: on run A11 the
+    # spare flop spare_9_0 (sdfxtp_4) drove scan_out[2] directly, which
+    # sign-off's port check fails.
+    set driver [$net getFirstOutput]
+    # A tie's port does not switch, and needs none.
+    set buffered [expr {$driver ne "NULL" &&
+      [regexp {__conb_\d+$} [[[$driver getInst] getMaster] getName]] ||
+      [regexp {__((clk)?buf|bufbuf|dlygate\w*|clkdlybuf\w*|dlymetal\w*)_\d+$} [[[$driver getInst] getMaster] getName]]}]
+    if {$loads == 0 && [llength [$net getBTerms]] == 1 && $buffered} {
       continue
     }
     set name [$bterm getName]
@@ -62,6 +71,6 @@ proc buffer_shared_outputs {} {
     incr count
   }
   global_connect
-  puts "port buffers: $count output ports that shared their net got a buffer"
+  puts "port buffers: $count output ports that shared their net or had no buffer got one"
 }
 buffer_shared_outputs

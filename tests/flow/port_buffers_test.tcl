@@ -3,8 +3,10 @@
 #     openroad -no_init -exit tests/flow/port_buffers_test.tcl
 # After the buffers go in, every output port that has a buffer must be
 # driven by it alone, and no net may carry a port's name without that port,
-# since the netlist writes such a net as the port itself (run A11). Fails
-# with the script of run A10, which moved the port off a net named after it.
+# since the netlist writes such a net as the port itself (run A11), and
+# every output port that a cell drives must be driven by a buffer. Fails
+# with the script of run A10, which moved the port off a net named after it,
+# and with that of run A11, which left scan_out[2] on a spare flop's output.
 if {![info exists ::env(PORT_DB)]} {
   error "port_buffers_test: PORT_DB is not set"
 }
@@ -35,6 +37,16 @@ foreach bterm [$block getBTerms] {
   set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]}}]
   if {$drivers ne [list port_buffer_$stem] || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1} {
     lappend faults "port $name: its net holds [llength [$net getITerms]] cell pins and [llength [$net getBTerms]] ports, drivers $drivers"
+  }
+}
+# Every output port that switches hangs on a buffer (sign-off's port
+# check); a tie's port does not switch. On run A11 a spare flop drove
+# scan_out[2] directly.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [set net [$bterm getNet]] eq "NULL" || [$net isSpecial]} continue
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && ![regexp {__conb_\d+$} [[[$driver getInst] getMaster] getName]] && ![regexp {__((clk)?buf|bufbuf|dlygate\w*|clkdlybuf\w*|dlymetal\w*)_\d+$} [[[$driver getInst] getMaster] getName]]} {
+    lappend faults "port [$bterm getName] is driven by [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"
   }
 }
 puts "port_buffers_test: $named output ports had a net of their name, $buffered got a buffer"
