@@ -118,6 +118,14 @@ export HOLD_SLACK_MARGIN = 0.1
 # ended at setup -0.05 ns, and sign-off read -0.239 ns at ss; of its 1,444
 # slew misses at ss, 1,150 on 392 nets were 0.75 to 0.95 ns against the
 # 0.75 ns limit, which the route's estimates had placed under it.
+# Run A11's sign-off still counted 328 slew misses at ss (the repair round
+# on its route, with the flow's own extraction, 202) and 3 capacitance
+# misses after repair at 20%, on nets that the detailed route made longer
+# than their guides. At 40% for slew and 30% for capacitance the global
+# route's repair_design of run A12's first try went through 12,000 of its
+# 75,724 nets in 20 minutes (A11's whole repair took 11.6 minutes) and was
+# stopped; the margins stay at 20% and the misses are left to repair on
+# the routed database.
 export SETUP_SLACK_MARGIN = 0.2
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
@@ -176,6 +184,10 @@ override export KLAYOUT_TECH_FILE = $(MACRO_VIEWS)/sky130hd.lyt
 export DETAILED_ROUTE_END_ITERATION ?= 15
 export SKIP_INCREMENTAL_REPAIR = 0
 export ANTENNA_REPAIR = 1
+# The estimate of the global route's antenna repair counted 251 nets left on
+# run A11, and its detailed route 548 (flow/route_post.tcl): from run A12 on
+# the repair takes nets within 20% of the limit.
+export ANTENNA_MARGIN ?= 20
 # Antennas are repaired after the detailed route, in the route's own step:
 # diodes where check_antennas finds a violation, and the route again from
 # its wires, one round, which takes about as long as the route itself. Run

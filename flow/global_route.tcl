@@ -67,6 +67,7 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
   repair_timing_helper
   global_route -start_incremental
   source $::env(FLOW_DIR)/port_buffers.tcl
+  source $::env(FLOW_DIR)/spare_clocks.tcl
   detailed_placement
   global_route -end_incremental {*}$incremental_args -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
@@ -85,6 +86,18 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
 if {![info exists ::env(ANTENNA_REPAIR)] || $::env(ANTENNA_REPAIR)} {
   source $::env(FLOW_DIR)/route_post.tcl
 }
+
+# Spare cells stay FIRM (flow/spares.tcl): repair may size a spare flop
+# within the room left for it, and the antenna repair sets the gates of the
+# nets that it repairs PLACED (five spare flops of run A11 lost FIRM so).
+set firm 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+    $inst setPlacementStatus FIRM
+    incr firm
+  }
+}
+puts "global route: $firm spare cells made FIRM again"
 
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -1,5 +1,5 @@
 # Antenna repair on the global route (ANTENNA_REPAIR = 1), one iteration
-# without margin: the diodes are in place before the detailed route, so
+# (margin ANTENNA_MARGIN, below): the diodes are in place before the detailed route, so
 # that route places their wires from its first pass and the round after it
 # (MAX_REPAIR_ANTENNAS_ITER_DRT) starts from the few nets that the global
 # route's wires did not show. Five iterations at a 30% margin inserted
@@ -19,7 +19,14 @@ set padded [get_cells -quiet {regs/* axi_slave/* out_stream/*}]
 if {[llength $padded] > 0} {
   set_placement_padding -instances $padded -left 0 -right 0
 }
-repair_antennas -iterations 1
+# ANTENNA_MARGIN (percent) takes diodes to nets whose estimated ratio
+# comes within that share of the limit: the detailed route of run A11 left
+# 548 nets over the limit after this repair without margin, half of them
+# with no diode at all (their ratio on the routed wires 1.03 to 3.2 times
+# the limit of 400, met3 side area in the main), where the estimate had
+# counted 251.
+set antenna_margin [expr {[info exists ::env(ANTENNA_MARGIN)] ? $::env(ANTENNA_MARGIN) : 0}]
+repair_antennas -iterations 1 -ratio_margin $antenna_margin
 
 source $::env(FLOW_DIR)/tie_neighbours.tcl
 set faults [tie_neighbours]
