@@ -13,6 +13,16 @@ source $::env(FLOW_DIR)/route_pre.tcl
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# The units' padding (flow/padding.tcl) left the router room at placement.
+# Cells that the round does not change keep their places, and a diode or
+# buffer beside a padded cell stopped the first round on A11's route
+# (DPL-0011 on 203 cells), so it is cleared as for the antenna repair on
+# the global route (flow/route_post.tcl). The tie padding stays until the
+# ties' neighbours are checked after legalization.
+set padded [get_cells -quiet {regs/* axi_slave/* out_stream/*}]
+if {[llength $padded] > 0} {
+  set_placement_padding -instances $padded -left 0 -right 0
+}
 
 # EXTRACTION AND FIGURES
 
@@ -111,6 +121,30 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [instance_state $inst]
 }
 
+# SPARE FLOP CLOCKS (ECO_SPARE_CLOCKS = 1): flow/spare_clocks.tcl, as the
+# global route does it, for a database routed before that step had it.
+if {[env_var_equals ECO_SPARE_CLOCKS 1]} {
+  source $::env(FLOW_DIR)/spare_clocks.tcl
+}
+
+# ANTENNAS (ECO_ANTENNA = 1)
+
+# Diodes on the nets that break an antenna rule on the routed wires, before
+# the repair below, so that the repair sees their load: run A11's route left
+# 548 such nets. On a routed database the repair holds every
+# other cell in place and puts each diode in a free site beside its gate;
+# a diode with no free site within reach is placed by the legalization
+# below, which moves only new and resized cells. The nets with a new diode
+# are touched and routed again.
+set antenna_before -1
+if {[env_var_equals ECO_ANTENNA 1]} {
+  set antenna_before [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_before.log]
+  puts "eco: $antenna_before nets break an antenna rule on the routed wires"
+  if {$antenna_before > 0} {
+    repair_antennas -iterations 1 -diode_only
+  }
+}
+
 # REPAIR
 
 # repair_design keeps the extracted parasitics and estimates the nets that
@@ -120,6 +154,9 @@ foreach inst [$block getInsts] {
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
+# Each output port that switches keeps a buffer of its own (sign-off's port
+# check; scan_out[2] of run A11 hung on a spare flop's output).
+source $::env(FLOW_DIR)/port_buffers.tcl
 
 # LEGALIZATION
 
@@ -137,7 +174,25 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+source $::env(FLOW_DIR)/tie_neighbours.tcl
+set faults [tie_neighbours]
+if {[llength $faults] > 0} {
+  error "eco: [llength $faults] ties within a site of a cell other than a diode: [lrange $faults 0 9]"
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
+
+# Spare cells stay FIRM (flow/spares.tcl): the repair may size a spare flop
+# within the room left for it, and the antenna repair sets the gates of the
+# nets that it repairs PLACED (five spare flops of run A11 lost FIRM so).
+set firm 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+    $inst setPlacementStatus FIRM
+    incr firm
+  }
+}
+puts "eco: $firm spare cells made FIRM again"
 
 # CHANGES
 
@@ -174,6 +229,13 @@ foreach inst [concat $added $resized $reconnected] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] 1
     }
+  }
+}
+# A pin that left a net (a spare flop's clock, swapped pins) leaves that
+# net's wire on its old pin, so the net it left is routed again as well.
+foreach inst [concat $resized $reconnected] {
+  foreach {pin net_name} [lindex [dict get $before [$inst getName]] 3] {
+    dict set touched $net_name 1
   }
 }
 set changes [expr {[llength $added] + [llength $resized] + [llength $reconnected] + $removed}]
@@ -250,6 +312,42 @@ if {[env_var_exists_and_non_empty ECO_EXTRA_NETS]} {
   }
 }
 
+# The nets of the router's own markers on the route (ECO_DRC_REPORT, its
+# last report) are routed again too, so that the round's detailed route
+# works on them: run A11 ended with 41 spacing and 40 short markers away
+# from the SRAM pins. The "NS Metal" markers at the turned SRAMs' pins are
+# left to the pin patches.
+if {[env_var_exists_and_non_empty ECO_DRC_REPORT]} {
+  set stream [open $::env(ECO_DRC_REPORT)]
+  set type ""
+  set marked 0
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      continue
+    }
+    if {$type eq "NS Metal" || ![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source $sources {
+      if {![regexp {^net:(.+)$} $source -> name]} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        # The report writes bus bits without the database's escapes.
+        set name [string map {\[ \\\[ \] \\\]} $name]
+        set net [$block findNet $name]
+      }
+      if {$net eq "NULL"} {
+        error "eco: no net $name of [file tail $::env(ECO_DRC_REPORT)]"
+      }
+      if {[$net isSpecial] || [dict exists $touched $name]} continue
+      dict set touched $name 1
+      incr marked
+    }
+  }
+  close $stream
+  puts "eco: $marked more nets with the router's markers"
+}
+
 set rerouted 0
 dict for {name flag} $touched {
   set net [$block findNet $name]
@@ -302,6 +400,11 @@ global_connect
 
 extract_routed 5_route_eco_after.spef
 set figures [report_round after]
+if {[env_var_equals ECO_ANTENNA 1]} {
+  set antenna_after [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_after.log]
+  lappend figures "eco antennas: $antenna_before nets before, $antenna_after after"
+  puts [lindex $figures end]
+}
 
 write_db $::env(RESULTS_DIR)/5_route_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route_eco.sdc

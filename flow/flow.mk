@@ -93,10 +93,15 @@ flow-pin-patches:
 
 # One round of repair on the routed database (flow/eco.tcl). It keeps the
 # route's own database as 5_route_pre_eco.odb and writes the stamp last, so
-# that it runs again only once the route has. It is not yet a step of
-# flow-finish: on run A2S's unfinished route its detailed route rerouted the
-# whole die (819,559 violations after one pass), so it waits for a route
-# that converges.
+# that it runs again only once the route has. Options: ECO_ANTENNA = 1
+# (diodes on the routed wires), ECO_SPARE_CLOCKS = 1 (flow/spare_clocks.tcl)
+# and ECO_DRC_REPORT (the router's report; its nets are routed again). It
+# is not yet a step of flow-finish: its detailed route, in a session of its
+# own, rose to 819,559 violations after one pass on run A2S's unfinished
+# route, and on A11's converged route to 738,667 (run A12E, 6,557 nets
+# touched) and to 202,163 by 30% of the first pass with 6,181, whether the
+# other nets kept their guides of the global route or none, and whether or
+# not their wires were copied (runs/a12-antenna-margin.rst).
 ECO_CORES ?= 7
 ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/aligner/$(FLOW_VARIANT)
 

@@ -186,10 +186,15 @@ def main():
             if not pins:
                 continue
             pin_name = f"{inst.getName()}/{iterm.getMTerm().getName()}"
-            for wire_box in boxes_of_wire(wire, LAYER):
+            wire_boxes = boxes_of_wire(wire, LAYER)
+            for wire_box in wire_boxes:
                 for pin in pins:
                     patch = patch_for(wire_box, pin, min_width)
                     if patch is None or any(p[0].getId() == net.getId() and p[2] == patch for p in patches + held):
+                        continue
+                    # A database patched before (a repair round after the
+                    # patches) already holds the patch as a box of its own.
+                    if patch in wire_boxes:
                         continue
                     # A patch that would come closer than the layer's spacing
                     # to another net's shape is not drawn, and is listed.
