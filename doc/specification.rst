@@ -654,8 +654,10 @@ Repair on the placement, the tree and the global route works to margins:
 0.2 ns of setup and 20% of the slew and capacitance limits, since run A7's
 route estimate ended at -0.05 ns against -0.239 ns at sign-off and 1,150 of
 its slew misses lay between 0.75 and 0.95 ns. Output ports that share their
-net with logic get a buffer of their own on the global route
-(``flow/port_buffers.tcl``; ``scan_out[4]`` and ``scan_out[6]`` in A7).
+net with logic, or that a cell other than a buffer drives alone, get a
+buffer of their own on the global route (``flow/port_buffers.tcl``;
+``scan_out[4]`` and ``scan_out[6]`` in A7, ``scan_out[2]`` on a spare flop
+in A11).
 
 Every legalization from the clock tree on keeps a site free on each side
 of the register file's, the AXI slave's and the output stream's cells
@@ -665,12 +667,28 @@ padding, so that step keeps the tie padding only): of the
 AXI bus enters the control box and 35 below fb_bank0's south-east corner
 among the output stream's cells.
 
-Antennas are repaired after the detailed route, in its own step: diodes
+Antennas are repaired on the global route first: one iteration of jumpers
+and diodes, on nets whose estimated ratio comes within 20% of the limit
+(``ANTENNA_MARGIN``; run A12: 6,849 diodes, 245 nets left by the estimate,
+where A11 without margin had 4,238 and 251, and its detailed route 548).
+The rest are repaired after the detailed route, in its own step: diodes
 where a net breaks the rule, then the route again from its wires, one round.
 On run A7's route one round took the nets that break the rule from 1,668 to
-397 and ended the route at 854 violations (run p50b). The detailed route
-runs on ten threads, pinned, since the router repeats its result exactly
-only at a fixed thread count.
+397 and ended the route at 854 violations (run p50b); on A9's it took three
+hours and more, so runs A10 to A12 left it out. The repair round on the
+routed database (``flow/eco.tcl``, with diodes on the routed wires) is not
+yet usable: its detailed route rose to 738,667 violations after one pass on
+A11's route (run A12E). The detailed route runs on a fixed thread count,
+pinned, since the router repeats its result exactly only at a fixed thread
+count.
+
+Spare cells stay FIRM through repair, and each spare flop hangs on a leaf
+of the ungated ``clk`` tree (``flow/spare_clocks.tcl`` on the global
+route): a spare flop left on a trunk net moves to the nearest leaf, and a
+spare flop on a port path that arrives over 0.35 ns from the mean moves to
+a leaf within 200 um that arrives nearer the mean, where there is one. On
+the die's south edge there is none: the leaves there arrive 0.35 to 0.7 ns
+after the mean at ss, which only the tree can change.
 
 The SRAMs' signal pins are met4 rectangles of 0.38 by 1.06 um at the macro
 edge. On a turned bank the pin lies across met4's routing direction, and

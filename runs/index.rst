@@ -588,3 +588,33 @@ Standard-cell area is from synthesis, before scan replacement.
      - sign-off routing 100, 18 shorts; DRC m4.1 48, m4.2 10, m1.2 11, m2.2 4; LVS 8 shorts; 548 antenna nets; 328 slew misses at ss; power 128.79 mW, IR 1.10%
      - as A11
      - ``a11-route-spots.rst``
+   * - A12E
+     - A11's final route (names renamed), ``flow/eco.tcl`` on seven threads in the working checkout: antenna diodes on the routed wires, spare clocks, the router's marker nets, repair; rounds stopped
+     - repair round's detailed route, first pass
+     - +0.133 at ss before the round (flow's extraction)
+     - not read
+     - +0.055 at ff before the round
+     - not run
+     - 738,667 router violations after the first pass (6,557 nets touched; 2,502 diodes); 202,163 by 30% of the first pass in each of five diagnostic rounds (6,181 nets)
+     - as A11
+     - ``a12-antenna-margin.rst``
+   * - A12
+     - A11's placement and tree (lead nets renamed), global route of 6b223a1 (spare clocks in their first version, spares FIRM, port buffers, antenna margin 20%) on seven threads, detailed route on eight (no antenna round), pin patches, finish, in the working checkout
+     - final database; sign-off as A12S
+     - -0.75 before and -0.02 after repair (route estimates)
+     - -0.02 (route estimates)
+     - +0.09 (route estimates)
+     - 0 before and after repair
+     - 750 router violations after 16 passes (645 NS met4 at the SRAM pins; control corner 37, output stream's corner 49); 6,849 diodes, 794 jumpers; 674 pin patches, 31 held
+     - as A11
+     - ``a12-antenna-margin.rst``
+   * - A12S
+     - A12's final database, ``signoff run -D variant=a12`` in the working checkout; own checks with ``FLOW_VARIANT=a12``
+     - ``SIGNOFF FAIL``, 21 pass; failed: record (the csv holds A7's figures); open: routing, antenna, drc, lvs, slack, clocks, electrical, goals
+     - -0.183 at ss (2 endpoints)
+     - not read
+     - +0.059
+     - as A12
+     - sign-off routing 124, 23 shorts; DRC m4.1 48, m4.2 9, m1.2 18, m1.1 2, m1.7 1, m2.2 3; LVS 10 shorts; 504 antenna nets; 684 slew misses at ss; power 129.08 mW, IR 1.12%; spare check passes, clock check fails (skew 1,127 ps at ss)
+     - 71,997 placed cells, 747,290 um2 (sign-off's count)
+     - ``a12-antenna-margin.rst``

@@ -40,15 +40,15 @@ on the 20% outline.
 | Die area and aspect | at most 3,440,000 um2, 1.98 to 2.02 | 4,639,850 um2, 2.00 (3046.12 by 1523.20 um), a listed miss; 4,124,996 um2 in runs A4 and A5 | run a35k, 0f9adbf |
 | Macro area | at least 2,000,000 um2 | 2,000,951 um2 | run J2 |
 | Global route on met1 to met4 | no overflow | 0 after the tree and 0 after repair on the route (A7; placement at 0.50); 1,963 on the 20% outline (A2, A4, A5); at the 44% outline 39,020 (J0) and 12,312 on the first floorplan (A1) | run A7, 8398a82; runs A5 (adac9d3), J0 (79eb409), A1 |
-| Setup and hold, extracted parasitics, both modes | no violation | setup -0.174 ns at ss (13 of 17,202 endpoints), hold passes (A11R); setup -0.037 ns (2 endpoints), hold +0.076 ns (A10R); A7: -0.239 ns and -0.014 ns | runs A11R (011d2ee, working build) and A10R (ef8b7c7) sign-off; A7, 8398a82 |
-| SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | routed: 10 of 10 at ss, 6 of 10 at ff (fb_bank0 12 ps against 14, fb_bank1 -4, fb_bank2 3, ref_bank0 1) | run A10R, `make clock-check` on its extraction |
-| clk and axi_clk mean insertion | within 50 ps | on the routed database 14 ps apart at ss and 80 ps at ff; `clk` skew 1,755 ps at ss and 658 ps at ff against 360 (own check) | run A10R, `make clock-check` on its extraction |
-| Power | none set | 128.02 mW (bench workload; A7 126.7 mW in `runs/signoff.csv`) | run A10R sign-off |
-| Detailed route, antennas, DRC, LVS | clean | 722 router violations after 16 passes (641 met4 at the SRAM pins, which the pin patches take; 52 in the control box); 548 antenna nets (no round after the route); DRC m4.1 48, m4.2 10, m1.2 11, m2.2 4; LVS 8 shorts. A10R: 905, 527, m4.1 38 and m1.2 29, 25 shorts; A7: 840, 1,668, m4.1 1,312, 17 shorts | run A11R sign-off (011d2ee, working build); A10R (ef8b7c7); A7 (8398a82) |
+| Setup and hold, extracted parasitics, both modes | no violation | setup -0.183 ns at ss (2 of 17,202 endpoints), hold +0.059 ns (A12S); -0.174 ns (13 endpoints), hold passes (A11R); setup -0.037 ns (2 endpoints), hold +0.076 ns (A10R); A7: -0.239 ns and -0.014 ns | runs A12S (6b223a1, working build), A11R (011d2ee, working build) and A10R (ef8b7c7) sign-off; A7, 8398a82 |
+| SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | routed: 10 of 10 at ss, 7 of 10 at ff (fb_bank0 6 ps against 14, fb_bank3 14 against 14, ref_bank0 -16) | run A12S, `make clock-check` on its extraction (A10R: 6 of 10 at ff) |
+| clk and axi_clk mean insertion | within 50 ps | on the routed database 56 ps apart at ss and 71 ps at ff; `clk` skew 1,127 ps at ss and 428 ps at ff against 360 (own check); A10R 14 and 80 ps, skew 1,755 ps | run A12S, `make clock-check` on its extraction |
+| Power | none set | 129.08 mW (bench workload; A10R 128.02 mW, A7 126.7 mW in `runs/signoff.csv`) | run A12S sign-off |
+| Detailed route, antennas, DRC, LVS | clean | A12S: 750 router violations after 16 passes (645 met4 at the SRAM pins; 37 in the control box, 49 at the output stream's corner), 504 antenna nets (global route's repair at 20% margin, no round after the route), DRC m4.1 48, m4.2 9, m1.2 18, m1.1 2, m1.7 1, m2.2 3, LVS 10 shorts. A11: 722 router violations after 16 passes (641 met4 at the SRAM pins, which the pin patches take; 52 in the control box); 548 antenna nets (no round after the route); DRC m4.1 48, m4.2 10, m1.2 11, m2.2 4; LVS 8 shorts. A10R: 905, 527, m4.1 38 and m1.2 29, 25 shorts; A7: 840, 1,668, m4.1 1,312, 17 shorts | runs A12S (6b223a1, working build) and A11R sign-off (011d2ee, working build); A10R (ef8b7c7); A7 (8398a82) |
 | Static IR drop | 3% per rail | 19.9 mV (1.10%) on VDD, fed from the met5 pins on the west and east edges | run A11R sign-off (ir); A7 1.11% |
 | Equivalence | proved | final against synthesized netlist and RTL against netlist both pass (one of 23,556 compare points on 20,000 random cycles, `out_stream.guard[16]`) | runs A10R and A11R sign-off (equiv, rtl); A7 |
 | Scan chains | every flop in a chain | 9 chains, 7,776 scan flops, stitched on the final places; shift simulation passes on the final netlist | run A7, `make scan-shift` |
-| Spares | 3% of the cell area, one within 100 um of every cell | 3,354 cells in 222 clusters, 3.66% on the final database, every cell within 78.9 um of one; reset spares near 94.4% of the register file and 95.6% of the fit unit | run A7, `make spare-check` |
+| Spares | 3% of the cell area, one within 100 um of every cell | 3,318 cells in 222 clusters, 3.56% on the final database, every cell within 78.5 um of one, all FIRM, every spare flop on a leaf of the ungated `clk` tree; reset spares near 93.4% of the fit unit and 91.1% of the register file; the check passes | run A12S's database, `make spare-check` (A10R and A11R failed it) |
 | Crossings, structure, four-state reset | pass | pass; floorplan check passes | run A7 sign-off, `make final-xcheck`, `make floorplan-check` |
 
 Runs are listed in `runs/index.rst`, with a record of each run that
@@ -67,7 +67,9 @@ variant p50r, release run A7 and B1 on it) and `runs/a8-route-classes.rst`
 route, and run A8, which did not reach sign-off), `runs/a9-antenna-first.rst`
 (antenna repair on the global route, run A9) and `runs/a11-route-spots.rst`
 (runs A10 and A11: the two spots of router markers, the sign-offs A10R and
-A11R; the layout picture `runs/layout.png` is A10's final GDS).
+A11R) and `runs/a12-antenna-margin.rst` (the repair round on A11's route,
+run A12E, and run A12 with the global route's fixes, signed off as A12S;
+the layout picture `runs/layout.png` is A12's final GDS).
 
 ## Status
 
@@ -151,6 +153,24 @@ itself; the flow's port buffers now keep the port on its net
 (`tests/flow/port_buffers_test.tcl` fails with the old script on k1's
 tree).
 
+Runs A12E and A12 (`runs/a12-antenna-margin.rst`) took A11R's open items
+at their causes. The repair round on the routed database (`flow/eco.tcl`,
+now with antenna diodes on the routed wires, the spare flops' clocks, the
+router's marker nets and port buffers) was tried on A11's route (A12E): its
+detailed route, in a session of its own, rose to 738,667 violations after
+one pass, and to 202,163 by 30% of the first pass in five diagnostic rounds
+whatever the other nets' guides and wire copies, so it stays out of the
+flow; its cause is not found. A12 routed A11's placement and tree again
+with the fixes that act on the global route: spare cells FIRM after
+repair, port buffers where a cell other than a buffer drives a port alone,
+spare flops off trunk nets, and antenna repair at a 20% margin (6,849
+diodes). Its sign-off (A12S, working build, not a clean clone): `SIGNOFF
+FAIL`, 21 classes pass; antennas 504 nets (A11R 548), slew misses at ss
+684 (328), setup -0.183 ns on 2 endpoints, port-register skew 0.548 ns at a
+functional register, clock slew 286.9 ps at a spare flop that the first
+rule moved 961 um (since narrowed), routing 124 faults with 23 shorts, DRC
+81, LVS 10 shorts. The spare check passes for the first time since A7.
+
 Stepping B1, run B1A7 (release 1.1): `make signoff-b1` on A7's database
 (commit f58e28e). The patches and benches pass; the ECO finds every tap,
 builds the change from 68 spares within 220 um (its 6,144 simulated
@@ -178,25 +198,36 @@ Open (each in `signoff/pending` or `doc/design_review.rst`):
   52 remain in the control box's corner where the register file's and AXI
   slave's nets meet (x 1,480-1,520 um, y 760-800 um), moved there from
   under the bay mouth by the 40% density; A11 is not a clean-clone run
-- antennas: the round after the detailed route was left out of A10 and
-  A11 (527 and 548 nets); it costs three hours after a route of two (A9),
-  and runs on a saved route as `make flow-route-antenna`
-- the repair stage on the routed database (`flow/eco.tcl`): on p50r it
-  removed the wires of 5,229 nets and its route rose to 759,976 violations
-  after one pass, so slew, the last setup and hold misses and the clock
-  slew are not yet repaired after routing
+- antennas: the round after the detailed route was left out of A10 to
+  A12 (527, 548 and 504 nets); it costs three hours after a route of two
+  (A9), and runs on a saved route as `make flow-route-antenna`; the global
+  route's 20% margin took 44 nets off at 2,611 more diodes (A12)
+- the repair stage on the routed database (`flow/eco.tcl`): its detailed
+  route in a session of its own does not converge (p50r 759,976 after one
+  pass; A12E 738,667 on A11's converged route, and 202,163 by 30% of the
+  first pass however the other nets' guides were set), so antennas, slew
+  (684 misses at ss in A12S), the last setup misses and the clock slew are
+  not yet repaired after routing
 - the die-area goal (outline grown by 35%) and the 44% starting utilization
-- the clock trees: port-register skew (A11R 0.601 ns on two spare flops);
-  clock slew at tt (A11R 291 ps on 9 pins, worst `spare_7_11_sdfxtp_0`,
-  which hangs on a trunk net of the tree); clk skew in the own check
-  (1,755 ps at ss on A10R); four SRAM clocks up to 18 ps short of their
-  window at ff (A10R); the trees' means 80 ps apart at ff (A10R; the delay
+- the clock trees: port-register skew (A12S 0.548 ns at
+  `fb_capture/valid`; the scan-end spare flops on the south edge, A11R
+  0.601 ns, sit where every leaf arrives 0.35 to 0.7 ns after the mean);
+  clock slew at tt (A12S 286.9 ps at `spare_0_0`, moved 961 um by the first
+  spare-clock rule, since narrowed to 200 um); clk skew in the own check
+  (1,127 ps at ss on A12S, 1,755 on A10R); three SRAM clocks short of their
+  window at ff (A12S); the trees' means 80 ps apart at ff (A10R; the delay
   cells slow down about 2.7 times from ff to ss and the core tree 2.49
   times, so no chain of them meets both corners)
-- the spare check on A10R: 4 spare flops not FIRM after the global
-  route's antenna repair, and two spare flops off a leaf of the tree
-- electrical on A11R: 328 slew misses at ss, worst 4.128 ns at fb_bank0's
-  `din0[28]`, not yet traced
+- electrical: A12S 684 slew misses at ss; the worst (3.8 ns) are long
+  nets whose guides the detailed route lengthened, such as fb_bank0's
+  `din0[28]` behind a buf_16 that repair put at the top of the gap east of
+  fb_bank0; repair margins of 40% at the global route made its repair_design
+  several times slower (12,000 of 75,724 nets in 20 minutes) and were not
+  kept
+- placement: the router's markers move between the control box's spot
+  under the bay mouth and its west end (a 60 um box at 60% cells, 162 of
+  them the register file's) and the output stream's corner under fb_bank0
+  with the diode count (A11 52 and 0, A12 37 and 49)
 - B1: the route of the change (572 violations on its nets, B1A7) and the
   XOR through li1 (`eco/README.rst`)
 - W1: the phase unwrap slips a turn on full-band noise above 1.5 samples of
