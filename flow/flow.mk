@@ -99,9 +99,11 @@ flow-pin-patches:
 # is not yet a step of flow-finish: its detailed route, in a session of its
 # own, rose to 819,559 violations after one pass on run A2S's unfinished
 # route, and on A11's converged route to 738,667 (run A12E, 6,557 nets
-# touched) and to 202,163 by 30% of the first pass with 6,181, whether the
-# other nets kept their guides of the global route or none, and whether or
-# not their wires were copied (runs/a12-antenna-margin.rst).
+# touched) and, with about 6,000 nets touched, to about 203,000 by 30% of
+# the first pass whether the other nets kept their guides of the global
+# route, guides around their wires or none, and whether or not their wires
+# were copied
+# (runs/a12-antenna-margin.rst).
 ECO_CORES ?= 7
 ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/aligner/$(FLOW_VARIANT)
 

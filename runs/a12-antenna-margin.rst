@@ -52,23 +52,35 @@ before its end:
   with every other cell held; the legalization then stopped on the units'
   padding (203 cells). The round now clears that padding, as the antenna
   repair on the global route does, and checks the ties' neighbours.
-* Rounds 2 to 5 found the spare flops' rule too wide (203 spare flops
-  moved, up to 1,204 um; then three) and net names of the router's report
-  without the database's escapes.
+* Rounds 2 to 5 were stopped or failed early: the spare flops' first rule
+  was too wide (203 spare flops moved, up to 1,204 um), ``all_fanout`` is
+  not a command of the timer's shell, and the router's report writes net
+  names without the database's escapes.
 * Round 6 (diodes, spare clocks, the router's marker nets): 2,652 new
   cells, 446 resized, 2,613 nets touched, 3,919 more with extended wire
   ends and 25 of the router's markers; its detailed route counted 738,667
   violations after the first pass and was stopped.
-* Rounds 7 to 11 looked for the cause with one pass each, without the
-  diodes: every other net's guides kept from the global route (A11's
-  ``5_2_route.odb`` keeps them; ``5_route.odb`` keeps none), no copies of
-  the wires, the touched nets' wires cleared again after the incremental
-  route. Each reached the same 202,163 violations by 30% of the first pass
-  (6,181 nets touched). Round 9's report (capped at 10,000 a kind) holds
-  shorts, spacing and minimum-area markers in equal parts, among them met1
-  segments 0.14 um wide across rails and cells (``net20558`` at x 22.7 um).
-  The cause is not found; the round stays out of the flow, and the code
-  of the guide trials was taken back out.
+* Round 7, as round 6 with every net's guides kept for the detailed route:
+  377,691 violations at 60% of the first pass; stopped.
+* Round 8, with the repair margins of 40% and 30%: stopped at its
+  legalization (a resized flop left overlapping a held neighbour).
+* Rounds 9 to 14 looked for the cause with one or two passes each, without
+  the diodes. Round 9 (guides on the touched nets only, as before): 770,759
+  violations after the first pass; its report (capped at 10,000 a kind)
+  holds shorts, spacing and minimum-area markers in equal parts, the
+  minimum-area ones at via pads of 8,157 untouched nets, the shorts among
+  them met1 segments 0.14 um wide across rails and cells (``net20558`` at
+  x 22.7 um). Round 11, every untouched net given guides around its own
+  wire on met1 to met4: 396,905 at 60% of the first pass. Rounds 12 to 14,
+  from A11's ``5_2_route.odb``, which keeps the global route's guides
+  (``5_route.odb`` keeps none), with those guides put back on the untouched
+  nets (12), with no copies of the wires (13) and with the touched nets'
+  wires cleared again after the incremental route (14, which found none):
+  each reached the same 202,163 violations by 30% of the first pass (6,181
+  nets touched), as rounds 9 and 11 had (203,563 and 203,519; 397,022 and
+  396,905 at 60%). Round 10 ran on round 9's output by mistake and was
+  stopped. The cause is not found; the round stays out of the flow, and
+  the code of the guide trials was taken back out.
 
 What A12E left in the round (commit 61be563): the antenna option, the
 spare clocks option, the router's marker nets, the units' padding cleared,

@@ -595,7 +595,7 @@ Standard-cell area is from synthesis, before scan replacement.
      - not read
      - +0.055 at ff before the round
      - not run
-     - 738,667 router violations after the first pass (6,557 nets touched; 2,502 diodes); 202,163 by 30% of the first pass in each of five diagnostic rounds (6,181 nets)
+     - 738,667 router violations after the first pass (6,557 nets touched; 2,502 diodes); in diagnostic rounds without diodes 770,759 after the first pass, and 396,905 by 60% and 202,163 by 30% of it with the untouched nets' guides set otherwise
      - as A11
      - ``a12-antenna-margin.rst``
    * - A12

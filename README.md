@@ -158,9 +158,9 @@ at their causes. The repair round on the routed database (`flow/eco.tcl`,
 now with antenna diodes on the routed wires, the spare flops' clocks, the
 router's marker nets and port buffers) was tried on A11's route (A12E): its
 detailed route, in a session of its own, rose to 738,667 violations after
-one pass, and to 202,163 by 30% of the first pass in five diagnostic rounds
-whatever the other nets' guides and wire copies, so it stays out of the
-flow; its cause is not found. A12 routed A11's placement and tree again
+one pass, and in diagnostic rounds to 770,759, or to 202,163 by 30% of the
+first pass, however the other nets' guides and wire copies were set, so it
+stays out of the flow; its cause is not found. A12 routed A11's placement and tree again
 with the fixes that act on the global route: spare cells FIRM after
 repair, port buffers where a cell other than a buffer drives a port alone,
 spare flops off trunk nets, and antenna repair at a 20% margin (6,849
