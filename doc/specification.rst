@@ -676,11 +676,22 @@ where a net breaks the rule, then the route again from its wires, one round.
 On run A7's route one round took the nets that break the rule from 1,668 to
 397 and ended the route at 854 violations (run p50b); on A9's it took three
 hours and more, so runs A10 to A12 left it out. The repair round on the
-routed database (``flow/eco.tcl``, with diodes on the routed wires) is not
-yet usable: its detailed route rose to 738,667 violations after one pass on
-A11's route (run A12E). The detailed route runs on a fixed thread count,
-pinned, since the router repeats its result exactly only at a fixed thread
-count.
+routed database (``flow/eco.tcl``, ``make flow-eco``, with diodes on the
+routed wires and the nets of the router's markers that the route check
+``flow/route_check.tcl`` finds on the patched route) is meant to take its
+place. Its detailed route exploded until the cause was found: the
+extraction before the repair orders every wire anew in the database and
+drops the router's patches (run A12E, 738,667 violations after one pass),
+so the round now copies each wire before it extracts and puts it back
+after (``wires_extract``, ``flow/wires.tcl``). On A12's route it then
+converged (run X1, 959 violations after 16 passes), but its incremental
+global route sent 136 of the nets it routed on detours of 500 um and more
+and took setup at ss from -0.024 to -8.304 ns; the round reserves no
+share of tracks for that route and gives a net that still detours a guide
+over its pins' box (run A13F, not yet judged). Until a round improves the
+route, it stays out of ``flow-finish``. The detailed route runs on a fixed
+thread count, pinned, since the router repeats its result exactly only at
+a fixed thread count.
 
 Spare cells stay FIRM through repair, and each spare flop hangs on a leaf
 of the ungated ``clk`` tree (``flow/spare_clocks.tcl`` on the global

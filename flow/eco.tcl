@@ -10,6 +10,23 @@ set block [ord::get_db_block]
 
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_DIR)/route_pre.tcl
+# The incremental route below counts the routed wires of every untouched
+# net as used tracks, so the share of tracks that route_pre.tcl reserves
+# for the first global route is counted twice. On run X1 (the round on
+# A12's route with that share) 136 of the 2,356 nets that it routed had
+# wires over 500 um longer than the half-perimeter of their cells, up to
+# 6.5 mm longer, an SRAM address pin's among them (fb_bank0 addr1[5], its
+# buffer 60 um away, 3.2 mm of wire), and the round ended at setup
+# -8.304 ns and 980 slew misses at ss.
+# ECO_LAYER_ADJUST gives the share for met1 to met4; none by default.
+set eco_adjust [expr {[info exists ::env(ECO_LAYER_ADJUST)] ? $::env(ECO_LAYER_ADJUST) : "0 0 0 0"}]
+if {[llength $eco_adjust] != 4} {
+  error "eco: ECO_LAYER_ADJUST needs four shares, for met1 to met4: $eco_adjust"
+}
+foreach layer {met1 met2 met3 met4} share $eco_adjust {
+  set_global_routing_layer_adjustment $layer $share
+}
+puts "eco: tracks reserved on met1 to met4 for the incremental route: $eco_adjust"
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -29,14 +46,25 @@ if {[llength $padded] > 0} {
 # The platform's rules hold one RC model, so both corners read the same
 # SPEF. write_spef only warns when it cannot open its file, so the file is
 # checked before it is read.
+#
+# Extraction orders every net's wire anew in the database (on run A12's
+# route, scan_enable_0_5 went from 798 wire entries to 178) and drops the
+# router's patches and via pads: the router's own check then read about
+# 30,000 faults on the untouched nets instead of 129, and each detailed
+# route of this round so far started from them (run A12E's rose to
+# 738,667 violations after one pass).
+# So each wire is copied before extraction and put back after it
+# (wires_extract, flow/wires.tcl); the timer keeps the extracted
+# parasitics.
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : $::env(OBJECTS_DIR)}]
 define_process_corner -ext_model_index 0 X
+source $::env(FLOW_DIR)/wires.tcl
 
 proc extract_routed {name} {
   set spef [file join $::spef_dir $name]
   file delete -force $spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set restored [wires_extract [ord::get_db_block] $::env(RCX_RULES) $spef]
+  puts "eco: [lindex $restored 0] wires ordered anew by extraction and put back"
   file delete -force $::env(DESIGN_NAME).totCap
   if {![file exists $spef] || [file size $spef] == 0} {
     error "eco: no SPEF written to $spef"
@@ -100,7 +128,6 @@ report_round before
 # Every wire is kept in a copy before routing opens (flow/wires.tcl), so that
 # nets that the round does not touch keep the route's wires.
 remove_fillers
-source $::env(FLOW_DIR)/wires.tcl
 set kept_wires [wires_keep $block]
 puts "eco: [dict size $kept_wires] wires kept before routing opens"
 global_route -start_incremental
@@ -279,22 +306,26 @@ if {$changes == 0} {
 
 # ROUTING
 
-# The detailed router reads a wire that ends on an extended point wrongly
-# and stops with DRT-1010 (93 nets of run A2S in the first trial), so those
-# nets are routed afresh as well.
-set decoder [odb::dbWireDecoder]
+# On run A2S's database the detailed router stopped with DRT-1010 on 93
+# nets whose wires end on an extended point. Those wires had been ordered
+# anew by the extraction (see extract_routed), which now leaves them as
+# the router wrote them, so such nets are routed again only with
+# ECO_REROUTE_EXTENDED = 1 (on A12's route they are 4,451 nets).
 set extended 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [dict exists $touched [$net getName]]} {
-    continue
-  }
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-      dict set touched [$net getName] 1
-      incr extended
-      break
+if {[env_var_equals ECO_REROUTE_EXTENDED 1]} {
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+        dict set touched [$net getName] 1
+        incr extended
+        break
+      }
     }
   }
 }
@@ -363,6 +394,80 @@ puts "eco: wires of $rerouted nets removed"
 # allowed (runs A1 and R2).
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Detours of the incremental route: a touched net whose guides reach over
+# 500 um beyond the box of its pins (half-perimeters compared).
+set detoured {}
+dict for {name flag} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getGuides]] == 0} continue
+  set xs {}
+  set ys {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] == 0} continue
+  set gx {}
+  set gy {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend gx [$box xMin] [$box xMax]
+    lappend gy [$box yMin] [$box yMax]
+  }
+  set pins [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set reach [expr {[tcl::mathfunc::max {*}$gx] - [tcl::mathfunc::min {*}$gx] + [tcl::mathfunc::max {*}$gy] - [tcl::mathfunc::min {*}$gy]}]
+  set excess [expr {($reach - $pins) / 1000.0}]
+  if {$excess > 500} {
+    lappend detoured [list $excess $name]
+  }
+}
+set detoured [lsort -real -decreasing -index 0 $detoured]
+puts "eco: [llength $detoured] touched nets with guides over 500 um beyond their pins' box[expr {[llength $detoured] ? ", worst: [lrange $detoured 0 4]" : ""}]"
+# With the share set to none, 25 nets still detoured so on A12's route
+# (run G0; 30 with 10% reserved, run G1, worst 1,555 um against 2,828):
+# the routed wires fill the gcells at the SRAM pins and along the north
+# gap, and the global router goes round them, where the detailed router
+# works on the free tracks themselves. Each such net gets, instead of its
+# guides, one guide per
+# layer from li1 to met4 over its pins' box widened by two gcells, so that
+# the detailed router routes it within that box
+# (ECO_DETOUR_GUIDES = 0 keeps the global route's guides).
+if {![env_var_equals ECO_DETOUR_GUIDES 0] && [llength $detoured] > 0} {
+  set gcell 6900
+  set layers {}
+  foreach name {li1 met1 met2 met3 met4} {
+    lappend layers [[ord::get_db_tech] findLayer $name]
+  }
+  set die [$block getDieArea]
+  foreach entry $detoured {
+    set net [$block findNet [lindex $entry 1]]
+    set xs {}
+    set ys {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set x0 [expr {max([$die xMin], ([tcl::mathfunc::min {*}$xs] / $gcell - 2) * $gcell)}]
+    set y0 [expr {max([$die yMin], ([tcl::mathfunc::min {*}$ys] / $gcell - 2) * $gcell)}]
+    set x1 [expr {min([$die xMax], ([tcl::mathfunc::max {*}$xs] / $gcell + 3) * $gcell)}]
+    set y1 [expr {min([$die yMax], ([tcl::mathfunc::max {*}$ys] / $gcell + 3) * $gcell)}]
+    $net clearGuides
+    set box [odb::Rect]
+    $box init $x0 $y0 $x1 $y1
+    foreach layer $layers {
+      odb::dbGuide_create $net $layer $layer $box 0
+    }
+  }
+  puts "eco: guides of [llength $detoured] detoured nets replaced by their pins' box"
+}
+# ECO_GLOBAL_ONLY = 1 ends the round here, with nothing written, to judge
+# the incremental route.
+if {[env_var_equals ECO_GLOBAL_ONLY 1]} {
+  exit 0
+}
 
 # Only the touched nets keep guides; the wires that the incremental route
 # took from other nets are put back before detailed routing and again after.

@@ -71,6 +71,16 @@ flow-route: flow-views
 	  $(MAKE) --no-print-directory flow-pin-patches; \
 	fi
 	$(ORFS) NUM_CORES=7 route
+	$(MAKE) --no-print-directory flow-route-check
+
+# The router's own check on the patched route (flow/route_check.tcl); the
+# repair round routes the nets of its markers again (ECO_DRC_REPORT).
+ROUTE_CHECK_REPORT = $(FLOW_WORK)/reports/sky130hd/aligner/$(FLOW_VARIANT)/5_route_check_drc.rpt
+.PHONY: flow-route-check
+flow-route-check:
+	mkdir -p $(dir $(ROUTE_CHECK_REPORT))
+	CHECK_DB=$(ROUTE_RESULTS)/5_2_route.odb CHECK_REPORT=$(ROUTE_CHECK_REPORT) \
+	  openroad -no_init -exit -threads 4 flow/route_check.tcl
 
 # Metal patches where the detailed route meets a turned SRAM's met4 pin
 # across its narrow side (flow/pin_patches.py), on the route's database
@@ -91,28 +101,39 @@ flow-pin-patches:
 	  PATCH_LOG=$(PATCH_REPORT) openroad -python -no_init -exit flow/pin_patches.py
 	touch $(ROUTE_RESULTS)/5_2_route.patched
 
-# One round of repair on the routed database (flow/eco.tcl). It keeps the
-# route's own database as 5_route_pre_eco.odb and writes the stamp last, so
-# that it runs again only once the route has. Options: ECO_ANTENNA = 1
-# (diodes on the routed wires), ECO_SPARE_CLOCKS = 1 (flow/spare_clocks.tcl)
-# and ECO_DRC_REPORT (the router's report; its nets are routed again). It
-# is not yet a step of flow-finish: its detailed route, in a session of its
-# own, rose to 819,559 violations after one pass on run A2S's unfinished
-# route, and on A11's converged route to 738,667 (run A12E, 6,557 nets
-# touched) and, with about 6,000 nets touched, to about 203,000 by 30% of
-# the first pass whether the other nets kept their guides of the global
-# route, guides around their wires or none, and whether or not their wires
-# were copied
-# (runs/a12-antenna-margin.rst).
+# One round of repair on the routed database (flow/eco.tcl): antenna
+# diodes on the routed wires (ECO_ANTENNA = 1), slew, capacitance, setup and
+# hold, and the nets of the router's markers that the route check found on
+# the patched route (ECO_DRC_REPORT); ECO_SPARE_CLOCKS = 1 moves spare
+# flops' clocks on a database routed before the global route did so. The
+# touched nets are routed again in a session of its own, and the pin
+# patches (flow/pin_patches.py) are laid again on the result, since nets at
+# the SRAM pins can be among them. It keeps the route's own database as
+# 5_route_pre_eco.odb, the unpatched result as 5_route_eco_unpatched.odb,
+# and writes the stamp last, so that it runs again only once the route has.
+# Until run X1 the round's detailed route exploded (738,667 violations
+# after one pass on A11's route, run A12E), since the extraction before the
+# repair had ordered every wire anew (flow/eco.tcl, extract_routed). It is
+# not yet a step of flow-finish: on A12's route (run X1) it converged to
+# 959 router violations but its incremental global route sent 136 nets on
+# detours of 500 um and more, which took setup at ss from -0.024 to
+# -8.304 ns (runs/a13-eco-extraction.rst).
 ECO_CORES ?= 7
 ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/aligner/$(FLOW_VARIANT)
+ECO_PATCH_REPORT = $(FLOW_WORK)/reports/sky130hd/aligner/$(FLOW_VARIANT)/pin_patches_eco.txt
+export ECO_ANTENNA ?= 1
+export ECO_DRC_REPORT ?= $(ROUTE_CHECK_REPORT)
 
-flow-eco: flow-views
-	$(ORFS) NUM_CORES=$(ECO_CORES) route
+flow-eco: flow-route
 	if [ $(ECO_RESULTS)/5_route_eco.done -nt $(ECO_RESULTS)/5_route.odb ]; then \
 	  echo "eco: $(FLOW_VARIANT) is repaired already"; \
 	else \
-	  $(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
+	  $(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_eco_unpatched.odb && \
+	  { PATCH_IN=$(ECO_RESULTS)/5_route_eco_unpatched.odb PATCH_OUT=$(ECO_RESULTS)/5_route.odb \
+	    PATCH_LOG=$(ECO_PATCH_REPORT) openroad -python -no_init -exit flow/pin_patches.py || \
+	    { rm -f $(ECO_RESULTS)/5_route_eco.done; false; }; } && \
+	  touch $(ECO_RESULTS)/5_route_eco.done; \
 	fi
 
 flow-finish: flow-route

@@ -71,3 +71,17 @@ proc wires_restore {block kept touched last} {
   }
   return [concat $restored $names]
 }
+
+# Extracts the parasitics of a routed database into a SPEF file and leaves
+# every wire as it was. The extraction orders each net's wire anew in the
+# database and drops the router's patches and via pads (run A12's
+# scan_enable_0_5: 798 wire entries before, 178 after), from which the
+# detailed router then reads some 30,000 faults (run A13E's reading), so
+# each wire is copied first and put back after. Returns what wires_restore
+# returns. define_process_corner must have run.
+proc wires_extract {block rules spef} {
+  set kept [wires_keep $block]
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  return [wires_restore $block $kept [dict create] 1]
+}
