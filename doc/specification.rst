@@ -688,10 +688,10 @@ converged (run X1, 959 violations after 16 passes), but its incremental
 global route sent 136 of the nets it routed on detours of 500 um and more
 and took setup at ss from -0.024 to -8.304 ns; the round reserves no
 share of tracks for that route and gives a net that still detours a guide
-over its pins' box (run A13F, not yet judged). Until a round improves the
-route, it stays out of ``flow-finish``. The detailed route runs on a fixed
-thread count, pinned, since the router repeats its result exactly only at
-a fixed thread count.
+over its pins' box (run A13F, stopped before its end). Until a round
+improves the route, it stays out of ``flow-finish``. The detailed route
+runs on a fixed thread count, pinned, since the router repeats its result
+exactly only at a fixed thread count.
 
 Spare cells stay FIRM through repair, and each spare flop hangs on a leaf
 of the ungated ``clk`` tree (``flow/spare_clocks.tcl`` on the global

@@ -182,6 +182,11 @@ override export KLAYOUT_TECH_FILE = $(MACRO_VIEWS)/sky130hd.lyt
 # repair after it, so that the stage ends within a session. Run A3 routes
 # A2's database with 20 passes on seven threads.
 export DETAILED_ROUTE_END_ITERATION ?= 15
+# The repair round's detailed route (flow/eco.tcl) ends after pass 9: on
+# A12's route (run X1) it stood at 1,057 violations after pass 9 and at 959
+# after pass 15, and each late pass took 20 minutes to an hour (runs A13E
+# and A13F did not end within their session).
+export ECO_ROUTE_END_ITERATION ?= 9
 export SKIP_INCREMENTAL_REPAIR = 0
 export ANTENNA_REPAIR = 1
 # The estimate of the global route's antenna repair counted 251 nets left on

@@ -618,3 +618,43 @@ Standard-cell area is from synthesis, before scan replacement.
      - sign-off routing 124, 23 shorts; DRC m4.1 48, m4.2 9, m1.2 18, m1.1 2, m1.7 1, m2.2 3; LVS 10 shorts; 504 antenna nets; 684 slew misses at ss; power 129.08 mW, IR 1.12%; spare check passes, clock check fails (skew 1,127 ps at ss)
      - 71,997 placed cells, 747,290 um2 (sign-off's count)
      - ``a12-antenna-margin.rst``
+   * - X1
+     - A12's final route, ``flow/eco.tcl`` with the extraction fix of 6b61ea0 (plain repair, 10% of the tracks reserved for its incremental route) on seven threads in the working checkout
+     - repair round's detailed route, 16 passes, and its extraction
+     - -0.024 before and -8.304 after the round at ss (round's extraction)
+     - not read
+     - +0.064 before and +0.060 after at ff
+     - not read (GRT-0115: congestion)
+     - 28,044 router violations after the first pass, 959 after 16 (NS Metal 352, short 498, spacing 109); 2,518 nets touched; 136 routed nets over 500 um longer than their cells' half-perimeter; slew misses at ss 607 before, 980 after
+     - 131 new cells, 515 resized
+     - ``a13-eco-extraction.rst``
+   * - G0, G1
+     - as X1, stopped after the round's incremental global route (``ECO_GLOBAL_ONLY = 1``): G0 with no share of tracks reserved, G1 with 10%
+     - round's global route
+     - as X1 before the round
+     - not read
+     - as X1
+     - not read
+     - touched nets with guides over 500 um beyond their pins' box: G0 25 (worst 1,555 um), G1 30 (worst 2,828 um)
+     - as X1
+     - ``a13-eco-extraction.rst``
+   * - A13E
+     - A12's final route, ``flow/eco.tcl`` as X1 with diodes on the routed wires (``ECO_ANTENNA = 1``) and the route check's marker nets, seven threads, working checkout
+     - repair round's detailed route, pass 14 of 16; stopped
+     - -0.024 at ss before the round
+     - not read
+     - +0.064 at ff before the round
+     - not read
+     - 504 antenna nets before, 2,538 diodes; 33,592 router violations after the first pass, 920 after 14; no figures after the round
+     - 2,673 new cells, 515 resized
+     - ``a13-eco-extraction.rst``
+   * - A13F
+     - as A13E with the round of 6b61ea0 (no share of tracks reserved, box guides for the 25 nets that still detoured)
+     - repair round's detailed route, pass 11 of 16; stopped
+     - as A13E before the round
+     - not read
+     - as A13E
+     - not read
+     - 33,129 router violations after the first pass, 1,785 after 11
+     - as A13E
+     - ``a13-eco-extraction.rst``

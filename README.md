@@ -69,7 +69,10 @@ route, and run A8, which did not reach sign-off), `runs/a9-antenna-first.rst`
 (runs A10 and A11: the two spots of router markers, the sign-offs A10R and
 A11R) and `runs/a12-antenna-margin.rst` (the repair round on A11's route,
 run A12E, and run A12 with the global route's fixes, signed off as A12S;
-the layout picture `runs/layout.png` is A12's final GDS).
+the layout picture `runs/layout.png` is A12's final GDS) and
+`runs/a13-eco-extraction.rst` (the cause of the repair round's explosion,
+runs X1, G0, G1, A13E and A13F on A12's route, and a reading of the clock
+tree's late leaves).
 
 ## Status
 
@@ -159,8 +162,8 @@ now with antenna diodes on the routed wires, the spare flops' clocks, the
 router's marker nets and port buffers) was tried on A11's route (A12E): its
 detailed route, in a session of its own, rose to 738,667 violations after
 one pass, and in diagnostic rounds to 770,759, or to 202,163 by 30% of the
-first pass, however the other nets' guides and wire copies were set, so it
-stays out of the flow; its cause is not found. A12 routed A11's placement and tree again
+first pass, however the other nets' guides and wire copies were set; the
+cause was found later (`runs/a13-eco-extraction.rst`, below). A12 routed A11's placement and tree again
 with the fixes that act on the global route: spare cells FIRM after
 repair, port buffers where a cell other than a buffer drives a port alone,
 spare flops off trunk nets, and antenna repair at a 20% margin (6,849
@@ -170,6 +173,19 @@ FAIL`, 21 classes pass; antennas 504 nets (A11R 548), slew misses at ss
 functional register, clock slew 286.9 ps at a spare flop that the first
 rule moved 961 um (since narrowed), routing 124 faults with 23 shorts, DRC
 81, LVS 10 shorts. The spare check passes for the first time since A7.
+
+Runs X1, G0, G1, A13E and A13F (`runs/a13-eco-extraction.rst`, working
+build, A12's route) found why the repair round's route exploded: the
+extraction before the repair ordered every wire anew in the database and
+dropped the router's patches (the router's own check read 129 markers on
+A12's patched route and 30,730 after the extraction). The round now keeps
+every wire through extraction, and its route converged (X1: 959
+violations after 16 passes), but its incremental global route sent 136
+nets on detours of 500 um and more, which took setup at ss from -0.024 to
+-8.304 ns and slew misses from 607 to 980. The round with diodes on A12's
+504 antenna nets (A13E, 2,538 diodes) and the round with the detour fixes
+(A13F) were stopped before their end to land this work, so no repaired
+route has been signed off and the round stays out of `flow-finish`.
 
 Stepping B1, run B1A7 (release 1.1): `make signoff-b1` on A7's database
 (commit f58e28e). The patches and benches pass; the ECO finds every tap,
@@ -202,12 +218,17 @@ Open (each in `signoff/pending` or `doc/design_review.rst`):
   A12 (527, 548 and 504 nets); it costs three hours after a route of two
   (A9), and runs on a saved route as `make flow-route-antenna`; the global
   route's 20% margin took 44 nets off at 2,611 more diodes (A12)
-- the repair stage on the routed database (`flow/eco.tcl`): its detailed
-  route in a session of its own does not converge (p50r 759,976 after one
-  pass; A12E 738,667 on A11's converged route, and 202,163 by 30% of the
-  first pass however the other nets' guides were set), so antennas, slew
-  (684 misses at ss in A12S), the last setup misses and the clock slew are
-  not yet repaired after routing
+- the repair round on the routed database (`flow/eco.tcl`): its route
+  exploded because the extraction rewrote every wire (fixed in 6b61ea0;
+  `tests/flow/wires_extract_test.tcl`); on A12's route it now converges
+  (X1 959 router violations after 16 passes; A13E, with 2,538 diodes on
+  A12's 504 antenna nets, 920 after 14, stopped), but its
+  incremental global route sends nets on detours of 500 um and more (136
+  in X1), which took setup at ss to -8.304 ns; A13F, with no share of tracks
+  reserved and a box guide for the nets that still detour, stood higher
+  (1,785 after 11 passes) when it was stopped; until a round improves the route it stays out of
+  `flow-finish`, so antennas, slew (684 misses at ss in A12S), the last
+  setup misses and the clock slew are not yet repaired after routing
 - the die-area goal (outline grown by 35%) and the 44% starting utilization
 - the clock trees: port-register skew (A12S 0.548 ns at
   `fb_capture/valid`; the scan-end spare flops on the south edge, A11R
@@ -217,7 +238,13 @@ Open (each in `signoff/pending` or `doc/design_review.rst`):
   (1,127 ps at ss on A12S, 1,755 on A10R); three SRAM clocks short of their
   window at ff (A12S); the trees' means 80 ps apart at ff (A10R; the delay
   cells slow down about 2.7 times from ff to ss and the core tree 2.49
-  times, so no chain of them meets both corners)
+  times, so no chain of them meets both corners); on A12S the latest leaves
+  (4.9 ns at ss against 3.2 ns for the earliest) hang on
+  `clkbuf_4_4_0_clk_regs`, which the macro pushed under `ref_bank0`, 270
+  to 500 um from its 18 leaf buffers (0.84 ns on that net), and a trial
+  that moved the tree's 56 inner buffers to their sinks' centroid raised
+  the estimated skew from 1,210 to 1,841 ps, so the fix is the tree's
+  topology (`runs/a13-eco-extraction.rst`)
 - electrical: A12S 684 slew misses at ss; the worst (3.8 ns) are long
   nets whose guides the detailed route lengthened, such as fb_bank0's
   `din0[28]` behind a buf_16 that repair put at the top of the gap east of
