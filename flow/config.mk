@@ -158,6 +158,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # inside its window at ss and ff after the trim (4 to 43 ps above the low
 # bound at ff), on the step's estimates (runs/a9-antenna-first.rst).
 export MACRO_LEADS = sibling
+# Leaves that arrive early get delay chains in front of their buffer, to
+# within CLOCK_TRIM_TOLERANCE (seconds) of the latest leaf at the slow scene
+# (flow/clock_trim.tcl): on A12's placement the tree builder's own balance
+# left 1,098 ps between the earliest and latest register (placement
+# estimates at ss, no derates).
+export CLOCK_TRIM_TOLERANCE ?= 40e-12
 export FLOW_SDC = $(SDC_FILE)
 
 # ROUTING

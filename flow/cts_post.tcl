@@ -10,6 +10,10 @@ estimate_parasitics -placement
 
 source [file join $::env(FLOW_DIR) clock_figures.tcl]
 set block [ord::get_db_block]
+
+# Leaves that arrive early get delay chains before the SRAM clocks join the
+# tree (flow/clock_trim.tcl).
+source [file join $::env(FLOW_DIR) clock_trim.tcl]
 set ::register_clock_pins [register_clock_pins]
 
 # MACRO WINDOW
