@@ -732,9 +732,23 @@ capture flops 302.8 ps of clock slew at tt. The delay cell is chosen after
 timing repair among six clock buffer and delay cells, each trial timed on a
 fresh wire estimate; a pin still outside its window then gets a clkbuf_8 or
 clkbuf_4 lead in place of the clkbuf_16 if that brings it in, and its delay
-cell is chosen again. Three delay cells
-after the ``axi_clk`` port, chosen the same way one after the other, bring
-the AXI registers' mean insertion nearest that of ``clk``; a ``clkbuf_4``
+cell is chosen again.
+
+The tree builder balances the nine gated branches against the free
+registers' tree only coarsely: on A12's placement its branches' mean
+arrivals lay 5.63 to 6.33 ns apart at ss and the free registers' tree,
+whose leaves span the die, spread 644 ps, 1,098 ps in all (placement
+estimates, runs/t2-clock-trim.rst). The clock trim (``flow/clock_trim.tcl``)
+therefore gives each leaf buffer whose registers arrive early a chain of
+delay cells in front of its input, to within 40 ps
+(``CLOCK_TRIM_TOLERANCE``) of the latest leaf without a chain at the slow
+scene; the leaf buffer keeps driving its registers, so their clock slew is
+unchanged. It runs once the ``clk`` port buffer and the SRAM clock leads are
+in, and a lead moves onto its leaf's chain. Registers hung directly on a
+clock gate or on a branch buffer first get a clkbuf_4 of their own. Five
+delay cells after the ``axi_clk`` port, chosen twice over among the delay
+cells and clkbuf_1, bring the AXI registers' mean insertion nearest that of
+``clk`` at both corners; a ``clkbuf_4``
 after them drives the wire to the AXI tree's root, which loaded the last
 delay cell with 219 fF in run A7 (98 fF allowed at ss). A ``clkbuf_16`` at
 the ``clk`` port drives the 1.2 mm to the core tree's root, which the tree

@@ -1,21 +1,26 @@
 # CLOCK TRIM
-# Sourced by flow/cts_post.tcl once the tree builder has built the trees,
-# before the SRAM clocks join them. The builder balances the gated branches
-# only coarsely: on A12's placement its trees put the mean clock arrival of
-# the gated branches 5.63 ns (fit unit) to 6.33 ns (feedback capture) apart
-# at ss, and the free registers' tree alone spread 644 ps, 1,098 ps in all
-# against the 360 ps skew budget (specification, Clock tree).
+# Sourced by flow/cts_post.tcl once the tree builder has built the trees
+# and the SRAM clock leads and the clk port buffer are in. The builder
+# balances the gated branches only coarsely: on A12's placement its trees
+# put the mean clock arrival of the gated branches 5.63 ns (fit unit) to
+# 6.33 ns (feedback capture) apart at ss, and the free registers' tree alone
+# spread 644 ps, 1,098 ps in all against the 360 ps skew budget
+# (specification, Clock tree).
 #
 # Each leaf buffer whose registers arrive early gets a chain of delay cells
 # in front of its input, so that its registers' mean late arrival at the
 # slow scene comes to within CLOCK_TRIM_TOLERANCE of the latest leaf's. The
 # leaf buffer keeps driving its registers, so their clock slew is as before.
-# The delay of each cell is measured once, in front of the earliest leaf,
-# with the estimator, and the chains are built from the largest cell that
-# fits the remaining lag; a second pass fills what the first left.
+# An SRAM clock lead on the leaf buffer's input net (MACRO_LEADS = sibling)
+# moves onto the chain with its leaf, and is timed with it. The delay of
+# each cell is measured once, in front of the earliest leaf, with the
+# estimator. Each pass legalizes the new cells, reads every leaf against the
+# latest again (the chains' small inputs speed the branches above them up)
+# and gives each early leaf the largest cell that fits its lag, or, where
+# none fits, a larger master for one cell of its chain.
 #
-# Registers driven straight by a clock gate, and leaves whose driver also
-# drives other clock buffers, are left as they are and counted.
+# Registers driven by a clock gate or by a buffer that also drives other
+# clock buffers first move to a clkbuf_4 of their own on that net.
 
 set ::trim_tolerance [expr {[info exists ::env(CLOCK_TRIM_TOLERANCE)] ? $::env(CLOCK_TRIM_TOLERANCE) : 40e-12}]
 set ::trim_cells {
@@ -99,6 +104,19 @@ proc trim_insert {leaf master} {
   [$cell findITerm A] connect $parent
   [$cell findITerm X] connect $net
   $input connect $net
+  # an SRAM clock lead beside the leaf buffer moves with it
+  if {[info exists ::trim_followers] && [dict exists $::trim_followers [$inst getName]]} {
+    foreach follower [dict get $::trim_followers [$inst getName]] {
+      # the lead is do-not-touch, which the database enforces on reconnection
+      set lead [$block findInst $follower]
+      set held [$lead isDoNotTouch]
+      $lead setDoNotTouch 0
+      set pin [$lead findITerm A]
+      $pin disconnect
+      $pin connect $net
+      $lead setDoNotTouch $held
+    }
+  }
   $cell setLocation {*}[$inst getLocation]
   $cell setPlacementStatus PLACED
   return $name
@@ -126,6 +144,25 @@ proc trim_split {leaf pins} {
   $cell setLocation {*}[$first getLocation]
   $cell setPlacementStatus PLACED
   return $name
+}
+
+# Takes one chain cell out: its loads go back to the net that fed it.
+proc trim_remove {name} {
+  set block [ord::get_db_block]
+  set cell [$block findInst $name]
+  set in [[$cell findITerm A] getNet]
+  set out [[$cell findITerm X] getNet]
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] eq $cell} continue
+    set load [$iterm getInst]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $in
+    $load setDoNotTouch $held
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $out
 }
 
 proc trim_means {leaves scene} {
@@ -182,20 +219,64 @@ proc trim_tree {clock} {
   replace_cell [get_cells $probe] [lindex [get_lib_cells */[lindex $order end-1]] 0]
   set chains [dict create $first [list [list $probe [lindex $order end-1]]]]
 
-  # Passes: each leaf early by more than the tolerance against the latest
-  # leaf takes the largest cell that fits its lag; the target is read again
-  # after each pass, since the smaller inputs of the chains speed the
-  # branches above them up.
+  # Passes: each leaf early by more than the tolerance takes the largest
+  # cell that fits its lag, or, where none fits, a larger master for one
+  # cell of its chain; a chained leaf late by more than the tolerance gives
+  # its last cell a smaller master, or loses it. The target is the latest
+  # leaf without a chain, read again in each pass: the chains' small inputs
+  # speed the branches above them up, and a cell behind another delay cell
+  # sees a slower input than in the table, so a chained leaf can overshoot.
+  # In run T3 a target taken from every leaf rose with each pass (4.88 to
+  # 5.74 ns at ss in eight passes, 3,994 cells).
+  set untrimmed_target $target
   for {set pass 1} {$pass <= 8} {incr pass} {
     detailed_placement
     estimate_parasitics -placement
     set means [trim_means $leaves $scene]
-    set target [tcl::mathfunc::max {*}[dict values $means]]
+    set target $untrimmed_target
+    set latest ""
+    dict for {leaf mean} $means {
+      if {![dict exists $chains $leaf] && $mean >= $target} {
+        set target $mean
+        set latest $leaf
+      }
+    }
     set added 0
+    set lowered 0
     dict for {leaf mean} $means {
       set lag [expr {$target - $mean}]
       if {[info exists ::env(CLOCK_TRIM_DEBUG)] && [string match $::env(CLOCK_TRIM_DEBUG) $leaf]} {
         puts [format "clock trim debug pass %d %s: lag %.0f ps" $pass $leaf [expr {$lag * 1e12}]]
+      }
+      if {$lag < -$::trim_tolerance && [dict exists $chains $leaf]} {
+        # late: the last cell of the chain takes the largest smaller master
+        # that does not leave the leaf early, or goes
+        lassign [lindex [dict get $chains $leaf] end] name master
+        set over [expr {-$lag}]
+        set pick ""
+        foreach {other delay} $order {
+          set cut [expr {[dict get $table $master] - $delay}]
+          if {$cut > 0 && $cut <= $over + $::trim_tolerance / 2} {
+            set pick $other
+            break
+          }
+        }
+        if {$pick ne ""} {
+          replace_cell [get_cells $name] [lindex [get_lib_cells */$pick] 0]
+          dict set chains $leaf [lreplace [dict get $chains $leaf] end end [list $name $pick]]
+        } elseif {[dict get $table $master] <= $over + $::trim_tolerance / 2} {
+          trim_remove $name
+          set rest [lrange [dict get $chains $leaf] 0 end-1]
+          if {[llength $rest]} {
+            dict set chains $leaf $rest
+          } else {
+            dict unset chains $leaf
+          }
+        } else {
+          continue
+        }
+        incr lowered
+        continue
       }
       if {$lag <= $::trim_tolerance || ![trim_eligible $leaf]} continue
       set done 0
@@ -231,9 +312,11 @@ proc trim_tree {clock} {
         incr added
       }
     }
-    puts [format "clock trim %s pass %d: latest leaf %.3f ns, earliest %.3f ns, %d cells added or changed" $clock $pass \
-      [expr {$target * 1e9}] [expr {[tcl::mathfunc::min {*}[dict values $means]] * 1e9}] $added]
-    if {!$added} break
+    set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
+    puts [format "clock trim %s pass %d: target %.3f ns (%s), leaves %.3f to %.3f ns, %d cells added or larger, %d smaller or removed" \
+      $clock $pass [expr {$target * 1e9}] $latest [expr {[tcl::mathfunc::min {*}[dict values $means]] * 1e9}] \
+      [expr {[tcl::mathfunc::max {*}[dict values $means]] * 1e9}] $added $lowered]
+    if {!$added && !$lowered} break
   }
   detailed_placement
   estimate_parasitics -placement

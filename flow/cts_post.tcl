@@ -10,10 +10,6 @@ estimate_parasitics -placement
 
 source [file join $::env(FLOW_DIR) clock_figures.tcl]
 set block [ord::get_db_block]
-
-# Leaves that arrive early get delay chains before the SRAM clocks join the
-# tree (flow/clock_trim.tcl).
-source [file join $::env(FLOW_DIR) clock_trim.tcl]
 set ::register_clock_pins [register_clock_pins]
 
 # MACRO WINDOW
@@ -182,6 +178,7 @@ dict for {macro figures} $macro_figures {
     [$lead findITerm X] connect $lead_net
     $lead setLocation {*}[$leaf_driver getLocation]
     $lead setPlacementStatus PLACED
+    dict lappend ::trim_followers [$leaf_driver getName] $lead_name
     set_dont_touch [list $delay [driver_cell [get_pins -of_objects $delay -filter "direction == input"]]]
   }
 }
@@ -217,6 +214,13 @@ proc port_load {port} {
 }
 set_dont_touch [get_cells [port_load $clk_port]]
 
+# Leaves that arrive early get delay chains (flow/clock_trim.tcl), once the
+# port buffer and the SRAM clock leads are in: in run C2, whose trim ran
+# before them, the leads on the chains' last cells made those leaves the
+# latest (5.32 ns against a trimmed spread of 264 ps at ss) and the skew
+# 536 ps. Each SRAM clock lead moves with its leaf onto the chain.
+source [file join $::env(FLOW_DIR) clock_trim.tcl]
+
 set axi_port [$block findBTerm axi_clk]
 set axi_location [lmap value [lrange [$axi_port getFirstPinLocation] 1 2] {expr {double($value) / $um}}]
 # The last cell of the chain drives the wire to the AXI tree's root: a
@@ -226,7 +230,7 @@ insert_buffer -net [get_nets [[$axi_port getNet] getName]] -buffer_cell sky130_f
   -buffer_name axi_clk_root_buffer -net_name axi_clk_root_buffer -location $axi_location
 set_dont_touch [get_cells [port_load $axi_port]]
 set axi_chain {}
-foreach stage {0 1 2} {
+foreach stage {0 1 2 3 4} {
   insert_buffer -net [get_nets [[$axi_port getNet] getName]] -buffer_cell sky130_fd_sc_hd__clkdlybuf4s25_1 \
     -buffer_name axi_clk_delay$stage -net_name axi_clk_delay$stage -location $axi_location
   lappend axi_chain [[[lindex [[$axi_port getNet] getITerms] 0] getInst] getName]
@@ -235,8 +239,14 @@ foreach stage {0 1 2} {
 estimate_parasitics -placement
 set ::core_mean [mean_insertion [clock_registers clk]]
 set ::axi_pins [clock_registers axi_clk]
-foreach axi_delay $axi_chain {
-  lassign [choose_cell $axi_delay {apply {{} {expr {-[mean_error $::axi_pins $::core_mean]}}}}] axi_cell score
+# Five cells, chosen twice over, among the delay cells and clkbuf_1: after
+# the clock trim the core tree holds delay cells of its own, and in run C2
+# three cells left the means 50 ps apart at ss and 101 ps at ff.
+set axi_cells [concat sky130_fd_sc_hd__clkbuf_1 $::delay_cells]
+foreach sweep {0 1} {
+  foreach axi_delay $axi_chain {
+    lassign [choose_cell $axi_delay {apply {{} {expr {-[mean_error $::axi_pins $::core_mean]}}}} $axi_cells] axi_cell score
+  }
 }
 set error [expr {-$score}]
 puts [format "axi_clk chain of %d cells, mean insertion within %.0f ps of clk" [llength $axi_chain] [expr {$error * 1e12}]]
