@@ -790,6 +790,16 @@ balanced against the free ones only coarsely. On the routed database the
 unrepaired long leaf wires move the windows from where the tree step set
 them. The tree of run F1 is not yet recorded.
 
+With the clock trim (runs/t2-clock-trim.rst), the own check reads ``clk``
+skew 257 ps at ss and 134 ps at ff on run T3's clock-tree database
+(A12's tree 1,210 ps at ss), every SRAM clock inside its window at both
+corners, and the means 15 ps apart at ss and 136 ps at ff. On the routed
+database of run T2, whose trim ran before the SRAM leads, the skew is 781
+ps at ss and 254 ps at ff, the port registers within 0.395 ns and 9 of 10
+SRAM clocks inside their window at ff. The AXI means miss at ff because the
+core tree, with its long wires, slows 2.53 times from ff to ss and the AXI
+tree with its chain of cells 2.74 times.
+
 Scan and spares
 ~~~~~~~~~~~~~~~
 

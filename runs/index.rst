@@ -658,3 +658,43 @@ Standard-cell area is from synthesis, before scan replacement.
      - 33,129 router violations after the first pass, 1,785 after 11
      - as A13E
      - ``a13-eco-extraction.rst``
+   * - A13H
+     - 6b61ea0, A12's final route, ``flow/eco.tcl`` with ``ECO_ANTENNA = 1`` (no share of tracks reserved, box guides, route ends after pass 9), seven threads, working checkout
+     - repair round, pin patches, finish, GDS; sign-off
+     - -0.024 before and -2.091 after the round at ss (round's extraction); -2.457 in sign-off (30 endpoints)
+     - not read
+     - +0.053 (sign-off)
+     - not read
+     - router 1,451 (sign-off's reading; A12S 124), DRC 532, LVS 192 shorts and 873 wires on an SRAM's inner met1; antenna nets 504 -> 209; slew misses at ss 783
+     - 2,673 new cells, 515 resized
+     - ``t2-clock-trim.rst``
+   * - T1
+     - d5f3eff's trim in a trial script on A12's placement (builder alone, no SRAM leads), working checkout
+     - clock tree, placement estimates
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - clk spread at ss 1,098 -> 295 ps, 1,517 trim cells
+     - ``t2-clock-trim.rst``
+   * - T2, T2S
+     - d5f3eff (the trim before the SRAM leads), A12's placement, detailed route on fourteen threads, working checkout (variant c2)
+     - final database; sign-off as T2S
+     - -1.231 (16 endpoints; eq_unit ``product_high`` to ``equalized_im[32]``)
+     - -10.17
+     - +0.028
+     - 0 before and after repair on the route
+     - router 752 after 15 passes (sign-off's reading 127), DRC 77, LVS 12 shorts, antennas 528; clk skew 781 ps at ss and 254 ps at ff (own check), port-register skew 0.395 ns, clock slew at tt 191.2 ps on 4 pins
+     - 73,310 placed cells, 1,556 trim cells
+     - ``t2-clock-trim.rst``
+   * - T3
+     - 6eb4375, A12's placement (variant c3)
+     - clock tree (own check on estimates); global route 0 overflow; detailed route not ended
+     - +0.047 after the step's repair (estimates, 0.2 ns margin)
+     - not read
+     - not read
+     - 0 before and after repair on the route
+     - not routed to the end
+     - 1,135 trim cells; clk skew 257 ps at ss and 134 ps at ff; means 15 and 136 ps apart
+     - ``t2-clock-trim.rst``

@@ -40,11 +40,11 @@ on the 20% outline.
 | Die area and aspect | at most 3,440,000 um2, 1.98 to 2.02 | 4,639,850 um2, 2.00 (3046.12 by 1523.20 um), a listed miss; 4,124,996 um2 in runs A4 and A5 | run a35k, 0f9adbf |
 | Macro area | at least 2,000,000 um2 | 2,000,951 um2 | run J2 |
 | Global route on met1 to met4 | no overflow | 0 after the tree and 0 after repair on the route (A7; placement at 0.50); 1,963 on the 20% outline (A2, A4, A5); at the 44% outline 39,020 (J0) and 12,312 on the first floorplan (A1) | run A7, 8398a82; runs A5 (adac9d3), J0 (79eb409), A1 |
-| Setup and hold, extracted parasitics, both modes | no violation | setup -0.183 ns at ss (2 of 17,202 endpoints), hold +0.059 ns (A12S); -0.174 ns (13 endpoints), hold passes (A11R); setup -0.037 ns (2 endpoints), hold +0.076 ns (A10R); A7: -0.239 ns and -0.014 ns | runs A12S (6b223a1, working build), A11R (011d2ee, working build) and A10R (ef8b7c7) sign-off; A7, 8398a82 |
-| SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | routed: 10 of 10 at ss, 7 of 10 at ff (fb_bank0 6 ps against 14, fb_bank3 14 against 14, ref_bank0 -16) | run A12S, `make clock-check` on its extraction (A10R: 6 of 10 at ff) |
-| clk and axi_clk mean insertion | within 50 ps | on the routed database 56 ps apart at ss and 71 ps at ff; `clk` skew 1,127 ps at ss and 428 ps at ff against 360 (own check); A10R 14 and 80 ps, skew 1,755 ps | run A12S, `make clock-check` on its extraction |
-| Power | none set | 129.08 mW (bench workload; A10R 128.02 mW, A7 126.7 mW in `runs/signoff.csv`) | run A12S sign-off |
-| Detailed route, antennas, DRC, LVS | clean | A12S: 750 router violations after 16 passes (645 met4 at the SRAM pins; 37 in the control box, 49 at the output stream's corner), 504 antenna nets (global route's repair at 20% margin, no round after the route), DRC m4.1 48, m4.2 9, m1.2 18, m1.1 2, m1.7 1, m2.2 3, LVS 10 shorts. A11: 722 router violations after 16 passes (641 met4 at the SRAM pins, which the pin patches take; 52 in the control box); 548 antenna nets (no round after the route); DRC m4.1 48, m4.2 10, m1.2 11, m2.2 4; LVS 8 shorts. A10R: 905, 527, m4.1 38 and m1.2 29, 25 shorts; A7: 840, 1,668, m4.1 1,312, 17 shorts | runs A12S (6b223a1, working build) and A11R sign-off (011d2ee, working build); A10R (ef8b7c7); A7 (8398a82) |
+| Setup and hold, extracted parasitics, both modes | no violation | setup -1.231 ns at ss (16 of 17,208 endpoints), hold +0.028 ns (T2S, with the clock trim); setup -0.183 ns at ss (2 of 17,202 endpoints), hold +0.059 ns (A12S); -0.174 ns (13 endpoints), hold passes (A11R); setup -0.037 ns (2 endpoints), hold +0.076 ns (A10R); A7: -0.239 ns and -0.014 ns | runs T2S (d5f3eff, working build), A12S (6b223a1, working build), A11R (011d2ee, working build) and A10R (ef8b7c7) sign-off; A7, 8398a82 |
+| SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | routed: 10 of 10 at ss, 9 of 10 at ff (ref_bank3 13 ps against 14); A12S 7 of 10 at ff; on T3's tree 10 of 10 at both corners (estimates) | run T2S (d5f3eff, working build), `make clock-check` on its extraction; T3 (6eb4375) on its clock-tree database (A10R: 6 of 10 at ff) |
+| clk and axi_clk mean insertion | within 50 ps | on the routed database 8 ps apart at ss and 77 ps at ff; `clk` skew 781 ps at ss and 254 ps at ff against 360 (own check); A12S 56 and 71 ps, skew 1,127 and 428 ps; T3's tree 15 and 136 ps, skew 257 and 134 ps (estimates) | run T2S, `make clock-check` on its extraction; A12S; T3's clock-tree database |
+| Power | none set | 131.12 mW, 17.70 mW of it in the clock (T2S, with 1,556 trim cells); A12S 129.08 mW (bench workload; A10R 128.02 mW, A7 126.7 mW in `runs/signoff.csv`) | runs T2S and A12S sign-off |
+| Detailed route, antennas, DRC, LVS | clean | T2S: 752 router violations after 15 passes (sign-off reads 127 faults after the pin patches), 528 antenna nets, DRC m4.1 52, m4.2 12, m1.2 11, m2.2 2, LVS 12 shorts. A12S: 750 router violations after 16 passes (645 met4 at the SRAM pins; 37 in the control box, 49 at the output stream's corner), 504 antenna nets (global route's repair at 20% margin, no round after the route), DRC m4.1 48, m4.2 9, m1.2 18, m1.1 2, m1.7 1, m2.2 3, LVS 10 shorts. A11: 722 router violations after 16 passes (641 met4 at the SRAM pins, which the pin patches take; 52 in the control box); 548 antenna nets (no round after the route); DRC m4.1 48, m4.2 10, m1.2 11, m2.2 4; LVS 8 shorts. A10R: 905, 527, m4.1 38 and m1.2 29, 25 shorts; A7: 840, 1,668, m4.1 1,312, 17 shorts | runs T2S (d5f3eff, working build), A12S (6b223a1, working build) and A11R sign-off (011d2ee, working build); A10R (ef8b7c7); A7 (8398a82) |
 | Static IR drop | 3% per rail | 19.9 mV (1.10%) on VDD, fed from the met5 pins on the west and east edges | run A11R sign-off (ir); A7 1.11% |
 | Equivalence | proved | final against synthesized netlist and RTL against netlist both pass (one of 23,556 compare points on 20,000 random cycles, `out_stream.guard[16]`) | runs A10R and A11R sign-off (equiv, rtl); A7 |
 | Scan chains | every flop in a chain | 9 chains, 7,776 scan flops, stitched on the final places; shift simulation passes on the final netlist | run A7, `make scan-shift` |
@@ -68,11 +68,12 @@ route, and run A8, which did not reach sign-off), `runs/a9-antenna-first.rst`
 (antenna repair on the global route, run A9) and `runs/a11-route-spots.rst`
 (runs A10 and A11: the two spots of router markers, the sign-offs A10R and
 A11R) and `runs/a12-antenna-margin.rst` (the repair round on A11's route,
-run A12E, and run A12 with the global route's fixes, signed off as A12S;
-the layout picture `runs/layout.png` is A12's final GDS) and
+run A12E, and run A12 with the global route's fixes, signed off as A12S) and
 `runs/a13-eco-extraction.rst` (the cause of the repair round's explosion,
 runs X1, G0, G1, A13E and A13F on A12's route, and a reading of the clock
-tree's late leaves).
+tree's late leaves) and `runs/t2-clock-trim.rst` (the repair round signed
+off as A13H, and the clock trim, runs T1 to T3; the layout picture
+`runs/layout.png` is T2's final GDS).
 
 ## Status
 
@@ -187,6 +188,27 @@ nets on detours of 500 um and more, which took setup at ss from -0.024 to
 (A13F) were stopped before their end to land this work, so no repaired
 route has been signed off and the round stays out of `flow-finish`.
 
+Runs A13H, T1, T2 and T3 (`runs/t2-clock-trim.rst`, working build, A12's
+placement). A13H ran the committed repair round on A12's route to
+sign-off: antenna nets 504 -> 209, but router violations 124 -> 1,451, DRC
+81 -> 532, LVS 10 -> 192 shorts and setup at ss -0.183 -> -2.457 ns, so
+the round stays out of the flow. The clock trees get a trim
+(`flow/clock_trim.tcl`): each leaf buffer whose registers arrive early gets
+a chain of delay cells in front of it. On the clock-tree database the own
+check reads clk skew 257 ps at ss and 134 ps at ff (T3, commit 6eb4375;
+A12's tree 1,210 ps at ss on the same estimates), every SRAM clock inside
+its window at both corners; the trees' means are 15 ps apart at ss and 136
+ps at ff. The first version of the trim (T2, commit d5f3eff, before the
+SRAM leads) was routed and signed off as T2S: `SIGNOFF FAIL`, 21 classes
+pass, the same classes open as A12S; port-register skew passes (0.395 ns
+against 0.548), clock slew at tt 191.2 ps on 4 pins (286.9 on 16), own
+check's clk skew 781 ps at ss and 254 ps at ff (1,127 and 428 on A12S),
+9 of 10 SRAM clocks in their window at ff (7); setup at ss -1.231 ns on 16
+endpoints (A12S -0.183 on 2), the equalizer's path whose data path came
+out 1.14 ns longer after the route's repair; slew misses at ss 638 (684),
+antennas 528 (504), router faults 127, DRC 77, LVS 12 shorts. T3's route
+had not ended when this was written.
+
 Stepping B1, run B1A7 (release 1.1): `make signoff-b1` on A7's database
 (commit f58e28e). The patches and benches pass; the ECO finds every tap,
 builds the change from 68 spares within 220 um (its 6,144 simulated
@@ -226,11 +248,24 @@ Open (each in `signoff/pending` or `doc/design_review.rst`):
   incremental global route sends nets on detours of 500 um and more (136
   in X1), which took setup at ss to -8.304 ns; A13F, with no share of tracks
   reserved and a box guide for the nets that still detour, stood higher
-  (1,785 after 11 passes) when it was stopped; until a round improves the route it stays out of
-  `flow-finish`, so antennas, slew (684 misses at ss in A12S), the last
-  setup misses and the clock slew are not yet repaired after routing
+  (1,785 after 11 passes) when it was stopped; the committed round, run
+  to sign-off on A12's route (A13H), took antennas from 504 to 209 nets but
+  router faults from 124 to 1,451, DRC from 81 to 532, LVS shorts from 10
+  to 192 and setup at ss from -0.183 to -2.457 ns, so it stays out of
+  `flow-finish`, and antennas, slew (638 misses at ss in T2S), the last
+  setup misses and the clock slew are not yet repaired after routing;
+  antennas need a repair before the detailed route
 - the die-area goal (outline grown by 35%) and the 44% starting utilization
-- the clock trees: port-register skew (A12S 0.548 ns at
+- the clock trees after the trim (`runs/t2-clock-trim.rst`): own check's
+  clk skew on the routed database 781 ps at ss (T2S; T3's tree reads 257
+  ps on estimates, its route not yet judged), the AXI tree's mean 77 ps
+  (T2S) and 136 ps (T3's tree) from clk's at ff, since the core tree's
+  long wires lower its ff-to-ss ratio (2.53 against 2.74) and the AXI chain
+  is cells only; clock slew at tt on spare flops (T2S 191.2 ps, 4 pins);
+  leaves with a lag below the smallest cell's 210 ps stay early; the
+  chains lengthen the uncommon clock paths, so the derates cost more on
+  long paths
+- the clock trees before the trim: port-register skew (A12S 0.548 ns at
   `fb_capture/valid`; the scan-end spare flops on the south edge, A11R
   0.601 ns, sit where every leaf arrives 0.35 to 0.7 ns after the mean);
   clock slew at tt (A12S 286.9 ps at `spare_0_0`, moved 961 um by the first
