@@ -690,11 +690,11 @@ Standard-cell area is from synthesis, before scan replacement.
      - ``t2-clock-trim.rst``
    * - T3
      - 6eb4375, A12's placement (variant c3)
-     - clock tree (own check on estimates); global route 0 overflow; detailed route not ended
+     - clock tree (own check on estimates); global route; detailed route on ten threads; not signed off
      - +0.047 after the step's repair (estimates, 0.2 ns margin)
      - not read
      - not read
      - 0 before and after repair on the route
-     - not routed to the end
+     - router 756 after 15 passes (70,310 after the first)
      - 1,135 trim cells; clk skew 257 ps at ss and 134 ps at ff; means 15 and 136 ps apart
      - ``t2-clock-trim.rst``

@@ -248,8 +248,7 @@ GDS, then sign-off and the own checks (variant c2):
 The trim closes the port-register skew and halves the clock pins over the
 slew limit; the own check's skew at ss is 781 ps on the routed database
 against 536 ps on the tree's estimates (T2's trim ran before the SRAM
-leads; T3 fixes that, and its route was still running when this record
-was written). The worst setup path is the equalizer's
+leads; T3 fixes that; its routed database is not yet judged). The worst setup path is the equalizer's
 ``product_high[3][0]`` to ``equalized_im[32]``, as on A12S, but its data
 path is 12.33 ns at ss against 11.19 ns on A12S (weak adders, fa_1 1.31 ns
 and ha_1 1.04 ns, driving their wires after the route's repair), while
@@ -261,8 +260,11 @@ flops, which the global route hangs on leaves up to 200 um away.
 Not run
 -------
 
-* T3's detailed route and sign-off (started on ten threads; it had not
-  ended when this record was written).
+* T3's sign-off. Its global route ended with 0 overflow before and after
+  repair (6,690 diodes, 822 jumpers) and its detailed route, on ten
+  threads, with 756 violations after 15 passes (70,310 after the first;
+  T2 752, A12 750); its pin patches, fill and finish were running when
+  this record was written, so no figure of its routed database is read.
 * A clean-clone ``make signoff`` of the present flow.
 * The leaves that no cell fits: a leaf whose lag lies between 40 ps and
   the smallest cell's 210 ps, with no chain to give a larger master,
