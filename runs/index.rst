@@ -690,11 +690,11 @@ Standard-cell area is from synthesis, before scan replacement.
      - ``t2-clock-trim.rst``
    * - T3
      - 6eb4375, A12's placement (variant c3)
-     - clock tree (own check on estimates); global route; detailed route on ten threads; not signed off
-     - +0.047 after the step's repair (estimates, 0.2 ns margin)
-     - not read
-     - not read
+     - clock tree (own check on estimates); detailed route on ten threads; partial sign-off (parasitics, clocks, slack, electrical) and own clock check
+     - -1.285 (15 endpoints; +0.047 after the tree step's repair on estimates)
+     - -10.45
+     - -0.008 (one scan path at tt and ff)
      - 0 before and after repair on the route
      - router 756 after 15 passes (70,310 after the first)
-     - 1,135 trim cells; clk skew 257 ps at ss and 134 ps at ff; means 15 and 136 ps apart
+     - 1,135 trim cells; clk skew on the tree 257/134 ps at ss/ff, routed 943/279 ps; port-register skew 0.627 ns; means routed 14 and 102 ps apart
      - ``t2-clock-trim.rst``

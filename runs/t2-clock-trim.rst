@@ -260,11 +260,24 @@ flops, which the global route hangs on leaves up to 200 um away.
 Not run
 -------
 
-* T3's sign-off. Its global route ended with 0 overflow before and after
-  repair (6,690 diodes, 822 jumpers) and its detailed route, on ten
+* T3's whole sign-off. Its global route ended with 0 overflow before and
+  after repair (6,690 diodes, 822 jumpers) and its detailed route, on ten
   threads, with 756 violations after 15 passes (70,310 after the first;
-  T2 752, A12 750); its pin patches, fill and finish were running when
-  this record was written, so no figure of its routed database is read.
+  T2 752, A12 750). A partial sign-off (``--only
+  parasitics,clocks,slack,electrical``, variant c3) and the own clock
+  check on its extraction read: clk skew 943 ps at ss and 279 ps at ff
+  (own check; 257 and 134 on its tree's estimates, T2S 781 and 254), means
+  14 and 102 ps apart, SRAM clocks 10 of 10 at ss and 7 of 10 at ff
+  (eq_coef 14 against 15 ps, fb_bank3 11 against 14, ref_bank0 -18 against
+  10); sign-off: port-register skew 0.627 ns at ss (13 of 891, worst
+  ``fwd_pipe/fwd_out[61]``), clock slew at tt 194.6 ps on 4 spare-flop
+  pins, setup -1.285 ns on 15 endpoints (the equalizer's path), hold
+  -0.008 ns on one scan path at tt and ff, 571 slew misses at ss. The trim's
+  balance, set on placement estimates, does not hold on the routed
+  database: the routed leaf wires and the global route's repair move the
+  leaves by several hundred picoseconds, so the trim has to be read again
+  on the global route's parasitics (not done). The routing, DRC, LVS and
+  antenna classes of T3 were not run.
 * A clean-clone ``make signoff`` of the present flow.
 * The leaves that no cell fits: a leaf whose lag lies between 40 ps and
   the smallest cell's 210 ps, with no chain to give a larger master,

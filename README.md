@@ -207,8 +207,11 @@ check's clk skew 781 ps at ss and 254 ps at ff (1,127 and 428 on A12S),
 endpoints (A12S -0.183 on 2), the equalizer's path whose data path came
 out 1.14 ns longer after the route's repair; slew misses at ss 638 (684),
 antennas 528 (504), router faults 127, DRC 77, LVS 12 shorts. T3's
-detailed route ended with 756 violations after 15 passes; its routed
-database is not yet judged.
+detailed route ended with 756 violations after 15 passes; on its routed
+database (partial sign-off and own clock check) the skew is 943 ps at ss
+and 279 ps at ff, port-register skew 0.627 ns, setup -1.285 ns: the
+trim's balance, set on placement estimates, does not survive the route,
+so it has to be read again on the global route's parasitics.
 
 Stepping B1, run B1A7 (release 1.1): `make signoff-b1` on A7's database
 (commit f58e28e). The patches and benches pass; the ECO finds every tap,
@@ -259,8 +262,8 @@ Open (each in `signoff/pending` or `doc/design_review.rst`):
 - the die-area goal (outline grown by 35%) and the 44% starting utilization
 - the clock trees after the trim (`runs/t2-clock-trim.rst`): own check's
   clk skew on the routed database 781 ps at ss (T2S; T3's tree reads 257
-  ps on estimates; its routed database, 756 router violations, not yet
-  judged), the AXI tree's mean 77 ps
+  ps on estimates and 943 ps on its routed database, so the trim needs
+  the global route's parasitics), the AXI tree's mean 77 ps
   (T2S) and 136 ps (T3's tree) from clk's at ff, since the core tree's
   long wires lower its ff-to-ss ratio (2.53 against 2.74) and the AXI chain
   is cells only; clock slew at tt on spare flops (T2S 191.2 ps, 4 pins);
