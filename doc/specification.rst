@@ -793,7 +793,9 @@ them. The tree of run F1 is not yet recorded.
 With the clock trim (runs/t2-clock-trim.rst), the own check reads ``clk``
 skew 257 ps at ss and 134 ps at ff on run T3's clock-tree database
 (A12's tree 1,210 ps at ss), every SRAM clock inside its window at both
-corners, and the means 15 ps apart at ss and 136 ps at ff. On the routed
+corners, and the means 15 ps apart at ss and 136 ps at ff; on T3's routed
+database the skew is 943 ps at ss and 279 ps at ff, so the trim's balance,
+set on placement estimates, does not survive the route. On the routed
 database of run T2, whose trim ran before the SRAM leads, the skew is 781
 ps at ss and 254 ps at ff, the port registers within 0.395 ns and 9 of 10
 SRAM clocks inside their window at ff. The AXI means miss at ff because the
