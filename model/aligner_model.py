@@ -10,6 +10,7 @@ BUTTERFLIES_PER_STAGE = POINTS // 2
 ATAN_TABLE = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0]
 CORDIC_BITS = 26
 UNWRAP_BITS = 28
+UNWRAP_THRESHOLD = 1           # least magnitude of a bin that moves the unwrap's anchor
 GAIN_COMPENSATION = 19898      # round(32768 / K)
 QUOTIENT_DIGITS = 33
 DELAY_LIMIT = (1 << 31) - 1
@@ -266,14 +267,18 @@ def fit(ref_bins, fb_bins):
     """Regression of unwrapped phase on frequency; lists are in frequency order."""
     cross, magnitude, phase, unwrapped = [], [], [], []
     S0 = S1 = S2 = Sp = S1p = 0
-    u = 0
+    anchor_u = anchor_p = 0
     for f, k in frequency_order():
         c = cross_spectrum(ref_bins[k], fb_bins[k])
         m, p = cordic_vector(c[0] >> 9, c[1] >> 9)
+        # Each bin steps from the anchor, the last bin with signal (m >= 1),
+        # or from bin -512; a bin without signal does not move the anchor.
         if phase:
-            u = wrap(u + sext16(p - phase[-1]), UNWRAP_BITS)
+            u = wrap(anchor_u + sext16(p - anchor_p), UNWRAP_BITS)
         else:
             u = sext16(p)
+        if not phase or m >= UNWRAP_THRESHOLD:
+            anchor_u, anchor_p = u, p
 
         cross.append(c)
         magnitude.append(m)

@@ -231,6 +231,31 @@ def check_fit(table, hold_delay):
                       len(errors), max(abs(d) for d in delays), slipped.sum(), worst))
 
 
+# Band-limited blocks: each shape of make_cases.BAND_SHAPES with BAND_SEEDS at
+# receiver phases 0 to 15/16 turn in steps of 3/16, all at BAND_DELAY. Every
+# block must measure within SLIP_LIMIT.
+BAND_SEEDS = range(1, 41)
+BAND_TURNS = [k / 16 for k in range(0, 16, 3)]
+
+
+def check_band(table):
+    errors = []
+    for shape in make_cases.BAND_SHAPES:
+        for seed in BAND_SEEDS:
+            for turn in BAND_TURNS:
+                ref, fb = make_cases.band_pair(seed, shape, turn)
+                solution = make_cases.measure(ref, fb, table)
+                errors.append(float("inf") if solution["delay"] is None
+                              else solution["delay"] / 65536 - make_cases.BAND_DELAY)
+    errors = np.abs(np.array(errors))
+    wrong = errors > SLIP_LIMIT
+    print("FIGURE fit_band %d of %d blocks off by more than %g samples, worst %.4f" % (
+        wrong.sum(), len(errors), SLIP_LIMIT, errors.max()))
+    check("fit delay, band-limited noise", not wrong.any(),
+          "%d blocks, %d shapes, %d off by more than %g samples (worst %.4f)" % (
+              len(errors), len(make_cases.BAND_SHAPES), wrong.sum(), SLIP_LIMIT, errors.max()))
+
+
 # EQUALIZE AND OUTPUT
 
 def check_equalize():
@@ -319,6 +344,7 @@ def main():
     check_cordic()
     check_division()
     check_fit(table, args.hold_delay)
+    check_band(table)
     check_equalize()
     check_alignment(table)
     check_cases(args.cases, table)

@@ -92,6 +92,29 @@ def comb_pair(seed, delay):
     return quantize(ref * scale), quantize(fb * scale)
 
 
+# Band-limited blocks: complex Gaussian noise in a band of bins, every other
+# bin zero, one period long, and its circular delay turned by a receiver
+# phase; each signal scaled to a largest component of BAND_PEAK.
+BAND_PEAK = 20000.0
+BAND_DELAY = 0.25              # samples
+BAND_SHAPES = {
+    "two carriers": lambda f: (np.abs(f) >= 241) & (np.abs(f) <= 359),
+    "across the block end": lambda f: np.abs(f) > 400,
+    "300 bins at 100": lambda f: (f >= -50) & (f <= 249),
+}
+
+
+def band_pair(seed, shape, turn, delay=BAND_DELAY):
+    """Band of noise and its copy delayed and turned by turn (in turns)."""
+    rng = np.random.default_rng(seed)
+    index = np.arange(model.POINTS)
+    f = np.where(index >= model.POINTS // 2, index - model.POINTS, index)
+    spectrum = (rng.standard_normal(model.POINTS) + 1j * rng.standard_normal(model.POINTS)) * BAND_SHAPES[shape](f)
+    ref = np.fft.ifft(spectrum)
+    fb = np.fft.ifft(spectrum * np.exp(1j * (-2 * np.pi * f * delay / model.POINTS + 2 * np.pi * turn)))
+    return tuple(quantize(x * BAND_PEAK / np.max(np.abs(np.concatenate([x.real, x.imag])))) for x in (ref, fb))
+
+
 def half_turn_steps(solution):
     """Steps of the unwrap within 8 units of a half turn."""
     phase = solution["phase"]
@@ -340,6 +363,18 @@ def slip(table):
                                            % (SLIP_SEED, measured - SLIP_DELAY)}]
 
 
+def band(table):
+    # Band-limited noise with bins without signal between the bands, at a
+    # receiver phase of 12/16 turn, where a bin-to-bin unwrap slips a turn
+    # between the bands.
+    blocks = []
+    for shape, seed in (("two carriers", 2), ("across the block end", 3)):
+        ref, fb = band_pair(seed, shape, 12 / 16)
+        blocks.append({"ref": ref, "fb": fb, "delay": BAND_DELAY,
+                       "note": "band noise seed %d, %s, receiver phase 12/16 turn" % (seed, shape)})
+    return unity_coefficients(), blocks
+
+
 CASES = {
     "workload": workload,
     "stalls": stalls,
@@ -349,6 +384,7 @@ CASES = {
     "unity": unity,
     "limits": limits,
     "slip": slip,
+    "band": band,
 }
 
 

@@ -50,20 +50,23 @@ module aligner #(
 
   // RESETS
   logic core_reset_n;
+  logic core_reset_first_n;
   logic axi_reset_n;
 
   reset_sync core_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
-    .reset_n   (core_reset_n)
+    .reset_n   (core_reset_n),
+    .first_n   (core_reset_first_n)
   );
 
   reset_sync axi_reset_sync (
     .clk       (axi_clk),
     .rst_n_in  (axi_rst_n),
     .test_mode (test_mode),
-    .reset_n   (axi_reset_n)
+    .reset_n   (axi_reset_n),
+    .first_n   ()
   );
 
   // THROUGH BUS
@@ -114,6 +117,7 @@ module aligner #(
     .ack_rdata     (ack_rdata),
     .ack_error     (ack_error),
     .core_in_reset (core_in_reset),
+    .core_reset_first_n (core_reset_first_n),
     .axi_in_reset  (axi_in_reset)
   );
 

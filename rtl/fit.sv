@@ -28,22 +28,25 @@ module fit (
   state_t state;
 
   // UNWRAP
-  // The unwrapped phase u agrees with p in its low 16 bits, so only its
-  // upper part, the whole turns, is kept. A step p - p_prev above 32767
-  // takes one turn off, and one below -32768 adds one, which equals adding
-  // sext16(p - p_prev).
+  // Each bin steps from the anchor, the last bin with signal (magnitude of
+  // at least 1) or bin -512, so that a bin without signal does not move the
+  // unwrap. The unwrapped phase u agrees with p in its low 16 bits, so only
+  // its upper part, the whole turns, is kept. A step p - p_anchor above
+  // 32767 takes one turn off the anchor's turns, and one below -32768 adds
+  // one, which equals u_anchor + sext16(p - p_anchor).
   logic               first_pending;
   logic               step_valid;
   logic               step_first;
   logic               step_last;
   logic [15:0]        step_weight;
   logic [15:0]        step_phase;
-  logic [15:0]        phase_previous;
+  logic               step_anchor;
+  logic [15:0]        phase_anchor;
   logic [16:0]        phase_step;
   logic               turn_down;
   logic               turn_up;
 
-  assign phase_step = {1'b0, in_phase} - {1'b0, phase_previous};
+  assign phase_step = {1'b0, in_phase} - {1'b0, phase_anchor};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -62,9 +65,10 @@ module fit (
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      phase_previous <= in_phase;
+    if (in_valid && (first_pending || in_magnitude != 16'd0)) begin
+      phase_anchor <= in_phase;
     end
+    step_anchor <= in_magnitude != 16'd0;
     step_weight <= in_magnitude;
     step_phase <= in_phase;
     turn_down <= phase_step[16:15] == 2'b01;
@@ -77,7 +81,18 @@ module fit (
   logic [15:0]       weight;
   logic [15:0]       unwrap_phase;
   logic signed [9:0] turns;
+  logic signed [9:0] anchor_turns;
+  logic signed [9:0] step_turns;
   logic signed [25:0] unwrapped;           // |u| <= 2^25 over 1,024 bins
+
+  always_comb begin
+    step_turns = anchor_turns;
+    if (turn_up) begin
+      step_turns = anchor_turns + 10'sd1;
+    end else if (turn_down) begin
+      step_turns = anchor_turns - 10'sd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -97,10 +112,12 @@ module fit (
     if (step_valid) begin
       if (step_first) begin
         turns <= {10{step_phase[15]}};
-      end else if (turn_up) begin
-        turns <= turns + 10'sd1;
-      end else if (turn_down) begin
-        turns <= turns - 10'sd1;
+        anchor_turns <= {10{step_phase[15]}};
+      end else begin
+        turns <= step_turns;
+        if (step_anchor) begin
+          anchor_turns <= step_turns;
+        end
       end
     end
   end

@@ -3,7 +3,8 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n_in,              // reset port, asynchronous
   input  logic test_mode,
-  output logic reset_n                // synchronous reset of the domain
+  output logic reset_n,               // synchronous reset of the domain
+  output logic first_n                // first stage, for a second stage in another domain
 );
 
   logic first_stage;
@@ -16,5 +17,6 @@ module reset_sync (
   end
 
   assign reset_n = test_mode ? rst_n_in : second_stage;
+  assign first_n = first_stage;
 
 endmodule

@@ -150,7 +150,6 @@ module sequencer #(
       exponent_fb <= 6'd0;
       ref_range_clear <= 1'b0;
       fb_range_clear <= 1'b0;
-      capture_error <= 1'b0;
       spectrum_phase <= 1'b0;
       equalize_phase <= 1'b0;
       out_start <= 1'b0;
@@ -158,7 +157,6 @@ module sequencer #(
       stage_start <= '0;
       ref_range_clear <= setup_ref;
       fb_range_clear <= setup_fb;
-      capture_error <= mismatch;
       out_start <= 1'b0;
 
       if (setup_ref) begin
@@ -358,6 +356,7 @@ module sequencer #(
   assign busy = phase != IDLE;
   assign armed = phase == ARMED;
   assign block_done = phase == OUTPUT && out_done;
+  assign capture_error = mismatch;
 
   assign capture_clock_enable = phase == ARMED || phase == CAPTURE || !reset_n;
   assign butterfly_clock_enable = phase == FORWARD || phase == INVERSE || !reset_n;

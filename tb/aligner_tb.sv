@@ -1443,7 +1443,7 @@ module aligner_tb;
     endcase
 
     case (test)
-      "workload", "stalls", "zero_den", "unity":
+      "workload", "stalls", "zero_den", "unity", "band":
         run_case(test, gap_percent, ready, continuous, wind_down);
       "sweep": begin
         run_case("sweep", gap_percent, ready, continuous, wind_down);

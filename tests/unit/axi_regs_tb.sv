@@ -24,6 +24,7 @@ module axi_regs_tb;
   logic rst_n;
   logic axi_rst_n;
   logic core_reset_n;
+  logic core_reset_first_n;
   logic axi_reset_n;
 
   // axi_clk rises with every other clk edge
@@ -48,14 +49,16 @@ module axi_regs_tb;
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (1'b0),
-    .reset_n   (core_reset_n)
+    .reset_n   (core_reset_n),
+    .first_n   (core_reset_first_n)
   );
 
   reset_sync axi_reset (
     .clk       (axi_clk),
     .rst_n_in  (axi_rst_n),
     .test_mode (1'b0),
-    .reset_n   (axi_reset_n)
+    .reset_n   (axi_reset_n),
+    .first_n   ()
   );
 
   // UNITS UNDER TEST
@@ -112,8 +115,9 @@ module axi_regs_tb;
   logic [31:0] coef_dout;
 
   axi_slave slave (
-    .axi_clk (axi_clk),
-    .reset_n (axi_reset_n),
+    .axi_clk            (axi_clk),
+    .reset_n            (axi_reset_n),
+    .core_reset_first_n (core_reset_first_n),
     .*
   );
 
