@@ -199,13 +199,11 @@ export ANTENNA_REPAIR = 1
 # run A11, and its detailed route 548 (flow/route_post.tcl): from run A12 on
 # the repair takes nets within 20% of the limit.
 export ANTENNA_MARGIN ?= 20
-# Antennas are repaired after the detailed route, in the route's own step:
-# diodes where check_antennas finds a violation, and the route again from
-# its wires, one round, which takes about as long as the route itself. Run
-# A7, with no repair, left 1,668 nets breaking the rule; on its route, one
-# round inserted 6,171 diodes and its route began at 20,688 violations and
-# not at A7's 58,403 (run p50b, flow/route_antenna.tcl). In run A8 that
-# round began at 52,802 and took longer than the route, so from run A9 on
-# the global route inserts diodes first and the round takes the rest.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+# The global route inserts the antenna diodes (flow/route_post.tcl). A round
+# after the detailed route (diodes where check_antennas finds a violation,
+# and the route again from its wires) takes about as long as the route, so
+# it is left out of the route's step, which must end with finish and
+# sign-off within a session; it runs on a saved route as make
+# flow-route-antenna.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
