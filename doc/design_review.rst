@@ -112,27 +112,28 @@ the first placement. They stay listed until they are fixed or accepted.
      - Weakness
      - State
    * - W1
-     - The phase unwrap steps from bin to bin, so a weak bin can move it by
-       a whole turn, and every later bin carries that turn into the fit.
-       On full-band noise this happens at every delay and grows with it.
+     - The phase unwrap stepped from bin to bin, so a bin without signal
+       between two bands could add a whole turn, and every later bin
+       carried it into the fit. A weak bin with signal can still move the
+       unwrap by a turn on full-band noise, more often at larger delays.
        The B1 weight threshold zeroes weights only, so it does not cure
        this.
-     - Open, range stated in the specification (Fit). ``make model-check``
-       on the model of commit c51951d, seeds 7000 to 7039 at each delay,
-       counts a block as slipped when it is more than 0.01 samples off:
+     - Bins without signal fixed by the anchored unwrap (review below).
+       Weak bins with signal open, range stated in the specification
+       (Fit). ``make model-check`` counts a block as slipped when it is
+       more than 0.01 samples off, on full-band noise with seeds 7000 to
+       7039 at each delay:
 
-       * 0.3, -0.75, 1.25 and -1.5 samples: 2 of 160 blocks, 0.87 to 1.26
-         samples wrong
-       * 8.1 and -8.4 samples: 18 of 80, 0.16 to 1.56 samples wrong
-       * 32.1 and -32.6 samples: 72 of 80, 0.10 to 5.96 samples wrong
+       * 0.3, -0.75, 1.25 and -1.5 samples: 0 of 160 blocks
+       * 8.1 and -8.4 samples: 11 of 80, 0.42 to 1.56 samples wrong
+       * 32.1 and -32.6 samples: 69 of 80, 0.10 to 5.68 samples wrong
 
        The check fails if more than one block in 40 slips up to 1.5
-       samples, and it failed with that range set to 8.4 samples. The
-       vector set ``slip`` (seed 7000 at 32.1 samples, measured 31.39), run
-       by bench run ``sweep``, holds the RTL bit-exact to the model on a
-       slipped block. The other vectors use seeds that measure within 0.01
-       samples. A change of the unwrap rule needs a specification change
-       and a new review.
+       samples. The vector set ``slip`` (seed 7000 at 32.1 samples,
+       measured 31.39), run by bench run ``sweep``, holds the RTL
+       bit-exact to the model on a slipped block. The other vectors use
+       seeds that measure within 0.01 samples. A change of the unwrap rule
+       needs a specification change and a new review.
    * - W2
      - Round half up in every stage leaves a positive bias that collects
        at the lowest indices: bin 0 is 12 to 17 LSB off after a forward
@@ -341,3 +342,51 @@ from pin counts). The rows are the faults reported.
        trial route of 25,275 overflow against 25,601 for J0, so it was not
        kept
      - trial routes of runs J0 and K0
+
+Review of the anchored unwrap
+-----------------------------
+
+The unwrap rule of the specification (Fit) changed from a step between
+neighbouring bins to a step from the anchor, the last bin with a magnitude
+of at least 1. A bin without signal (C >>> 9 = 0) has the CORDIC phase
+18,182 or, for a vector of one LSB, a random phase. With the old rule, when
+the phase at a band edge lay near half a turn from that value, the steps
+into and out of the empty bins were each taken modulo a turn and the unwrap
+gained a turn between the bands. We worked these cases through the new rule with the model:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Result
+   * - Band-limited noise, 720 blocks (two carriers of 119 bins at
+       f = +300 and -300, a band of abs(f) > 400, 300 bins at f = 100; 40
+       seeds; receiver phase 0 to 15/16 turn in steps of 3/16; delay 0.25)
+     - every block within 0.0001 samples; the old rule measured 129 blocks
+       off by up to 1.71 samples (``make model-check``, fit delay,
+       band-limited noise)
+   * - Full-band noise, seeds 7000 to 7039
+     - fewer slips at every delay (W1); 0 of 160 up to 1.5 samples against
+       2
+   * - First bins empty
+     - bin -512 anchors the unwrap whatever its magnitude. The first bin
+       with signal then lies a whole number of turns from its true
+       unwrapped phase, and every later bin carries the same offset, so the
+       slope is unchanged
+   * - Single weighted bin, all-zero block
+     - D = 0 as before (bench runs ``tones`` and ``zero_den``)
+   * - Steps near a half turn (comb at 511.94 samples)
+     - measured within 0.01 samples, bench run ``tones`` (set ``limits``)
+   * - Stepping B1
+     - the weight mask for m < 256 acts on the weight only, and the anchor
+       still moves at m >= 1, so B1 keeps the same unwrap
+   * - RTL cost
+     - the previous-phase register becomes the anchor's phase, loaded only
+       for a bin with signal, and ten flops hold the anchor's turns. The
+       turn decision and its increment keep their depth
+
+The vector sets ``sweep`` and ``zero_den`` were generated again, since the
+seed search and the ratio block's bisection now meet other blocks. Vector
+set ``band`` (two blocks at 12/16 turn) and bench run ``band`` hold the RTL
+bit-exact to the model on band-limited noise.

@@ -134,7 +134,8 @@ Resets
 ``rst_n`` and ``axi_rst_n`` are active low and may be driven asynchronously.
 Each passes a two-stage synchronizer in its own domain, so assertion and
 release both reach the logic two edges of that clock after the pin changes.
-The clock must therefore run while a reset is asserted. In ``test_mode`` the
+Each reset must be held low for at least three rising edges of its own
+clock, with that clock running. In ``test_mode`` the
 synchronizers are bypassed and the pins drive the flops directly.
 
 ===============  ===========================================================================

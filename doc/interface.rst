@@ -62,7 +62,11 @@ Words are ignored unless a capture is running, and always while the core is
 in reset.
 
 Capture starts in the first cycle after arming in which both valids are
-high, and takes 512 words of each stream. Both streams must present their
+high, and takes 512 words of each stream. A START arms the capture between
+the acceptance of its write and its response, so word 0 is the first word
+with both valids after that. In continuous mode, with both valids held
+high, word 0 of the next block is the word of the second ``clk`` edge after
+the last transfer. Both streams must present their
 words in the same cycles. A cycle in which exactly one valid is high during
 the capture discards the block and sets STATUS.CAPTURE_ERROR, so the two
 blocks always start together and the measured delay does not depend on when
@@ -100,7 +104,10 @@ either domain is in reset. A read address can still be accepted while only
 one part of a write is held. When a complete write and a read address are
 accepted in the same cycle, the write is served first. Addresses are byte
 addresses, and bits 1:0 are ignored. Every access is answered OKAY except
-those listed as SLVERR below.
+those listed as SLVERR below. An access is answered within three ``axi_clk``
+cycles of its acceptance, five for a window read (for a read accepted with a
+write, counted from the write's response). From the fourth ``clk`` edge
+after ``rst_n`` falls the ready signals are low.
 
 Registers
 ---------
@@ -112,13 +119,15 @@ Offset   Name               Access  Reset        Fields
 0x004    CTRL               RW      0            bit 0 START, bit 1 CONTINUOUS
 0x008    STATUS             mixed   0            see below
 0x00C    DELAY              RO      0            measured delay, signed Q16.16 samples
-0x010    EXPONENT           RO      0            bits 5:0 reference, 13:8 feedback final block exponent
+0x010    EXPONENT           RO      0            bits 5:0 reference, 13:8 feedback final block exponent, updated when DONE is set
 0x014    BLOCKS             RO      0            bits 15:0 completed blocks, wrapping
 =======  =================  ======  ===========  =============================================================
 
-On full-band noise DELAY is within 0.01 samples of the true delay in at
-least 39 of 40 blocks for delays of up to 1.5 samples in magnitude
-(specification, Fit).
+DELAY is within 0.01 samples of the true delay in at least 39 of 40 blocks
+of full-band noise for delays of up to 1.5 samples in magnitude, and in
+every block of band-limited noise at a delay of 0.25 samples at any receiver
+phase. The specification (Fit) defines both signals. Signal level, receiver
+noise and a circular or streaming delay all change the figure.
 
 CTRL.START reads 0. Writing 1 to it while idle arms a capture. CTRL.CONTINUOUS
 re-arms the capture at the end of every block while it is set.
@@ -134,6 +143,11 @@ Bit    Name             Access  Meaning
 5      (reserved)       RO 0    free for the fit-invalid flag of stepping B1
 31:6   (reserved)       RO 0
 =====  ===============  ======  ============================================================
+
+When a block ends, DONE, BLOCKS and EXPONENT are updated, and BUSY falls or
+the capture re-arms, together at the ``clk`` edge after the last transfer.
+When a capture is discarded, CAPTURE_ERROR is set, and BUSY falls or the
+capture re-arms, together at the ``clk`` edge after the cycle with one valid.
 
 Register writes honour ``s_axi_wstrb`` per byte. Bits of RO registers and
 reserved bits ignore writes.
@@ -162,8 +176,10 @@ Window access while BUSY                           SLVERR, the write is dropped,
 START written while BUSY                           ignored, START_IGNORED is set, OKAY
 START and CONTINUOUS written together while idle   both take effect
 CONTINUOUS cleared during a block                  the block completes and the sequencer goes idle
+CONTINUOUS cleared while ARMED                     the armed capture still runs; only a core reset cancels an armed capture
 STATUS write-one-to-clear in the cycle of a set    the set wins, the flag stays 1
 Block ends while firmware reads STATUS             the read returns the value before or after, either is valid
+Capture error while firmware reads STATUS          the read returns the value before or after, either is valid
 Write and read address present in one cycle        the write is served first
 Core reset during an accepted access               SLVERR, a read returns 0, a window write may or may not land
 Core reset before an access is accepted            the access waits, ready stays low until the core is out of reset
@@ -179,7 +195,9 @@ two-stage synchronizer, two clock edges after the port changes. A core reset
 alone clears CTRL, STATUS, DELAY, EXPONENT and BLOCKS, stops any capture,
 processing or output, and drops ``out_valid``. An AXI reset alone returns
 the AXI interface to idle and leaves registers and processing untouched.
-Neither reset touches the through bus or the memory contents.
+Neither reset touches the through bus or the memory contents. Each reset
+must be held low for at least three rising edges of its own clock, with that
+clock running.
 
 In ``test_mode`` the synchronizers are bypassed and the reset ports drive
 the flops directly.

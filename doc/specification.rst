@@ -34,7 +34,8 @@ OUTPUT        1,024 aligned pairs on the east port                              
 
 From the last capture sample to the last aligned output this is about 13,670
 cycles with two butterfly units, inside the limit of 15,000, and about 24,070
-with one. The bench measures the figure with ``out_ready`` held high.
+with one, inside 25,000. The bench measures the figure with ``out_ready``
+held high. A pair leaves in every cycle in which ``out_ready`` is high.
 
 Number formats
 --------------
@@ -228,10 +229,15 @@ Fit
 ---
 
 The fit takes the bins in frequency order f = -512 to 511. The wrapped phase
-is unwrapped across bins:
+is unwrapped from an anchor a, the last bin with signal:
 
-* u(-512) = p(-512) sign-extended,
-* u(f) = u(f-1) + sext16(p(f) - p(f-1)), 28 bits signed.
+* u(-512) = p(-512) sign-extended, and bin -512 is the first anchor,
+* u(f) = u(a) + sext16(p(f) - p(a)), 28 bits signed,
+* bin f becomes the anchor when m(f) >= 1.
+
+A bin without signal carries no phase, so it takes its place relative to the
+anchor and does not move it. Steps through empty bins would each be taken
+modulo a turn, and the unwrap would gain a turn between two bands.
 
 With weight w = m and x = f, the fit accumulates exact sums
 
@@ -261,10 +267,24 @@ When D = 0, stepping A0 leaves the delay register unchanged and completes
 the block. The DELAY register takes the new value when the solve ends, and
 the equalize pass of the same block uses it.
 
-On full-band noise the measurement holds for delays of up to 1.5 samples in
-magnitude, where at most one block in 40 slips a turn in the unwrap and the
-others are within 0.01 samples. Larger delays slip more often (design
-review, W1).
+The measurement is within 0.01 samples of the true delay on these signals,
+as the model check measures it:
+
+* Full-band noise, for delays of up to 1.5 samples in magnitude, in at least
+  39 of 40 blocks. The reference is complex white noise of 2,800 rms per
+  component, and the feedback is a delayed copy cut from the same stream with
+  4 rms of receiver noise per component. The others slip a turn in the
+  unwrap, and larger delays slip more often (design review, W1).
+* Band-limited noise at a delay of 0.25 samples, in every block at any
+  receiver phase. The reference is complex Gaussian noise in a band of bins
+  with every other bin zero (two carriers of 119 bins at f = +300 and -300,
+  a band of |f| > 400 across the block end, or 300 bins from f = -50 to 249),
+  the feedback is its circular delay turned by a receiver phase (0 to 15/16
+  turn in steps of 3/16), and each is scaled to a largest component of
+  20,000.
+
+Signal level, receiver noise and a circular or streaming delay all change
+the figure.
 
 Equalize pass
 -------------
