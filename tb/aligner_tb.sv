@@ -1002,6 +1002,67 @@ module aligner_tb;
 
   // CAPTURE
 
+  // A STATUS read that meets a discarded capture must return the value of
+  // the cycle before the single valid or of the cycle after it. A read
+  // reaches the core on alternate clk edges only, so the count of common
+  // words moves the discard across both axi_clk phases, and the read is
+  // swept over the cycles around it.
+  task automatic read_across_capture_error(input logic [31:0] flags);
+    logic [31:0] status;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    int seen_before;
+    int seen_after;
+
+    for (int continuous = 0; continuous < 2; continuous++) begin
+      status_before = BUSY | flags;
+      status_after = (continuous ? BUSY | ARMED : 0) | CAPTURE_ERROR | flags;
+      seen_before = 0;
+      seen_after = 0;
+      if (continuous)
+        write_word(CTRL_ADDRESS, START | CONTINUOUS);
+
+      for (int words = 3; words <= 6; words++) begin
+        for (int delay = 0; delay < 8; delay++) begin
+          if (!continuous)
+            write_word(CTRL_ADDRESS, START);
+          read_expect(STATUS_ADDRESS, BUSY | ARMED | flags);
+
+          axi_tick();
+          fork
+            provoke_capture_error(words, 1);
+            begin
+              repeat (delay) @(negedge clk);
+              read_word(STATUS_ADDRESS, status);
+            end
+          join
+          if (status === status_before)
+            seen_before++;
+          else if (status === status_after)
+            seen_after++;
+          else
+            fail($sformatf("STATUS read across a capture error returned %h, expected %h or %h (%0d words, read after %0d cycles)",
+                           status, status_before, status_after, words, delay));
+
+          repeat (4) @(negedge clk);
+          read_expect(STATUS_ADDRESS, status_after);
+          write_word(STATUS_ADDRESS, CAPTURE_ERROR);
+        end
+      end
+      if (seen_before == 0 || seen_after == 0)
+        fail($sformatf("STATUS reads across a capture error saw %0d values before and %0d after, the sweep missed the event",
+                       seen_before, seen_after));
+    end
+
+    // the armed capture runs on, so one more discard ends continuous mode
+    write_word(CTRL_ADDRESS, 0);
+    provoke_capture_error(3, 1);
+    repeat (8) @(negedge clk);
+    read_expect(STATUS_ADDRESS, CAPTURE_ERROR | flags);
+    write_word(STATUS_ADDRESS, CAPTURE_ERROR);
+    read_expect(STATUS_ADDRESS, flags);
+  endtask
+
   task automatic test_capture();
     load_case("unity");
     load_memories();
@@ -1029,6 +1090,9 @@ module aligner_tb;
     write_word(STATUS_ADDRESS, CAPTURE_ERROR);
     read_expect(STATUS_ADDRESS, 0);
 
+    // STATUS read as a capture is discarded
+    read_across_capture_error(0);
+
     // in continuous mode the capture re-arms
     write_word(CTRL_ADDRESS, START | CONTINUOUS);
     wait_status(ARMED, ARMED);
@@ -1045,6 +1109,9 @@ module aligner_tb;
     write_word(CTRL_ADDRESS, 0);
     wait_output();
     repeat (8) @(negedge clk);
+
+    // discards with DONE still set
+    read_across_capture_error(DONE);
     check_block(0, 1, DONE, 0);
 
     // feedback valid rises first
@@ -1209,6 +1276,9 @@ module aligner_tb;
 
   task automatic test_core_reset();
     logic [31:0] value;
+    int unsigned fall_clock;
+    axi_result_t result;
+    string access_kind;
 
     load_case("workload");
     if (block_count < 4)
@@ -1245,6 +1315,53 @@ module aligner_tb;
       join
       twiddle_table[40] = value;
       read_expect(twiddle_address(40), value);
+    end
+
+    // Readies must be low at every axi_clk edge from the fourth clk edge of a
+    // core reset until the core leaves it. The reset falls one or two clk
+    // edges ahead of an axi_clk edge, so that edge 5 or edge 4 is the first
+    // one checked. The access raised after edge 3 must wait for the release.
+    for (int shift = 0; shift < 2; shift++) begin
+      for (int write = 0; write < 2; write++) begin
+        axi_tick();
+        if (shift == 1)
+          @(negedge clk);
+        fall_clock = clock_count;
+        fork
+          core_reset_pulse(16);
+
+          begin
+            @(negedge clk);
+            #(period_ns / 4.0);
+            while (!rst_n || clock_count <= release_clock + 1) begin
+              if (!axi_clk && clock_count - fall_clock >= 3 && (s_axi_arready || s_axi_awready || s_axi_wready))
+                fail($sformatf("AXI ready high at clk edge %0d of a core reset (arready %b, awready %b, wready %b)",
+                               clock_count - fall_clock + 1, s_axi_arready, s_axi_awready, s_axi_wready));
+              @(negedge clk);
+              #(period_ns / 4.0);
+            end
+          end
+
+          begin
+            repeat (2) @(negedge clk);
+            if (write)
+              write_word(CTRL_ADDRESS, START);
+            else
+              read_expect(STATUS_ADDRESS, 0);
+          end
+        join
+
+        result = write ? served_write : served_read;
+        access_kind = write ? "CTRL write" : "STATUS read";
+        if (result.response_clock <= release_clock)
+          fail($sformatf("%s raised in a core reset was answered before the release", access_kind));
+        if (write) begin
+          read_expect(STATUS_ADDRESS, BUSY | ARMED);
+          @(negedge clk);
+          core_reset_pulse($urandom_range(6, 12));
+          read_expect(STATUS_ADDRESS, 0);
+        end
+      end
     end
 
     // a reset at every offset of an access
