@@ -10,7 +10,7 @@
    /* verilator lint_off PINCONNECTEMPTY */
  
    // RESETS
-@@ -123,6 +124,7 @@
+@@ -127,6 +128,7 @@
    logic        armed;
    logic        block_done;
    logic        capture_error;
@@ -18,7 +18,7 @@
    logic [31:0] delay;
    logic [5:0]  exponent_ref;
    logic [5:0]  exponent_fb;
-@@ -159,6 +161,7 @@
+@@ -163,6 +165,7 @@
      .armed         (armed),
      .block_done    (block_done),
      .capture_error (capture_error),
@@ -26,7 +26,7 @@
      .delay         (delay),
      .exponent_ref  (exponent_ref),
      .exponent_fb   (exponent_fb),
-@@ -473,6 +476,7 @@
+@@ -477,6 +480,7 @@
      .spec_fb        (fb_stream_data),
      .fit_done       (fit_done),
      .fit_den_zero   (),
@@ -62,13 +62,13 @@
    output logic [31:0] delay,               // Q16.16
  
    output logic        busy
-@@ -42,9 +43,15 @@
+@@ -45,9 +46,15 @@
    logic [16:0]        phase_step;
    logic               turn_down;
    logic               turn_up;
 +  logic               weight_kept;         // magnitude of 256 or more
  
-   assign phase_step = {1'b0, in_phase} - {1'b0, phase_previous};
+   assign phase_step = {1'b0, in_phase} - {1'b0, phase_anchor};
  
 +  // Bins under 256 get no weight. Only the low byte is masked, because the
 +  // high byte is zero whenever the mask applies, so the respin gates eight
@@ -78,16 +78,16 @@
    always_ff @(posedge clk) begin
      if (!reset_n) begin
        first_pending <= 1'b1;
-@@ -65,7 +72,7 @@
-     if (in_valid) begin
-       phase_previous <= in_phase;
+@@ -69,7 +76,7 @@
+       phase_anchor <= in_phase;
      end
+     step_anchor <= in_magnitude != 16'd0;
 -    step_weight <= in_magnitude;
 +    step_weight <= {in_magnitude[15:8], in_magnitude[7:0] & {8{weight_kept}}};
      step_phase <= in_phase;
      turn_down <= phase_step[16:15] == 2'b01;
      turn_up <= phase_step[16:15] == 2'b10;
-@@ -498,6 +505,12 @@
+@@ -521,6 +528,12 @@
      endcase
    end
  

@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -127,7 +127,7 @@
+@@ -140,7 +140,7 @@
  2      DONE             W1C     set when the last pair of a block is transferred
  3      CAPTURE_ERROR    W1C     set when a capture is discarded for unequal valids
  4      START_IGNORED    W1C     set when START is written while busy
@@ -11,9 +11,9 @@
  
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -233,7 +233,8 @@
- * u(-512) = p(-512) sign-extended,
- * u(f) = u(f-1) + sext16(p(f) - p(f-1)), 28 bits signed.
+@@ -239,7 +239,8 @@
+ anchor and does not move it. Steps through empty bins would each be taken
+ modulo a turn, and the unwrap would gain a turn between two bands.
  
 -With weight w = m and x = f, the fit accumulates exact sums
 +With x = f and weight w = m, or w = 0 for m < 256 in stepping B1, the fit
@@ -21,7 +21,7 @@
  
  S0 = sum w, S1 = sum w x, S2 = sum w x^2, Sp = sum w u, S1p = sum w x u
  
-@@ -257,9 +258,9 @@
+@@ -263,9 +264,9 @@
    clamped to 2^31 - 1,
  * the new delay is -mag for N > 0, +mag for N < 0 and 0 for N = 0.
  
@@ -32,5 +32,5 @@
 +Stepping B1 also sets STATUS.FIT_INVALID. The DELAY register takes the new
 +value when the solve ends, and the equalize pass of the same block uses it.
  
- Equalize pass
- -------------
+ The measurement is within 0.01 samples of the true delay on these signals,
+ as the model check measures it:

@@ -1,14 +1,14 @@
 --- a/model/aligner_model.py
 +++ b/model/aligner_model.py
-@@ -12,6 +12,7 @@
- UNWRAP_BITS = 28
+@@ -13,6 +13,7 @@
+ UNWRAP_THRESHOLD = 1           # least magnitude of a bin that moves the unwrap's anchor
  GAIN_COMPENSATION = 19898      # round(32768 / K)
  QUOTIENT_DIGITS = 33
 +WEIGHT_MINIMUM = 256           # smaller magnitudes get no fit weight
  DELAY_LIMIT = (1 << 31) - 1
  EXPONENT_BITS = 6
  UNITY_COEFFICIENT = 0x7FFF0000
-@@ -280,11 +281,12 @@
+@@ -285,11 +286,12 @@
          phase.append(p)
          unwrapped.append(u)
  
@@ -28,7 +28,7 @@
      D = S0 * S2 - S1 * S1
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -321,6 +321,21 @@
+@@ -346,6 +346,21 @@
      ]
  
  
@@ -50,11 +50,11 @@
  def unity(table):
      ref, fb, seed = clean_noise(800, 0.0, False, table)
      return unity_coefficients(), [{"ref": ref, "fb": fb, "delay": 0.0, "note": "noise seed %d" % seed}]
-@@ -332,6 +347,7 @@
+@@ -381,6 +396,7 @@
      "sweep": sweep,
      "tones": tones,
      "zero_den": zero_den,
 +    "threshold": threshold,
      "unity": unity,
      "limits": limits,
- }
+     "slip": slip,

@@ -83,7 +83,7 @@
    endtask
  
    int completed_blocks = 0;
-@@ -1198,7 +1228,7 @@
+@@ -1265,7 +1295,7 @@
    // before a block runs.
    task automatic restore_twiddle();
      logic [31:0] table_words [256];
@@ -92,12 +92,12 @@
      for (int k = 0; k < 256; k++) begin
        if (twiddle_table[k] !== table_words[k]) begin
          write_word(twiddle_address(k), table_words[k]);
-@@ -1443,8 +1473,13 @@
+@@ -1560,8 +1590,13 @@
      endcase
  
      case (test)
--      "workload", "stalls", "zero_den", "unity":
-+      "workload", "stalls", "unity":
+-      "workload", "stalls", "zero_den", "unity", "band":
++      "workload", "stalls", "unity", "band":
          run_case(test, gap_percent, ready, continuous, wind_down);
 +      "zero_den": begin
 +        run_case(test, gap_percent, ready, continuous, wind_down);
