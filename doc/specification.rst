@@ -342,7 +342,12 @@ is in reset, so its control flops take the reset.
 A request moves from the AXI side to the core side as held data with a
 four-phase request and acknowledge, idle 0 on both sides. Each domain's
 synchronized reset reaches the other domain as a registered level, and both
-ends of the handshake return to idle while either domain is in reset.
+ends of the handshake return to idle while either domain is in reset. The
+AXI slave's ready enable also samples the first stage of the core's reset
+synchronizer on ``axi_clk``, as a second stage of its own, so that the ready
+signals fall before the core's flops take a reset. This path is timed as
+synchronous from ``clk`` to ``axi_clk``, and the release still waits for the
+registered level.
 
 * A core reset alone stops processing, clears the registers and the
   sequencer, and holds the AXI ready signals low until the core is out of
