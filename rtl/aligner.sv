@@ -58,7 +58,7 @@ module aligner #(
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .reset_n   (core_reset_n),
-    .first_n   (core_reset_first_n)
+    .first_stage (core_reset_first_n)
   );
 
   reset_sync axi_reset_sync (
@@ -66,7 +66,7 @@ module aligner #(
     .rst_n_in  (axi_rst_n),
     .test_mode (test_mode),
     .reset_n   (axi_reset_n),
-    .first_n   ()
+    .first_stage ()
   );
 
   // THROUGH BUS

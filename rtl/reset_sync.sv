@@ -4,10 +4,9 @@ module reset_sync (
   input  logic rst_n_in,              // reset port, asynchronous
   input  logic test_mode,
   output logic reset_n,               // synchronous reset of the domain
-  output logic first_n                // first stage, for a second stage in another domain
+  output logic first_stage            // for a second stage in another domain
 );
 
-  logic first_stage;
   logic second_stage;
 
   // No asynchronous clear, so assertion also lands on a clock edge
@@ -17,6 +16,5 @@ module reset_sync (
   end
 
   assign reset_n = test_mode ? rst_n_in : second_stage;
-  assign first_n = first_stage;
 
 endmodule

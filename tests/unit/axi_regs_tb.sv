@@ -50,7 +50,7 @@ module axi_regs_tb;
     .rst_n_in  (rst_n),
     .test_mode (1'b0),
     .reset_n   (core_reset_n),
-    .first_n   (core_reset_first_n)
+    .first_stage (core_reset_first_n)
   );
 
   reset_sync axi_reset (
@@ -58,7 +58,7 @@ module axi_regs_tb;
     .rst_n_in  (axi_rst_n),
     .test_mode (1'b0),
     .reset_n   (axi_reset_n),
-    .first_n   ()
+    .first_stage ()
   );
 
   // UNITS UNDER TEST
