@@ -75,6 +75,15 @@ clock-check:
 	CLOCK_DB=$(FINAL)/6_final.odb CLOCK_CORNER=fast CLOCK_SPEF=$(CLOCK_PARASITICS)/ff_n40C_1v95.spef openroad -no_init -exit scripts/check_clocks.tcl || status=1; \
 	exit $$status
 
+# The pin skew between clk and axi_clk that the paths between them tolerate,
+# in the function mode at ss and ff, on the sign-off run's extraction.
+.PHONY: clock-pin-skew
+clock-pin-skew:
+	status=0; \
+	SKEW_DB=$(FINAL)/6_final.odb SKEW_CORNER=slow SKEW_SPEF=$(CLOCK_PARASITICS)/ss_100C_1v60.spef SKEW_SDC=constraints/func.sdc openroad -no_init -exit scripts/clock_pin_skew.tcl || status=1; \
+	SKEW_DB=$(FINAL)/6_final.odb SKEW_CORNER=fast SKEW_SPEF=$(CLOCK_PARASITICS)/ff_n40C_1v95.spef SKEW_SDC=constraints/func.sdc openroad -no_init -exit scripts/clock_pin_skew.tcl || status=1; \
+	exit $$status
+
 floorplan-check:
 	$(FLOW_CHECK) scripts/check_floorplan.tcl
 

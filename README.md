@@ -298,8 +298,9 @@ Open (each in `signoff/pending` or `doc/design_review.rst`):
 - B1: the route of the change (572 violations on its nets, B1A7) and the
   XOR through li1 (`eco/README.rst`)
 - W1: the phase unwrap slips a turn on full-band noise above 1.5 samples of
-  delay (2 of 160 blocks up to 1.5 samples, 72 of 80 at 32 samples); W5: two
-  clock-gate mutants only an own check catches
+  delay, where a weak bin with signal moves the anchor (0 of 160 blocks up
+  to 1.5 samples, 11 of 80 at 8 samples, 69 of 80 at 32 samples, `make
+  model-check`); W5: two clock-gate mutants only an own check catches
 
 ## RTL freeze
 
@@ -321,6 +322,7 @@ Late changes, each with its reason:
 | 68dc5ff | the bank wrappers take the core reset for the same-row assertion alone (no logic) | design review W6: the assertion fired before reset from an all-ones start |
 | d1a5d09 | the fit unit registers its zero-denominator test (one flop, same value in every NORMALIZE cycle) | B1 rehearsal on run A1: the test existed only as logic, which the respin could not tap |
 | 3e8a00e | the cross-spectrum arrays are mapped to flops before synthesis (flow, no RTL change) | sign-off rtl check of run A1: 156 registers carried the names of the bit below |
+| 6bd252e, ce500f1 | the fit unit unwraps each bin's phase from the last bin with signal (ten flops for the anchor's turns); the sequencer drives `capture_error` from its condition; the AXI ready enable also samples the core reset synchronizer's first stage | a band-limited block at most receiver phases measured the delay up to 1.7 samples wrong (design review W1); STATUS read idle without CAPTURE_ERROR for one clk cycle after a discard; the readies stayed high for one or two clk edges after the core took a reset |
 
 ## Checks
 
