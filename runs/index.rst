@@ -698,3 +698,13 @@ Standard-cell area is from synthesis, before scan replacement.
      - router 756 after 15 passes (70,310 after the first)
      - 1,135 trim cells; clk skew on the tree 257/134 ps at ss/ff, routed 943/279 ps; port-register skew 0.627 ns; means routed 14 and 102 ps apart
      - ``t2-clock-trim.rst``
+   * - A14
+     - ce500f1 (the three design fixes), ``make signoff`` on a clean checkout; a first attempt on 13990f3 stopped in global placement (the synchronizer's first stage named after its new port)
+     - detailed route, pass 11 of 15 (stopped by the session's end)
+     - -0.08 after repair on the global route's estimates (-0.86 before)
+     - -0.78
+     - -0.04 (estimates)
+     - 0 before and after repair on the route
+     - router 1,331 after 10 passes
+     - 1,266 trim cells, 6,558 diodes and 765 jumpers at the global route
+     - ``a14-design-fixes.rst``

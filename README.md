@@ -11,12 +11,11 @@ synchronous AXI4-Lite clock.
 
 ![Stepping A0, routed](runs/layout.png)
 
-The picture is the GDS of run A7, `make signoff` from a clean checkout of
-commit 8398a82 (the outline grown by 35%, placement at a density of 0.50,
-repair on the global route), drawn by `make layout-picture` with met3,
-met4, the n-wells and the cell outlines: the reference banks west, the
-feedback banks east, twiddle over eq_coef in the middle column, and the
-central channel between the rows.
+The picture is the GDS of run T2 (commit d5f3eff on A12's placement, the
+outline grown by 35%, placement at a density of 0.50), drawn by `make
+layout-picture` with met3, met4, the n-wells and the cell outlines: the
+reference banks west, the feedback banks east, twiddle over eq_coef in the
+middle column, and the central channel between the rows.
 
 **Release 1.1** is the design and flow of commit f58e28e: run A7 built
 stepping A0 from a clean checkout and ran its sign-off, and run B1A7 did
@@ -26,6 +25,15 @@ DRC, LVS, slack, clocks, electrical, the die-area goal), each in
 `signoff/pending` with its figure; B1's state is given under Status.
 Release 1.0 was commit 477a2e0 (runs A4 and B1R, `runs/release-1.0.rst`)
 on the 20% outline.
+
+The RTL of release 1.1 had three faults, mended in commits 6bd252e and
+ce500f1 (`runs/a14-design-fixes.rst`): the fit's phase unwrap stepped
+through bins without signal and measured band-limited blocks up to 1.7
+samples wrong, STATUS read idle without CAPTURE_ERROR for one clk cycle
+after a discarded capture, and the AXI readies stayed high for one or two
+clk edges after the core took a reset. Every layout figure below predates
+them. Run A14, `make signoff` from a clean checkout of ce500f1, is stepping
+A0 with the fixes; its state is given under Status.
 
 ## Targets and results
 
@@ -80,6 +88,23 @@ off as A13H, and the clock trim, runs T1 to T3; the layout picture
 Neither stepping is signed off. Only `SIGNOFF PASS` from the installed
 `signoff` command signs a level off; no check of the project stands in for
 one of its checks, and no row of `signoff/pending` has a 'tool:' reason.
+
+Stepping A0, run A14 (`runs/a14-design-fixes.rst`), `make signoff` on a
+clean checkout of ce500f1, with the fit unit's anchored unwrap, the capture
+error with the sequencer's phase change and the AXI readies from the core
+reset synchronizer's first stage. Its clock tree took 1 h 32 min (1,266
+trim cells, every SRAM clock inside its window at both corners on
+estimates), its global route ended with 0 overflow and setup -0.08 ns after
+repair on estimates, and its detailed route on ten threads stood at 1,331
+violations after ten of its 15 passes. The session's stop ended the run in
+a later pass, before it wrote a database, so its finish, sign-off and own
+checks have not run, nor has B1 on its database,
+so `signoff/pending` still gives the figures of the runs before the fixes
+and B1's of run B1A7. The fixes' benches pass: bench 15 of 15 (new run
+`band`, and new checks in `capture` and `reset_core` that fail on the RTL
+of b465f99), unit benches, the model check (720 band-limited blocks within
+0.0001 samples) and the B1 patches made again on the new RTL (`b1-unit`,
+`b1-bench`, `b1-lock`); CI passed on ce500f1.
 
 Stepping A0, run A7 (release 1.1). A clean clone of 8398a82 with an empty
 build folder and `HOME` ran `make signoff` (`runs/a7-placement-density.rst`).
@@ -368,6 +393,13 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the sky130A kit in
 | `make handoff` | the hand-off views under `build/handoff/` (`doc/integration.rst`) |
 | `make -f eco/b1.mk b1` | the stepping B1 patches, ECO, XOR and spare report on the routed A0 database (`eco/README.rst`) |
 | `make signoff-b1` | after `make signoff`: `make -k -f eco/b1.mk b1`, the synthesis of the patched RTL and B1's whole sign-off, recorded in `runs/signoff.csv` (about an hour) |
+
+Kept outside the build and CI: `scripts/rename_clashing_nets.tcl`
+renames nets that share a name with an SRAM clock lead or a port, on
+databases built before commit 6a55841 (run A10's of ef8b7c7, A11's
+placement k1; the flow names them apart since), and the repair
+round on a routed database, `make flow-eco` (`flow/eco.tcl`, runs at the
+present commit, not part of `flow-finish`; `runs/t2-clock-trim.rst`).
 
 Every result is rebuilt from the committed files into `build/`. The
 sign-off configuration judges the base variant that `make` builds, or
