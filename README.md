@@ -388,6 +388,7 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the sky130A kit in
 | `make flow-route-antenna`, `make flow-pin-patches` | antenna repair on a saved detailed route; the met4 pin patches (both run inside `flow-route`'s steps; `runs/a8-route-classes.rst`) |
 | `make flow-trial-route`, `make flow-budget` | a trial global route of the placed database; the crossing table |
 | `make own-checks` | scan shift, spares, clocks (ss and ff), floorplan and the four-state check on the final database and netlist |
+| `make clock-pin-skew` | after a sign-off run: the skew between the `clk` and `axi_clk` pins that the paths between them tolerate, each way, from their worst setup and hold slack in `func` at ss and ff |
 | `make layout-picture` | `runs/layout.png` from the final GDS |
 | `make signoff` | the whole flow to GDS, the full sign-off run (recorded in `runs/signoff.csv`) and the own checks; fails when any of them fails (hours) |
 | `make handoff` | the hand-off views under `build/handoff/` (`doc/integration.rst`) |
