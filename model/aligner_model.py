@@ -9,8 +9,10 @@ BUTTERFLIES_PER_STAGE = POINTS // 2
 
 ATAN_TABLE = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0]
 CORDIC_BITS = 26
-UNWRAP_BITS = 28
+UNWRAP_BITS = 26               # the unwrapped phase wraps at 2^26, 512 turns either way
 UNWRAP_THRESHOLD = 1           # least magnitude of a bin that moves the unwrap's anchor
+PREDICT_DISTANCE = 128         # least distance from the anchor at which a step is predicted
+PREDICT_LIMIT = 2047           # largest slope of a prediction, in 1/256 sample
 GAIN_COMPENSATION = 19898      # round(32768 / K)
 QUOTIENT_DIGITS = 33
 DELAY_LIMIT = (1 << 31) - 1
@@ -263,22 +265,39 @@ def divide(N, D):
     return solve(N, D)["delay"]
 
 
+def predicted_step(delay, distance):
+    """Phase change predicted over distance bins from the delay of a partial fit."""
+    slope = max(-PREDICT_LIMIT, min(PREDICT_LIMIT, (delay + 128) >> 8))
+    return (-slope * distance + 2) >> 2
+
+
 def fit(ref_bins, fb_bins):
     """Regression of unwrapped phase on frequency; lists are in frequency order."""
     cross, magnitude, phase, unwrapped = [], [], [], []
     S0 = S1 = S2 = Sp = S1p = 0
-    anchor_u = anchor_p = 0
+    anchor_f = anchor_u = anchor_p = 0
+    partial = None
     for f, k in frequency_order():
         c = cross_spectrum(ref_bins[k], fb_bins[k])
         m, p = cordic_vector(c[0] >> 9, c[1] >> 9)
         # Each bin steps from the anchor, the last bin with signal (m >= 1),
         # or from bin -512; a bin without signal does not move the anchor.
+        # From PREDICT_DISTANCE bins past the anchor the step is predicted
+        # from the delay of the fit over the bins up to the anchor, and only
+        # the rest is taken modulo a turn.
         if phase:
-            u = wrap(anchor_u + sext16(p - anchor_p), UNWRAP_BITS)
+            distance = f - anchor_f
+            if distance == PREDICT_DISTANCE:
+                partial = solve(S0 * S1p - S1 * Sp, S0 * S2 - S1 * S1)["delay"]
+            predicted = 0
+            if distance >= PREDICT_DISTANCE and partial is not None:
+                predicted = predicted_step(partial, distance)
+            u = wrap(anchor_u + predicted + sext16(p - anchor_p - predicted), UNWRAP_BITS)
         else:
             u = sext16(p)
         if not phase or m >= UNWRAP_THRESHOLD:
-            anchor_u, anchor_p = u, p
+            anchor_f, anchor_u, anchor_p = f, u, p
+            partial = None
 
         cross.append(c)
         magnitude.append(m)

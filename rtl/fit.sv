@@ -30,23 +30,43 @@ module fit (
   // UNWRAP
   // Each bin steps from the anchor, the last bin with signal (magnitude of
   // at least 1) or bin -512, so that a bin without signal does not move the
-  // unwrap. The unwrapped phase u agrees with p in its low 16 bits, so only
-  // its upper part, the whole turns, is kept. A step p - p_anchor above
-  // 32767 takes one turn off the anchor's turns, and one below -32768 adds
-  // one, which equals u_anchor + sext16(p - p_anchor).
+  // unwrap: u = u_anchor + P + sext16(p - p_anchor - P). The prediction P is
+  // zero up to PREDICT_DISTANCE - 1 bins past the anchor. From there on it is
+  // the phase change over the distance at the slope of the fit over the bins
+  // up to the anchor, which the solver measures during the gap (GAP SOLVE
+  // below), so that only the rest is taken modulo a turn.
+  localparam int PREDICT_DISTANCE = 128;
+  localparam int GAP_START = 8;             // distance at which the gap solve starts
+
   logic               first_pending;
+  logic               in_anchor;
+  logic [9:0]         distance;             // of the bin at the input from the anchor
+  logic               slope_valid;          // slope holds the fit up to the anchor
+  logic signed [11:0] slope;                // delay of that fit, 1/256 sample
+  logic signed [21:0] slope_product;
+  logic signed [20:0] predicted;
   logic               step_valid;
   logic               step_first;
   logic               step_last;
   logic [15:0]        step_weight;
   logic [15:0]        step_phase;
   logic               step_anchor;
+  logic signed [20:0] step_predicted;
+  logic [15:0]        step_delta;          // p - p_anchor modulo a turn
+  logic [15:0]        step_rest;           // p - p_anchor - P modulo a turn
   logic [15:0]        phase_anchor;
-  logic [16:0]        phase_step;
-  logic               turn_down;
-  logic               turn_up;
+  logic               gap_start;
+  logic               gap_done;
+  logic signed [11:0] gap_slope;
 
-  assign phase_step = {1'b0, in_phase} - {1'b0, phase_anchor};
+  assign in_anchor = in_valid && (first_pending || in_magnitude != 16'd0);
+  assign slope_product = slope * $signed({1'b0, distance});
+  always_comb begin
+    predicted = '0;
+    if (slope_valid && distance >= 10'(PREDICT_DISTANCE)) begin
+      predicted = 21'((22'sd2 - slope_product) >>> 2);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -54,6 +74,7 @@ module fit (
       step_valid <= 1'b0;
       step_first <= 1'b0;
       step_last <= 1'b0;
+      slope_valid <= 1'b0;
     end else begin
       step_valid <= in_valid;
       step_first <= in_valid && first_pending;
@@ -61,38 +82,46 @@ module fit (
       if (in_valid) begin
         first_pending <= in_last;
       end
+      if (in_anchor) begin
+        slope_valid <= 1'b0;
+      end else if (gap_done) begin
+        slope_valid <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid && (first_pending || in_magnitude != 16'd0)) begin
+    if (in_anchor) begin
       phase_anchor <= in_phase;
+      distance <= 10'd1;
+    end else if (in_valid) begin
+      distance <= distance + 10'd1;
+    end
+    if (gap_done) begin
+      slope <= gap_slope;
     end
     step_anchor <= in_magnitude != 16'd0;
     step_weight <= in_magnitude;
     step_phase <= in_phase;
-    turn_down <= phase_step[16:15] == 2'b01;
-    turn_up <= phase_step[16:15] == 2'b10;
+    step_predicted <= predicted;
+    step_delta <= in_phase - phase_anchor;
   end
+
+  // The gap solve starts when the bin GAP_START past the anchor enters: the
+  // sums then hold every bin up to the anchor and no later signal, and take
+  // only zero weights until the next anchor, which stops the solve.
+  assign gap_start = in_valid && !in_anchor && distance == 10'(GAP_START);
 
   logic              unwrap_valid;
   logic              unwrap_first;
   logic              unwrap_last;
   logic [15:0]       weight;
-  logic [15:0]       unwrap_phase;
-  logic signed [9:0] turns;
-  logic signed [9:0] anchor_turns;
-  logic signed [9:0] step_turns;
-  logic signed [25:0] unwrapped;           // |u| <= 2^25 over 1,024 bins
+  logic signed [25:0] anchor_unwrapped;
+  logic signed [25:0] step_unwrapped;
+  logic signed [25:0] unwrapped;           // wraps at 2^26, 512 turns either way
 
-  always_comb begin
-    step_turns = anchor_turns;
-    if (turn_up) begin
-      step_turns = anchor_turns + 10'sd1;
-    end else if (turn_down) begin
-      step_turns = anchor_turns - 10'sd1;
-    end
-  end
+  assign step_rest = step_delta - step_predicted[15:0];
+  assign step_unwrapped = anchor_unwrapped + 26'(step_predicted) + 26'($signed(step_rest));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -108,21 +137,18 @@ module fit (
 
   always_ff @(posedge clk) begin
     weight <= step_weight;
-    unwrap_phase <= step_phase;
     if (step_valid) begin
       if (step_first) begin
-        turns <= {10{step_phase[15]}};
-        anchor_turns <= {10{step_phase[15]}};
+        unwrapped <= 26'($signed(step_phase));
+        anchor_unwrapped <= 26'($signed(step_phase));
       end else begin
-        turns <= step_turns;
+        unwrapped <= step_unwrapped;
         if (step_anchor) begin
-          anchor_turns <= step_turns;
+          anchor_unwrapped <= step_unwrapped;
         end
       end
     end
   end
-
-  assign unwrapped = {turns, unwrap_phase};
 
   // WEIGHTED PHASE PRODUCT
   // w u is split at bit 13 of u into a signed upper and an unsigned lower
@@ -271,7 +297,7 @@ module fit (
   // S0 S1p - S1 Sp and S0 S2 - S1^2 exactly.
   logic [25:0]        weight_sum;
   logic [35:0]        weight_moment;
-  logic [45:0]        weight_moment2;      // holds 2 weight_moment2 + weight_moment from WEIGHT on
+  logic [45:0]        weight_moment2;
   logic signed [51:0] phase_sum;
   logic signed [61:0] phase_moment;
 
@@ -294,14 +320,37 @@ module fit (
       weight_moment <= weight_moment + 36'(weight_sum);
       weight_moment2 <= weight_moment2 + 46'(weight_moment);
       phase_moment <= phase_moment + phase_sum;
-    end else if (state == WEIGHT) begin
-      weight_moment2 <= (weight_moment2 << 1) + 46'(weight_moment);
+    end
+  end
+
+  // SOLVE OPERANDS
+  // N and D do not depend on the point from which the moments are taken, so
+  // a solve may start between any two bins. The moments move with every
+  // bin, so the solve takes copies when it starts: in WEIGHT for the solve
+  // of the block, and at gap_start for a gap solve. weight_sum and
+  // phase_sum hold still during either, since a gap brings zero weights
+  // only and its end stops the gap solve.
+  logic               solve_load;
+  logic               gap_begin;
+  logic               gap_solve;           // the running solve is a gap solve
+  logic [35:0]        solve_moment;        // weight_moment
+  logic [45:0]        solve_moment2;       // 2 weight_moment2 + weight_moment
+  logic signed [61:0] solve_phase_moment;  // phase_moment
+
+  assign gap_begin = gap_start && state == ACCUMULATE && !(term_valid && term_last);
+  assign solve_load = state == WEIGHT || gap_begin;
+
+  always_ff @(posedge clk) begin
+    if (solve_load) begin
+      solve_moment <= weight_moment;
+      solve_moment2 <= (weight_moment2 << 1) + 46'(weight_moment);
+      solve_phase_moment <= phase_moment;
     end
   end
 
   // SOLVE
   // N and D are formed by a shift-and-add multiply over the bits of
-  // weight_moment and weight_sum, highest first. The registers wrap modulo
+  // solve_moment and weight_sum, highest first. The registers wrap modulo
   // 2^88 and 2^70 on the way, which is harmless because |N| < 2^86 and
   // D < 2^69 at the end.
   logic [5:0]         bit_index;
@@ -328,11 +377,11 @@ module fit (
 
   assign weight_sum_bits = 36'(weight_sum);
 
-  // The multiplier bits are shifted out of copies taken in WEIGHT rather
+  // The multiplier bits are shifted out of copies taken at the start rather
   // than selected by bit_index, which kept a 36-way mux in front of the
   // 88-bit add.
   always_ff @(posedge clk) begin
-    if (state == WEIGHT) begin
+    if (solve_load) begin
       moment_bits <= weight_moment;
       sum_bits <= weight_sum_bits;
     end else if (state == MULTIPLY) begin
@@ -351,11 +400,11 @@ module fit (
     denominator_subtract = '0;
     if (moment_bit) begin
       numerator_add = phase_sum;
-      denominator_subtract = 70'(weight_moment);
+      denominator_subtract = 70'(solve_moment);
     end
     if (sum_bit) begin
-      numerator_subtract = phase_moment;
-      denominator_add = 70'(weight_moment2);
+      numerator_subtract = solve_phase_moment;
+      denominator_add = 70'(solve_moment2);
     end
   end
 
@@ -417,6 +466,42 @@ module fit (
 
   assign magnitude = quotient[32:31] != 2'b00 ? 32'h7FFF_FFFF : {1'b0, quotient[30:0]};
 
+  // GAP SOLVE
+  // A gap solve ends as the block's solve does, but gives its delay to the
+  // unwrap as slope, rounded to 1/256 sample and limited to PREDICT_LIMIT,
+  // and raises no fit_done. A zero denominator leaves slope_valid low. It
+  // takes at most 82 cycles (36 MULTIPLY, 1 MAGNITUDE, up to 9 NORMALIZE,
+  // 1 to enter DIVIDE and 34 DIVIDE, plus one to load), so it ends before
+  // the bin PREDICT_DISTANCE past the anchor enters, which comes at least
+  // PREDICT_DISTANCE - GAP_START cycles after the start.
+  localparam int PREDICT_LIMIT = 2047;
+  logic signed [31:0] solved_delay;
+  logic signed [32:0] rounded_delay;
+  logic signed [24:0] delay_steps;         // 1/256 sample
+
+  assign solved_delay = numerator_negative ? $signed(magnitude) : -$signed(magnitude);
+  assign rounded_delay = 33'(solved_delay) + 33'sd128;
+  assign delay_steps = rounded_delay[32:8];
+
+  always_comb begin
+    gap_done = 1'b0;
+    gap_slope = '0;
+    if (gap_solve && !in_anchor && !(term_valid && term_last)) begin
+      if (state == NORMALIZE && !denominator_zero && numerator_zero) begin
+        gap_done = 1'b1;
+      end else if (state == DIVIDE && divide_done) begin
+        gap_done = 1'b1;
+        if (delay_steps > 25'(PREDICT_LIMIT)) begin
+          gap_slope = 12'(PREDICT_LIMIT);
+        end else if (delay_steps < -25'(PREDICT_LIMIT)) begin
+          gap_slope = -12'(PREDICT_LIMIT);
+        end else begin
+          gap_slope = 12'(delay_steps);
+        end
+      end
+    end
+  end
+
   // SEQUENCE
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -426,14 +511,23 @@ module fit (
       denominator_shift <= '0;
       fit_done <= 1'b0;
       fit_den_zero <= 1'b0;
+      gap_solve <= 1'b0;
       delay <= '0;
     end else begin
       fit_done <= 1'b0;
       fit_den_zero <= 1'b0;
-      case (state)
+      if ((state == ACCUMULATE || gap_solve) && term_valid && term_last) begin
+        state <= FLUSH;
+        gap_solve <= 1'b0;
+      end else if (gap_solve && in_anchor) begin
+        state <= ACCUMULATE;
+        gap_solve <= 1'b0;
+      end else case (state)
         ACCUMULATE: begin
-          if (term_valid && term_last) begin
-            state <= FLUSH;
+          if (gap_begin) begin
+            bit_index <= 6'd35;
+            gap_solve <= 1'b1;
+            state <= MULTIPLY;
           end
         end
         FLUSH: begin
@@ -456,12 +550,16 @@ module fit (
         end
         NORMALIZE: begin
           if (denominator_zero) begin
-            fit_done <= 1'b1;
-            fit_den_zero <= 1'b1;
+            fit_done <= !gap_solve;
+            fit_den_zero <= !gap_solve;
+            gap_solve <= 1'b0;
             state <= ACCUMULATE;
           end else if (numerator_zero) begin
-            fit_done <= 1'b1;
-            delay <= '0;
+            fit_done <= !gap_solve;
+            if (!gap_solve) begin
+              delay <= '0;
+            end
+            gap_solve <= 1'b0;
             state <= ACCUMULATE;
           end else if (normalized) begin
             state <= DIVIDE;
@@ -472,8 +570,11 @@ module fit (
         end
         DIVIDE: begin
           if (divide_done) begin
-            fit_done <= 1'b1;
-            delay <= numerator_negative ? magnitude : -magnitude;
+            fit_done <= !gap_solve;
+            if (!gap_solve) begin
+              delay <= solved_delay;
+            end
+            gap_solve <= 1'b0;
             state <= ACCUMULATE;
           end
         end
@@ -485,11 +586,10 @@ module fit (
   end
 
   always_ff @(posedge clk) begin
-    case (state)
-      WEIGHT: begin
-        numerator <= '0;
-        denominator <= '0;
-      end
+    if (solve_load) begin
+      numerator <= '0;
+      denominator <= '0;
+    end else case (state)
       MULTIPLY: begin
         numerator <= (numerator <<< 1) + numerator_add - numerator_subtract;
         denominator <= (denominator << 1) + denominator_add - denominator_subtract;
