@@ -52,10 +52,10 @@ flow-cts: flow-views
 # flow's own global route (30 passes, stopping on overflow with GRT-0116)
 # never stands in for it.
 ROUTE_RESULTS = $(FLOW_WORK)/results/sky130hd/aligner/$(FLOW_VARIANT)
-# The detailed route, with its antenna round, is the longest step: ten
-# threads from run A8 on (seven before), pinned, since the router repeats
-# its result exactly only at a fixed thread count.
-ROUTE_CORES = 10
+# The detailed route is the longest step: twelve threads from run A15 on
+# (ten from A8, seven before), pinned, since the router repeats its result
+# exactly only at a fixed thread count.
+ROUTE_CORES = 12
 
 flow-route: flow-views
 	$(ORFS) cts
