@@ -232,28 +232,36 @@ def check_fit(table, hold_delay):
 
 
 # Band-limited blocks: each shape of make_cases.BAND_SHAPES with BAND_SEEDS at
-# receiver phases 0 to 15/16 turn in steps of 3/16, all at BAND_DELAY. Every
-# block must measure within SLIP_LIMIT.
-BAND_SEEDS = range(1, 41)
+# receiver phases 0 to 15/16 turn in steps of 3/16, at every delay of
+# BAND_DELAYS. From 0.75 samples the phase moves by more than half a turn
+# across the gap between the bands. Every block must measure within
+# SLIP_LIMIT.
+BAND_SEEDS = range(1, 13)
 BAND_TURNS = [k / 16 for k in range(0, 16, 3)]
+BAND_DELAYS = (0.25, 0.75, 1.0, 1.25, 1.5, -0.75, -1.5)
 
 
 def check_band(table):
-    errors = []
-    for shape in make_cases.BAND_SHAPES:
-        for seed in BAND_SEEDS:
-            for turn in BAND_TURNS:
-                ref, fb = make_cases.band_pair(seed, shape, turn)
-                solution = make_cases.measure(ref, fb, table)
-                errors.append(float("inf") if solution["delay"] is None
-                              else solution["delay"] / 65536 - make_cases.BAND_DELAY)
-    errors = np.abs(np.array(errors))
-    wrong = errors > SLIP_LIMIT
-    print("FIGURE fit_band %d of %d blocks off by more than %g samples, worst %.4f" % (
-        wrong.sum(), len(errors), SLIP_LIMIT, errors.max()))
-    check("fit delay, band-limited noise", not wrong.any(),
-          "%d blocks, %d shapes, %d off by more than %g samples (worst %.4f)" % (
-              len(errors), len(make_cases.BAND_SHAPES), wrong.sum(), SLIP_LIMIT, errors.max()))
+    wrong = 0
+    blocks = 0
+    worst = 0.0
+    for delay in BAND_DELAYS:
+        errors = []
+        for shape in make_cases.BAND_SHAPES:
+            for seed in BAND_SEEDS:
+                for turn in BAND_TURNS:
+                    ref, fb = make_cases.band_pair(seed, shape, turn, delay)
+                    solution = make_cases.measure(ref, fb, table)
+                    errors.append(float("inf") if solution["delay"] is None else solution["delay"] / 65536 - delay)
+        errors = np.abs(np.array(errors))
+        print("FIGURE fit_band_%g %d of %d blocks off by more than %g samples, worst %.4f" % (
+            delay, (errors > SLIP_LIMIT).sum(), len(errors), SLIP_LIMIT, errors.max()))
+        wrong += (errors > SLIP_LIMIT).sum()
+        blocks += len(errors)
+        worst = max(worst, errors.max())
+    check("fit delay, band-limited noise", wrong == 0,
+          "%d blocks, %d shapes, delays %s, %d off by more than %g samples (worst %.4f)" % (
+              blocks, len(make_cases.BAND_SHAPES), " ".join("%g" % d for d in BAND_DELAYS), wrong, SLIP_LIMIT, worst))
 
 
 # EQUALIZE AND OUTPUT

@@ -366,11 +366,14 @@ def slip(table):
 def band(table):
     # Band-limited noise with bins without signal between the bands, at a
     # receiver phase of 12/16 turn, where a bin-to-bin unwrap slips a turn
-    # between the bands.
+    # between the bands. At the larger delays the phase also moves by more
+    # than half a turn across the gap, so the unwrap must predict the step.
     blocks = []
-    for shape, seed in (("two carriers", 2), ("across the block end", 3)):
-        ref, fb = band_pair(seed, shape, 12 / 16)
-        blocks.append({"ref": ref, "fb": fb, "delay": BAND_DELAY,
+    for shape, seed, delay in (("two carriers", 2, BAND_DELAY), ("across the block end", 3, BAND_DELAY),
+                               ("across the block end", 3, 0.75), ("two carriers", 2, 1.25),
+                               ("two carriers", 4, -1.5)):
+        ref, fb = band_pair(seed, shape, 12 / 16, delay)
+        blocks.append({"ref": ref, "fb": fb, "delay": delay,
                        "note": "band noise seed %d, %s, receiver phase 12/16 turn" % (seed, shape)})
     return unity_coefficients(), blocks
 

@@ -170,6 +170,34 @@ module bin_path_tb;
     fit_done_previous = fit_done;
   end
 
+  // GAP SOLVE
+  // The unwrap takes the gap solve's slope from the bin PREDICT_DISTANCE past
+  // its anchor on, so the solve must have ended by then. Sampled at the
+  // falling edge, where the fit's inputs and state for the next edge are set.
+  localparam int PREDICT_DISTANCE = 128;
+  int predict_entries = 0;
+  int anchor_stops = 0;
+  int block_end_stops = 0;
+  bit gap_solve_previous = 1'b0;
+
+  always @(negedge clk) begin
+    if (reset_n) begin
+      if (dut.fit_unit.in_valid && !dut.fit_unit.first_pending && dut.fit_unit.distance == 10'(PREDICT_DISTANCE)) begin
+        predict_entries++;
+        check(!dut.fit_unit.gap_solve,
+              $sformatf("case %0d: a bin %0d past its anchor enters during a gap solve", current_case, PREDICT_DISTANCE));
+      end
+      if (dut.fit_unit.gap_solve && dut.fit_unit.in_anchor) begin
+        anchor_stops++;
+      end
+      if (dut.fit_unit.gap_solve && dut.fit_unit.term_valid && dut.fit_unit.term_last) begin
+        block_end_stops++;
+      end
+      check(!(fit_done && gap_solve_previous), $sformatf("case %0d: fit_done at the end of a gap solve", current_case));
+    end
+    gap_solve_previous = dut.fit_unit.gap_solve;
+  end
+
   // STIMULUS
   task automatic idle_inputs();
     spectrum_phase = 1'b0;
@@ -303,6 +331,11 @@ module bin_path_tb;
     end
     $display("fit_done after spec_last: %0d to %0d cycles", fit_latency_min, fit_latency_max);
     $display("wb_valid after eq_valid: %0d cycles", eq_latency_seen);
+    $display("bins entering %0d past their anchor: %0d, gap solves stopped by an anchor: %0d, by the block end: %0d",
+             PREDICT_DISTANCE, predict_entries, anchor_stops, block_end_stops);
+    check(predict_entries > 0, $sformatf("no bin entered %0d past its anchor", PREDICT_DISTANCE));
+    check(anchor_stops > 0, "no gap solve was stopped by an anchor");
+    check(block_end_stops > 0, "no gap solve was stopped by the block end");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0) begin
       $display("UNIT PASS");

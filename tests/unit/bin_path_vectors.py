@@ -10,6 +10,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 BINS = 1024
 FREQUENCY_ORDER = list(range(512, 1024)) + list(range(512))
 FULL_SCALE = 32767
+TOLERANCE = 0.01               # samples
 
 # reset before a case, as the bench applies it
 NO_RESET = 0
@@ -53,6 +54,43 @@ def delayed_copy(tau, scale, noise_scale):
         turned = complex(*ref[k]) * cmath.exp(-2j * math.pi * frequency(k) * tau / BINS)
         extra = noise(noise_scale)
         fb.append((clamp16(turned.real + extra[0]), clamp16(turned.imag + extra[1])))
+    return ref, fb
+
+
+def band_copy(tau, turn, in_band, sigma=8000):
+    # Noise in the bins where in_band(f) holds and zero elsewhere, and its
+    # delayed copy turned by a receiver phase of turn turns.
+    ref = []
+    fb = []
+    for k in range(BINS):
+        f = frequency(k)
+        if not in_band(f):
+            ref.append((0, 0))
+            fb.append((0, 0))
+            continue
+        value = complex(random.gauss(0, sigma), random.gauss(0, sigma))
+        turned = value * cmath.exp(2j * math.pi * (turn - f * tau / BINS))
+        ref.append((clamp16(value.real), clamp16(value.imag)))
+        fb.append((clamp16(turned.real), clamp16(turned.imag)))
+    return ref, fb
+
+
+def isolated_bins(tau, turn, band, steps, last_band):
+    # A band, single strong bins at the given distances after its upper
+    # edge and after each other, then a second band. A single bin within
+    # the gap solve's reach stops it.
+    places = []
+    place = band[1]
+    for step in steps:
+        place += step
+        places.append(place)
+    ref, fb = band_copy(tau, turn, lambda f: band[0] <= f <= band[1] or last_band[0] <= f <= last_band[1])
+    for place in places:
+        k = place % BINS
+        value = 20000 * cmath.exp(2j * math.pi * random.random())
+        turned = value * cmath.exp(2j * math.pi * (turn - place * tau / BINS))
+        ref[k] = (clamp16(value.real), clamp16(value.imag))
+        fb[k] = (clamp16(turned.real), clamp16(turned.imag))
     return ref, fb
 
 
@@ -126,8 +164,8 @@ def full_scale_inputs():
 def build_cases(model):
     cases = []
 
-    def add(name, spectrum, equalize, reset=NO_RESET):
-        cases.append(dict(name=name, spectrum=spectrum, equalize=equalize, reset=reset))
+    def add(name, spectrum, equalize, reset=NO_RESET, measure=None):
+        cases.append(dict(name=name, spectrum=spectrum, equalize=equalize, reset=reset, measure=measure))
 
     def noisy_equalize(scale, coefficient_scale):
         return [noise(scale) for _ in range(BINS)], random_coefficients(coefficient_scale)
@@ -158,6 +196,17 @@ def build_cases(model):
     add("random bins, mixed scale", ([noise(random.choice([3, 300, FULL_SCALE])) for _ in range(BINS)],
                                      [noise(random.choice([3, 300, FULL_SCALE])) for _ in range(BINS)]),
         noisy_equalize(FULL_SCALE, FULL_SCALE))
+
+    # Gaps of 128 empty bins or more, at delays that move the phase by more
+    # than half a turn across the gap.
+    add("across the block end, 0.75", band_copy(0.75, 0.75, lambda f: abs(f) > 400), noisy_equalize(FULL_SCALE, FULL_SCALE),
+        measure=0.75)
+    add("two carriers, 1.25", band_copy(1.25, 0.75, lambda f: 241 <= abs(f) <= 359), noisy_equalize(FULL_SCALE, FULL_SCALE),
+        measure=1.25)
+    add("two carriers, -1.5", band_copy(-1.5, 0.25, lambda f: 241 <= abs(f) <= 359), noisy_equalize(FULL_SCALE, FULL_SCALE),
+        measure=-1.5)
+    add("single bins in gap solves, 2.5", isolated_bins(2.5, 0.5, (-480, -330), (20, 45, 70, 84, 88), (257, 470)),
+        noisy_equalize(FULL_SCALE, FULL_SCALE), measure=2.5)
     return cases
 
 
@@ -190,6 +239,12 @@ def main():
 
         result = model.fit(ref, fb)
         den_zero = result["delay"] is None
+
+        # A gap case that misses its delay has slipped a turn in the unwrap.
+        if case["measure"] is not None:
+            measured = None if den_zero else result["delay"] / 65536
+            if measured is None or abs(measured - case["measure"]) > TOLERANCE:
+                raise SystemExit(f"case {index} ({case['name']}) measures {measured} samples")
         if not den_zero:
             delay = result["delay"]
         written = model.equalize(eq_fb, delay, coefficients)
