@@ -62,32 +62,29 @@
    output logic [31:0] delay,               // Q16.16
  
    output logic        busy
-@@ -45,9 +46,15 @@
-   logic [16:0]        phase_step;
-   logic               turn_down;
-   logic               turn_up;
+@@ -58,6 +59,12 @@
+   logic               gap_start;
+   logic               gap_done;
+   logic signed [11:0] gap_slope;
 +  logic               weight_kept;         // magnitude of 256 or more
- 
-   assign phase_step = {1'b0, in_phase} - {1'b0, phase_anchor};
- 
++
 +  // Bins under 256 get no weight. Only the low byte is masked, because the
 +  // high byte is zero whenever the mask applies, so the respin gates eight
 +  // register inputs.
 +  assign weight_kept = in_magnitude[15:8] != '0;
-+
-   always_ff @(posedge clk) begin
-     if (!reset_n) begin
-       first_pending <= 1'b1;
-@@ -69,7 +76,7 @@
-       phase_anchor <= in_phase;
+ 
+   assign in_anchor = in_valid && (first_pending || in_magnitude != 16'd0);
+   assign slope_product = slope * $signed({1'b0, distance});
+@@ -101,7 +108,7 @@
+       slope <= gap_slope;
      end
      step_anchor <= in_magnitude != 16'd0;
 -    step_weight <= in_magnitude;
 +    step_weight <= {in_magnitude[15:8], in_magnitude[7:0] & {8{weight_kept}}};
      step_phase <= in_phase;
-     turn_down <= phase_step[16:15] == 2'b01;
-     turn_up <= phase_step[16:15] == 2'b10;
-@@ -521,6 +528,12 @@
+     step_predicted <= predicted;
+     step_delta <= in_phase - phase_anchor;
+@@ -621,6 +628,12 @@
      endcase
    end
  

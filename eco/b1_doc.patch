@@ -11,9 +11,9 @@
  
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -239,7 +239,8 @@
- anchor and does not move it. Steps through empty bins would each be taken
- modulo a turn, and the unwrap would gain a turn between two bands.
+@@ -255,7 +255,8 @@
+ past the anchor, and the next anchor or the block's last bin stops that
+ solve. It ends within 82 cycles, well before bin a + 128.
  
 -With weight w = m and x = f, the fit accumulates exact sums
 +With x = f and weight w = m, or w = 0 for m < 256 in stepping B1, the fit
@@ -21,7 +21,7 @@
  
  S0 = sum w, S1 = sum w x, S2 = sum w x^2, Sp = sum w u, S1p = sum w x u
  
-@@ -263,9 +264,9 @@
+@@ -279,9 +280,9 @@
    clamped to 2^31 - 1,
  * the new delay is -mag for N > 0, +mag for N < 0 and 0 for N = 0.
  

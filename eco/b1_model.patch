@@ -1,14 +1,14 @@
 --- a/model/aligner_model.py
 +++ b/model/aligner_model.py
-@@ -13,6 +13,7 @@
- UNWRAP_THRESHOLD = 1           # least magnitude of a bin that moves the unwrap's anchor
+@@ -15,6 +15,7 @@
+ PREDICT_LIMIT = 2047           # largest slope of a prediction, in 1/256 sample
  GAIN_COMPENSATION = 19898      # round(32768 / K)
  QUOTIENT_DIGITS = 33
 +WEIGHT_MINIMUM = 256           # smaller magnitudes get no fit weight
  DELAY_LIMIT = (1 << 31) - 1
  EXPONENT_BITS = 6
  UNITY_COEFFICIENT = 0x7FFF0000
-@@ -285,11 +286,12 @@
+@@ -304,11 +305,12 @@
          phase.append(p)
          unwrapped.append(u)
  
@@ -50,7 +50,7 @@
  def unity(table):
      ref, fb, seed = clean_noise(800, 0.0, False, table)
      return unity_coefficients(), [{"ref": ref, "fb": fb, "delay": 0.0, "note": "noise seed %d" % seed}]
-@@ -381,6 +396,7 @@
+@@ -384,6 +399,7 @@
      "sweep": sweep,
      "tones": tones,
      "zero_den": zero_den,
