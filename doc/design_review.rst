@@ -118,8 +118,9 @@ the first placement. They stay listed until they are fixed or accepted.
        unwrap by a turn on full-band noise, more often at larger delays.
        The B1 weight threshold zeroes weights only, so it does not cure
        this.
-     - Bins without signal fixed by the anchored unwrap (review below).
-       Weak bins with signal open, range stated in the specification
+     - Bins without signal fixed by the anchored unwrap, and gaps whose
+       phase change passes half a turn by the predicted step (reviews
+       below). Weak bins with signal open, range stated in the specification
        (Fit). ``make model-check`` counts a block as slipped when it is
        more than 0.01 samples off, on full-band noise with seeds 7000 to
        7039 at each delay:
@@ -182,6 +183,20 @@ the first placement. They stay listed until they are fixed or accepted.
        on the RTL from all ones (``+verilator+rand+reset+1``), and the
        assertion still fires after reset when a bank's write port is wired
        to its read port.
+   * - W7
+     - A weak, narrow carrier before a long gap gives the predicted step a
+       slope from a few bins. With receiver noise that slope can be far
+       off, and the step across the gap then slips a turn at small delays
+       that the anchored rule measured right. Example: noise on even bins,
+       a carrier at f = -480 and -478 at 0.2 of the level of a band from
+       f = 0 to 299, delay 0.25 samples, receiver phase 0.375 turn, 4 rms
+       of receiver noise, seed 24. The partial fit over two bins (magnitudes
+       22 and 1, D = 88) reads -0.92 samples, and the block measures
+       0.21204 samples.
+     - Open, outside the signals of the 0.01-sample figure (specification,
+       Fit). Stepping B1 is not affected in the cases tried, since its
+       weight mask leaves such bins out of the partial fit. Counts and the
+       threshold that was tried are in the review of the predicted unwrap.
 
 Review of the physical plan
 ---------------------------
@@ -390,3 +405,70 @@ The vector sets ``sweep`` and ``zero_den`` were generated again, since the
 seed search and the ratio block's bisection now meet other blocks. Vector
 set ``band`` (two blocks at 12/16 turn) and bench run ``band`` hold the RTL
 bit-exact to the model on band-limited noise.
+
+Review of the predicted unwrap
+------------------------------
+
+The anchored rule takes the whole phase change across a run of empty bins
+modulo a turn. Across a gap of G bins a delay of tau samples turns the phase
+by G tau / 1,024 of a turn, so the unwrap gained a turn from
+abs(tau) = 512 / G: from 0.64 samples for the band across the block end
+(G = 801) and from 1.07 samples for the two carriers (G = 481). From 128
+bins past the anchor the step is now predicted from the delay of the fit
+over the bins up to the anchor (specification, Fit), which the fit's own
+solver measures during the gap. We worked these cases through the new rule,
+with the model and with a driver of ``rtl/fit.sv`` against the model bin by
+bin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Result
+   * - Band-limited noise, the three shapes of the specification at 0.25,
+       0.75, 1.0, 1.25, 1.5, -0.75 and -1.5 samples (seeds 1 to 12, six
+       receiver phases, 1,512 blocks)
+     - none off by more than 0.01 samples, worst 0.0002 (``make
+       model-check``); the anchored rule has 648 off, up to 1.70 samples.
+       A sweep of 12,600 blocks (seeds 1 to 100) found none off
+   * - Full-band noise, seeds 7000 to 7039
+     - unchanged: 0 of 160 slips up to 1.5 samples, 11 of 80 at 8 and 69
+       of 80 at 32 (W1)
+   * - Next anchor at every distance from 2 to 134, gaps running to the
+       last bin, the first 1 to 1,023 bins empty, a block without signal
+     - RTL and model equal in every unwrapped phase and in the delay
+   * - Partial fit with D = 0 or N = 0, a slope at the limit of 2047
+     - no prediction for D = 0, zero for N = 0, the limit applied, RTL equal
+       to the model
+   * - Width of u
+     - a step adds at most 32,768, and a predicted step at most about
+       512 g + 32,768 over g bins, so u stays within 2^25 and never wraps
+   * - Gap solve time, worst normalization (abs(N) from 256 to 511 with
+       D = 1, ten shifts)
+     - done 82 cycles after its start, against the 120 cycles before the
+       bin 128 past the anchor can enter; the bin path bench checks it on
+       every block
+   * - Input gaps (0 to 130 cycles between bins), back-to-back blocks
+     - RTL equal to the model; the sequencer starts the equalize pass on
+       ``fit_done`` and arms the next capture after the output, so no bin
+       reaches the fit during a block's solve
+   * - Weak narrow carrier before a long gap, receiver noise 4 and 30 rms,
+       carrier levels 0.05 to 1.0 of the band, widths 1 to 4 bins, 1,920
+       blocks
+     - fault W7. Blocks off by more than 0.01 samples, at 0.25, -0.5 and
+       1.0 samples together: 21 of 1,440 (anchored rule 0); at 1.5 samples:
+       105 of 480 (anchored rule 329). Leaving out the prediction where
+       the partial fit's D is below 2^12 gave 2 of 1,440 and 164 of 480,
+       so no threshold on D helps at both ends and none was taken
+   * - Stepping B1
+     - the weight mask acts on the weight, the anchor still moves at
+       m >= 1, so the partial fit is over the weighted bins only; RTL equal
+       to the model, ``fit_invalid`` equal to ``fit_den_zero``, no fault
+       of W7's kind seen
+   * - RTL cost
+     - the anchor's unwrapped phase as a 26-bit register, a 10-bit distance counter,
+       a 12-bit slope with its 12 by 10 bit product, and copies of three
+       moments for the solver (144 flops); the fit unit grows from 9,824 to
+       11,026 gates in a generic mapping, and has 9,965 cells in the flow's
+       synthesis (run A15)

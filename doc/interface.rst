@@ -124,9 +124,9 @@ Offset   Name               Access  Reset        Fields
 =======  =================  ======  ===========  =============================================================
 
 DELAY is within 0.01 samples of the true delay in at least 39 of 40 blocks
-of full-band noise for delays of up to 1.5 samples in magnitude, and in
-every block of band-limited noise at a delay of 0.25 samples at any receiver
-phase. The specification (Fit) defines both signals. Signal level, receiver
+of full-band noise and in every block of band-limited noise (one band, or
+carriers with empty bins between them) at any receiver phase, for delays of
+up to 1.5 samples in magnitude. The specification (Fit) defines both signals. Signal level, receiver
 noise and a circular or streaming delay all change the figure.
 
 CTRL.START reads 0. Writing 1 to it while idle arms a capture. CTRL.CONTINUOUS

@@ -232,12 +232,28 @@ The fit takes the bins in frequency order f = -512 to 511. The wrapped phase
 is unwrapped from an anchor a, the last bin with signal:
 
 * u(-512) = p(-512) sign-extended, and bin -512 is the first anchor,
-* u(f) = u(a) + sext16(p(f) - p(a)), 28 bits signed,
+* u(f) = u(a) + P + sext16(p(f) - p(a) - P), 26 bits signed, wrapping at
+  2^26,
 * bin f becomes the anchor when m(f) >= 1.
 
+P is the phase change predicted over the distance g = f - a:
+
+* P = 0 for g < 128, and also when the fit over the bins up to the anchor
+  has D = 0,
+* otherwise s = (d_a + 128) >>> 8, limited to -2047 and 2047, and
+  P = (2 - s g) >>> 2, where d_a is the delay that the solve below gives on
+  the sums over the bins up to the anchor (Q16.16), so s is that delay in
+  1/256 sample.
+
 A bin without signal carries no phase, so it takes its place relative to the
-anchor and does not move it. Steps through empty bins would each be taken
-modulo a turn, and the unwrap would gain a turn between two bands.
+anchor and does not move it. Across g empty bins a delay of tau samples turns
+the phase by -64 g tau phase units, which passes half a turn at
+abs(tau) = 512 / g. The prediction takes that change at the slope measured
+so far, and only its error is taken modulo a turn. Below 128 bins the change
+stays under half a turn up to 4 samples, so P is left at zero there. The
+fit measures d_a with its own solver during the gap, starting eight bins
+past the anchor, and the next anchor or the block's last bin stops that
+solve. It ends within 82 cycles, well before bin a + 128.
 
 With weight w = m and x = f, the fit accumulates exact sums
 
@@ -275,13 +291,14 @@ as the model check measures it:
   component, and the feedback is a delayed copy cut from the same stream with
   4 rms of receiver noise per component. The others slip a turn in the
   unwrap, and larger delays slip more often (design review, W1).
-* Band-limited noise at a delay of 0.25 samples, in every block at any
-  receiver phase. The reference is complex Gaussian noise in a band of bins
-  with every other bin zero (two carriers of 119 bins at f = +300 and -300,
-  a band of |f| > 400 across the block end, or 300 bins from f = -50 to 249),
-  the feedback is its circular delay turned by a receiver phase (0 to 15/16
-  turn in steps of 3/16), and each is scaled to a largest component of
-  20,000.
+* Band-limited noise, for delays of up to 1.5 samples in magnitude, in
+  every block at any receiver phase. The reference is complex Gaussian
+  noise in a band of bins with every other bin zero (two carriers of 119
+  bins at f = +300 and -300, a band of abs(f) > 400 across the block end,
+  or 300 bins from f = -50 to 249), the feedback is its circular delay
+  turned by a receiver phase (0 to 15/16 turn in steps of 3/16), and each
+  is scaled to a largest component of 20,000. The model check takes the
+  delays 0.25, 0.75, 1.0, 1.25, 1.5, -0.75 and -1.5 samples.
 
 Signal level, receiver noise and a circular or streaming delay all change
 the figure.

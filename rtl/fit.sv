@@ -470,10 +470,10 @@ module fit (
   // A gap solve ends as the block's solve does, but gives its delay to the
   // unwrap as slope, rounded to 1/256 sample and limited to PREDICT_LIMIT,
   // and raises no fit_done. A zero denominator leaves slope_valid low. It
-  // takes at most 82 cycles (36 MULTIPLY, 1 MAGNITUDE, up to 9 NORMALIZE,
-  // 1 to enter DIVIDE and 34 DIVIDE, plus one to load), so it ends before
-  // the bin PREDICT_DISTANCE past the anchor enters, which comes at least
-  // PREDICT_DISTANCE - GAP_START cycles after the start.
+  // takes at most 82 cycles (36 MULTIPLY, 1 MAGNITUDE, up to 11 NORMALIZE
+  // and 34 DIVIDE), so it ends before the bin PREDICT_DISTANCE past the
+  // anchor enters, which comes at least PREDICT_DISTANCE - GAP_START cycles
+  // after the start.
   localparam int PREDICT_LIMIT = 2047;
   logic signed [31:0] solved_delay;
   logic signed [32:0] rounded_delay;
