@@ -84,7 +84,7 @@
      step_phase <= in_phase;
      step_predicted <= predicted;
      step_delta <= in_phase - phase_anchor;
-@@ -621,6 +628,12 @@
+@@ -653,6 +660,12 @@
      endcase
    end
  
@@ -94,7 +94,7 @@
 +  // turn a nonzero denominator to zero.
 +  assign fit_invalid = fit_done && denominator_zero;
 +
-   assign busy = state != ACCUMULATE || step_valid || unwrap_valid || compressed_valid || product_valid || term_valid || fit_done;
+   assign busy = state != ACCUMULATE || step_valid || offset_valid || unwrap_valid || compressed_valid || product_valid || term_valid || fit_done;
  
  endmodule
 --- a/rtl/regs.sv

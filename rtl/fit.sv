@@ -108,20 +108,52 @@ module fit (
   end
 
   // The gap solve starts when the bin GAP_START past the anchor enters: the
-  // sums then hold every bin up to the anchor and no later signal, and take
-  // only zero weights until the next anchor, which stops the solve.
+  // sums, seven stages behind the input, then hold every bin up to the
+  // anchor and no later signal, and take only zero weights until the next
+  // anchor, which stops the solve.
   assign gap_start = in_valid && !in_anchor && distance == 10'(GAP_START);
+
+  // The step from the anchor is registered before it is added to the
+  // anchor's unwrapped phase, so that the add that feeds back on
+  // anchor_unwrapped is one 26-bit add.
+  logic               offset_valid;
+  logic               offset_first;
+  logic               offset_last;
+  logic               offset_anchor;
+  logic [15:0]        offset_weight;
+  logic [15:0]        offset_phase;
+  logic signed [25:0] offset;              // P + sext16(p - p_anchor - P)
+
+  assign step_rest = step_delta - step_predicted[15:0];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      offset_valid <= 1'b0;
+      offset_first <= 1'b0;
+      offset_last <= 1'b0;
+    end else begin
+      offset_valid <= step_valid;
+      offset_first <= step_first;
+      offset_last <= step_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offset_anchor <= step_anchor;
+    offset_weight <= step_weight;
+    offset_phase <= step_phase;
+    offset <= 26'(step_predicted) + 26'($signed(step_rest));
+  end
 
   logic              unwrap_valid;
   logic              unwrap_first;
   logic              unwrap_last;
   logic [15:0]       weight;
   logic signed [25:0] anchor_unwrapped;
-  logic signed [25:0] step_unwrapped;
+  logic signed [25:0] offset_unwrapped;
   logic signed [25:0] unwrapped;           // wraps at 2^26, 512 turns either way
 
-  assign step_rest = step_delta - step_predicted[15:0];
-  assign step_unwrapped = anchor_unwrapped + 26'(step_predicted) + 26'($signed(step_rest));
+  assign offset_unwrapped = anchor_unwrapped + offset;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -129,22 +161,22 @@ module fit (
       unwrap_first <= 1'b0;
       unwrap_last <= 1'b0;
     end else begin
-      unwrap_valid <= step_valid;
-      unwrap_first <= step_first;
-      unwrap_last <= step_last;
+      unwrap_valid <= offset_valid;
+      unwrap_first <= offset_first;
+      unwrap_last <= offset_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    weight <= step_weight;
-    if (step_valid) begin
-      if (step_first) begin
-        unwrapped <= 26'($signed(step_phase));
-        anchor_unwrapped <= 26'($signed(step_phase));
+    weight <= offset_weight;
+    if (offset_valid) begin
+      if (offset_first) begin
+        unwrapped <= 26'($signed(offset_phase));
+        anchor_unwrapped <= 26'($signed(offset_phase));
       end else begin
-        unwrapped <= step_unwrapped;
-        if (step_anchor) begin
-          anchor_unwrapped <= step_unwrapped;
+        unwrapped <= offset_unwrapped;
+        if (offset_anchor) begin
+          anchor_unwrapped <= offset_unwrapped;
         end
       end
     end
@@ -621,6 +653,6 @@ module fit (
     endcase
   end
 
-  assign busy = state != ACCUMULATE || step_valid || unwrap_valid || compressed_valid || product_valid || term_valid || fit_done;
+  assign busy = state != ACCUMULATE || step_valid || offset_valid || unwrap_valid || compressed_valid || product_valid || term_valid || fit_done;
 
 endmodule
