@@ -36,6 +36,9 @@ module aligner_tb;
   localparam int MESSAGE_LIMIT = 30;
   localparam int ERROR_LIMIT = 200;
   localparam int UNIT_CLOCK_GATES = 9;     // two captures, two butterflies, four in the bin path, output
+  localparam int FORWARD_CYCLES = 5200;    // ten stages of 520 cycles, two butterfly units
+  localparam int SPECTRUM_BINS = 1024;     // one bin a cycle
+  localparam int SPECTRUM_READS = 16;      // DELAY reads needed within each spectrum pass
 
   // DUT
 
@@ -699,6 +702,7 @@ module aligner_tb;
   // ALIGNED OUTPUT
 
   int output_block = -2;      // vector block expected, -1 none, -2 ignored
+  bit output_data_free = 0;   // out_data of the block has no vector
   int output_generation = 0;
   int ready_percent = 100;
   int monitor_generation = 0;
@@ -744,7 +748,7 @@ module aligner_tb;
         fail($sformatf("unexpected pair %h", out_data));
       end else begin
         index = output_block * 1024 + output_pair;
-        if (out_data !== expected_out[index])
+        if (!output_data_free && out_data !== expected_out[index])
           fail($sformatf("block %0d pair %0d: out_data %h, expected %h", output_block, output_pair, out_data, expected_out[index]));
         if (out_edge !== expected_edge[index])
           fail($sformatf("block %0d pair %0d: out_edge %b, expected %b", output_block, output_pair, out_edge, expected_edge[index]));
@@ -805,6 +809,52 @@ module aligner_tb;
     read_expect(STATUS_ADDRESS, status & ~DONE);
   endtask
 
+  // DELAY must hold the previous block's value until the block's own solve
+  // ends and then take the new one. The gap solves of the spectrum pass use
+  // the same solver and must leave it alone. The solve cannot end before the
+  // forward transforms and every bin of the spectrum pass have run, and it
+  // has ended once the first pair is sent.
+  task automatic watch_delay(input int block, input logic [31:0] delay_before);
+    logic [31:0] delay_after;
+    logic [31:0] value;
+    int unsigned watch_start;
+    int unsigned since_capture;
+    bit captured;
+    bit changed;
+    bit sending;
+    int pass_reads;
+
+    delay_after = expected_meta[block * 4];
+    watch_start = clock_count;
+    changed = 0;
+    pass_reads = 0;
+    while (finished_generation != output_generation) begin
+      sending = monitor_generation == output_generation && output_pair > 0;
+      read_word(DELAY_ADDRESS, value);
+
+      // answer time against the last capture word
+      captured = last_capture_clock >= watch_start && served_read.response_clock > last_capture_clock;
+      since_capture = served_read.response_clock - last_capture_clock;
+      if (captured && since_capture >= FORWARD_CYCLES && since_capture < FORWARD_CYCLES + SPECTRUM_BINS)
+        pass_reads++;
+
+      if ((!captured || since_capture < FORWARD_CYCLES + SPECTRUM_BINS) && value !== delay_before)
+        fail($sformatf("block %0d: DELAY read %h before the solve can end (%0d cycles after the last capture word), expected %h",
+                       block, value, since_capture, delay_before));
+      else if (value !== delay_before && value !== delay_after)
+        fail($sformatf("block %0d: DELAY read %h while processing, neither %h before nor %h after the solve",
+                       block, value, delay_before, delay_after));
+      else if ((changed || sending) && value !== delay_after)
+        fail($sformatf("block %0d: DELAY read %h after the solve, expected %h", block, value, delay_after));
+
+      if (value === delay_after)
+        changed = 1;
+    end
+
+    if (pass_reads < SPECTRUM_READS)
+      fail($sformatf("block %0d: %0d DELAY reads in the spectrum pass, at least %0d needed", block, pass_reads, SPECTRUM_READS));
+  endtask
+
   int completed_blocks = 0;
   logic [31:0] delay_register = 0;
 
@@ -834,7 +884,16 @@ module aligner_tb;
         write_word(CTRL_ADDRESS, START);
       wait_status(BUSY | ARMED, BUSY | ARMED);
       expect_output(block);
-      feed_block(block, gap_percent);
+
+      // DELAY polled through the block while the master is free
+      if (continuous) begin
+        feed_block(block, gap_percent);
+      end else begin
+        fork
+          feed_block(block, gap_percent);
+          watch_delay(block, delay_register);
+        join
+      end
       status = continuous ? BUSY | ARMED | DONE : DONE;
 
       // leave continuous mode during the last block
@@ -860,6 +919,47 @@ module aligner_tb;
     if (name == "workload")
       $display("FIGURE pair_cycles %0d", worst);
     repeat (100) @(negedge clk);
+  endtask
+
+  // One block with signal in bins -512 and 0 only, fed to both streams, so
+  // both bins have the same phase. The gap solve after bin 0 then meets a
+  // zero numerator with a nonzero denominator, as does the block's own solve,
+  // and DELAY must go to 0 at the end of that solve and not before.
+  task automatic run_two_bin_block();
+    int block;
+
+    block = block_count;
+    if (block >= MAX_BLOCKS)
+      abort("no room for the two-bin block");
+    if (delay_register == 0)
+      abort("the two-bin block needs a nonzero DELAY before it");
+    for (int word = 0; word < 512; word++) begin
+      reference_words[block * 512 + word] = {32'h0, 32'h2000_0000};
+      feedback_words[block * 512 + word] = {32'h0, 32'h2000_0000};
+    end
+    for (int pair = 0; pair < 1024; pair++)
+      expected_edge[block * 1024 + pair] = edge_rule(0, pair);
+    expected_meta[block * 4] = 0;
+
+    write_word(CTRL_ADDRESS, START);
+    wait_status(BUSY | ARMED, BUSY | ARMED);
+    output_data_free = 1;
+    expect_output(block);
+    fork
+      feed_block(block, 0);
+      watch_delay(block, delay_register);
+    join
+    wait_output();
+    output_data_free = 0;
+    repeat (8) @(negedge clk);
+
+    completed_blocks++;
+    read_expect(STATUS_ADDRESS, DONE);
+    read_expect(DELAY_ADDRESS, 0);
+    read_expect(BLOCKS_ADDRESS, completed_blocks & 32'hFFFF);
+    write_word(STATUS_ADDRESS, DONE);
+    delay_register = 0;
+    $display("two-bin block: DELAY 0");
   endtask
 
   // REGISTERS
@@ -1560,8 +1660,12 @@ module aligner_tb;
     endcase
 
     case (test)
-      "workload", "stalls", "zero_den", "unity", "band":
+      "workload", "stalls", "zero_den", "unity":
         run_case(test, gap_percent, ready, continuous, wind_down);
+      "band": begin
+        run_case("band", gap_percent, ready, continuous, wind_down);
+        run_two_bin_block();
+      end
       "sweep": begin
         run_case("sweep", gap_percent, ready, continuous, wind_down);
         run_case("slip", gap_percent, ready, continuous, wind_down);
