@@ -20,7 +20,7 @@
  
    localparam logic [1:0] OKAY = 2'd0;
    localparam logic [1:0] SLVERR = 2'd2;
-@@ -253,7 +259,7 @@
+@@ -256,7 +262,7 @@
    task automatic load_case(input string name);
      string prefix;
      int count;
@@ -29,7 +29,7 @@
      count = count_words({prefix, "_meta.hex"});
      if (count <= 0 || count % 4 != 0) begin
        abort($sformatf("%s_meta.hex is missing or holds %0d words", prefix, count));
-@@ -264,14 +270,14 @@
+@@ -267,14 +273,14 @@
        abort($sformatf("case %s has %0d blocks, the bench holds %0d", name, block_count, MAX_BLOCKS));
        return;
      end
@@ -46,7 +46,7 @@
      $readmemh({prefix, "_coef.hex"}, coefficients);
      $readmemh({prefix, "_ref.hex"}, reference_words, 0, 512 * block_count - 1);
      $readmemh({prefix, "_fb.hex"}, feedback_words, 0, 512 * block_count - 1);
-@@ -797,12 +803,36 @@
+@@ -801,12 +807,36 @@
    );
      if (expected_meta[block * 4 + 2][0] && expected_meta[block * 4] !== delay_before)
        fail($sformatf("vectors: block %0d has a zero denominator but changes the delay", block));
@@ -82,8 +82,8 @@
 +    read_expect(STATUS_ADDRESS, 0);
    endtask
  
-   int completed_blocks = 0;
-@@ -1265,7 +1295,7 @@
+   // DELAY must hold the previous block's value until the block's own solve
+@@ -1366,7 +1396,7 @@
    // before a block runs.
    task automatic restore_twiddle();
      logic [31:0] table_words [256];
@@ -92,18 +92,18 @@
      for (int k = 0; k < 256; k++) begin
        if (twiddle_table[k] !== table_words[k]) begin
          write_word(twiddle_address(k), table_words[k]);
-@@ -1560,8 +1590,13 @@
+@@ -1661,8 +1691,13 @@
      endcase
  
      case (test)
--      "workload", "stalls", "zero_den", "unity", "band":
-+      "workload", "stalls", "unity", "band":
+-      "workload", "stalls", "zero_den", "unity":
++      "workload", "stalls", "unity":
          run_case(test, gap_percent, ready, continuous, wind_down);
 +      "zero_den": begin
 +        run_case(test, gap_percent, ready, continuous, wind_down);
 +        run_case("threshold", gap_percent, ready, continuous, wind_down);
 +        test_fit_invalid_reset();
 +      end
-       "sweep": begin
-         run_case("sweep", gap_percent, ready, continuous, wind_down);
-         run_case("slip", gap_percent, ready, continuous, wind_down);
+       "band": begin
+         run_case("band", gap_percent, ready, continuous, wind_down);
+         run_two_bin_block();

@@ -922,7 +922,8 @@ module aligner_tb;
   endtask
 
   // One block with signal in bins -512 and 0 only, fed to both streams, so
-  // both bins have the same phase. The gap solve after bin 0 then meets a
+  // both bins have the same phase. Their magnitudes (474) keep their weight
+  // in stepping B1 too. The gap solve after bin 0 then meets a
   // zero numerator with a nonzero denominator, as does the block's own solve,
   // and DELAY must go to 0 at the end of that solve and not before.
   task automatic run_two_bin_block();
@@ -934,8 +935,8 @@ module aligner_tb;
     if (delay_register == 0)
       abort("the two-bin block needs a nonzero DELAY before it");
     for (int word = 0; word < 512; word++) begin
-      reference_words[block * 512 + word] = {32'h0, 32'h2000_0000};
-      feedback_words[block * 512 + word] = {32'h0, 32'h2000_0000};
+      reference_words[block * 512 + word] = {32'h0, 32'h3000_0000};
+      feedback_words[block * 512 + word] = {32'h0, 32'h3000_0000};
     end
     for (int pair = 0; pair < 1024; pair++)
       expected_edge[block * 1024 + pair] = edge_rule(0, pair);
