@@ -5,6 +5,12 @@ export FLOW_VARIANT
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
 FLOW_CHECK = WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit
 
+# A new checkout of the same inputs resumes from the saved stages once
+# flow-resume has dated back every input whose content the build recorded.
+.PHONY: flow-resume
+flow-resume:
+	sh scripts/keep_dates.sh restore $(FLOW_WORK)/inputs.sha256
+
 .PHONY: flow-views flow-synth flow-outline flow-floorplan flow-global-place flow-checks
 .PHONY: flow-place flow-cts flow-route flow-eco flow-finish
 .PHONY: flow-trial-route flow-cut flow-budget
@@ -16,6 +22,7 @@ FLOW_CHECK = WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) openroad -no_init -ex
 FILL_LAYERS = 'met1.FILL : 68/28';'met2.FILL : 69/28';'met3.FILL : 70/28';'met4.FILL : 71/28';'met5.FILL : 72/28'
 
 flow-views:
+	sh scripts/keep_dates.sh record $(FLOW_WORK)/inputs.sha256
 	python3 flow/macro_views.py $(FLOW_WORK)/macros
 	grep -q "'met1.drawing : 68/20'" $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 	sed "s|'met1.drawing : 68/20'|$(FILL_LAYERS);&|" $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt > $(FLOW_WORK)/macros/sky130hd.lyt
