@@ -160,9 +160,10 @@ the first placement. They stay listed until they are fixed or accepted.
        product below 2^30, so mutant 9 survives.
      - Accepted, no test can reach it.
    * - W5
-     - Mutant 108 holds the CORDIC clock gate open while the core is idle,
+     - Mutant 110 holds the CORDIC clock gate open while the core is idle,
        and mutant 103 keeps the equalize pass's gate shut for the three
-       cycles between the solve and its first bin. Neither changes a port,
+       cycles between the solve and its first bin (numbers of the draw on
+       843918c, which follow the RTL). Neither changes a port,
        so no bench run of the sign-off can catch them, since its design
        check fails a bench that reaches inside the design.
      - Accepted for the sign-off count (18 of 20 in control, bar 14). The
@@ -467,8 +468,10 @@ bin:
        to the model, ``fit_invalid`` equal to ``fit_den_zero``, no fault
        of W7's kind seen
    * - RTL cost
-     - the anchor's unwrapped phase as a 26-bit register, a 10-bit distance counter,
-       a 12-bit slope with its 12 by 10 bit product, and copies of three
-       moments for the solver (144 flops); the fit unit grows from 9,824 to
-       11,026 gates in a generic mapping, and has 9,965 cells in the flow's
-       synthesis (run A15)
+     - the anchor's unwrapped phase as a 26-bit register, a 10-bit
+       distance counter, a 12-bit slope with its 12 by 10 bit product, a
+       registered step before the add on the anchor's phase (one more
+       pipeline stage), and copies of three moments for the solver (144
+       flops). In a generic mapping the fit unit grows from 9,824 to
+       11,026 gates (0b057b8, without the extra stage); in the flow's
+       synthesis it has 9,841 cells (run A16)

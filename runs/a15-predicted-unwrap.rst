@@ -1,0 +1,94 @@
+Runs A15 and A16: stepping A0 with the predicted unwrap
+========================================================
+
+The anchored unwrap of run A14 took the whole phase change across a run of
+empty bins modulo a turn. Across a gap of G bins a delay of tau samples
+turns the phase by G tau / 1,024 of a turn, so the unwrap gained a turn
+from abs(tau) = 512 / G: the band across the block end (G = 801) read
+DELAY = -0.3635 at 0.75 samples, and the two carriers (G = 481) slipped
+from 1.07 samples. From 128 bins past the anchor the fit now predicts the
+step from the delay of the fit over the bins up to the anchor, which its
+own solver measures during the gap, and takes only the rest modulo a turn
+(specification, Fit; design review, review of the predicted unwrap and
+W7).
+
+Model and benches
+-----------------
+
+Blocks more than 0.01 samples off, ``make model-check``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Blocks
+     - Anchored unwrap (4315132)
+     - Predicted step (0b057b8 on)
+   * - band-limited noise, three shapes at 0.25, 0.75, 1.0, 1.25, 1.5,
+       -0.75 and -1.5 samples (seeds 1 to 12, six receiver phases, 1,512)
+     - 648 off, up to 1.70 samples (0 at 0.25; 72 of 216 at 0.75, 1.0 and
+       -0.75; 144 of 216 at 1.25, 1.5 and -1.5)
+     - 0 off, worst 0.0002 samples
+   * - full-band noise, seeds 7000 to 7039, up to 1.5 samples (160)
+     - 0 slipped
+     - 0 slipped
+   * - full-band noise at 8.1 and -8.4 samples (80)
+     - 11 slipped
+     - 11 slipped
+   * - full-band noise at 32.1 and -32.6 samples (80)
+     - 69 slipped
+     - 69 slipped
+
+New checks, each run on the old RTL and on the new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it checks
+     - 4315132
+     - 843918c
+   * - bench run ``band``
+     - vector set ``band`` with the band across the block end at 0.75
+       samples and the two carriers at 1.25 and -1.5, bit-exact to the
+       model
+     - fails (block 2 out_data wrong, 30 errors)
+     - passes
+   * - bin path bench
+     - four band-limited blocks with gaps of 128 bins and more; a monitor
+       that no gap solve runs when a bin enters 128 bins past its anchor
+       (25 such bins) and that no gap solve raises ``fit_done``
+     - fails, cases 23 to 26 (4,100 errors)
+     - passes, 170,703 checks
+   * - bench, DELAY through a block
+     - DELAY holds the previous value until the block's solve ends; a
+       two-bin block whose gap solve meets a zero numerator
+     - not run (the check came with the survivor below)
+     - passes 15 of 15; fails with a gap solve writing DELAY in either
+       branch
+
+The sign-off's mutation run on 7aff731 caught 30 of 30 in the whole draw
+and 17 of 20 in control. Mutant 91, the DIVIDE branch of a gap solve
+writing ``delay``, survived because no run read DELAY during a block; the
+DELAY check above was added for it. On 843918c the run catches 30 of 30
+and 18 of 20 in control; the survivors are 103 and 110, the two clock-gate
+mutants of W5.
+
+Layout
+------
+
+Run A15 is ``make signoff`` on a clean clone of 2933fd9 (route pinned at
+twelve threads). Synthesis gave the fit unit 9,965 cells and the design
+53,224 cells with the ten macros. The clock tree step's timing repair on
+estimates stopped at setup -0.719 ns (43 endpoints), the worst into
+``bin_path/fit_unit/anchor_unwrapped[24]``: the subtract of the
+prediction's low half, the 26-bit three-operand add and the anchor's
+enable in one stage. A15 was stopped during the tree step, and e3b20ab
+registers the step as ``offset`` before the add, so that the add feeding
+back on ``anchor_unwrapped`` is one 26-bit add. A15 also showed the AXI
+chain's mean 116 ps from clk's at ss after the chain's choice (means 4.203
+and 4.383 ns at ss, 1.663 and 1.611 ns at ff before the SRAM trim).
+
+Run A16 is ``make signoff`` on a clean clone of e3b20ab with an empty build
+folder.
+
+@A16@

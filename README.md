@@ -26,23 +26,17 @@ DRC, LVS, slack, clocks, electrical, the die-area goal), each in
 Release 1.0 was commit 477a2e0 (runs A4 and B1R, `runs/release-1.0.rst`)
 on the 20% outline.
 
-The RTL of release 1.1 had three faults, mended in commits 6bd252e and
-ce500f1 (`runs/a14-design-fixes.rst`): the fit's phase unwrap stepped
-through bins without signal and measured band-limited blocks up to 1.7
-samples wrong, STATUS read idle without CAPTURE_ERROR for one clk cycle
-after a discarded capture, and the AXI readies stayed high for one or two
-clk edges after the core took a reset. Every layout figure below predates
-them. Run A14, `make signoff` from a clean checkout of ce500f1, is stepping
-A0 with the fixes; its state is given under Status.
+Since release 1.1 the RTL mends four faults, and run A16 lays it out
+again (Status). Every layout figure below predates the mends.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Block pair, last capture sample to last output, two butterfly units | at most 15,000 cycles | 13,638 cycles | CI run C5, dedac0b |
-| Bench runs on the RTL | every run passes | 14 of 14 | CI run C5, dedac0b |
-| Line and branch coverage | 90% each | 99.29% and 97.16% | CI run C5, dedac0b |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | CI run C5, dedac0b |
+| Block pair, last capture sample to last output, two butterfly units | at most 15,000 cycles | 13,639 cycles | `signoff run --only lock,design,bench,mutants,coverage` on 843918c |
+| Bench runs on the RTL | every run passes | 11 runs, 15 of 15 items | the same run on 843918c |
+| Line and branch coverage | 90% each | 99.41% and 97.35% | the same run on 843918c |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 (survivors 103 and 110, design review W5) | the same run on 843918c |
 | Cells | about 38,000 estimated, about 42,000 placed | 51,265 standard cells after synthesis (0.509 mm2); 64,791 placed cells in the routed block as sign-off counts them (scan, spares, tree and repair buffers included), 719,843 um2 | runs F2 (synthesis, 7444c4f) and A7 (sign-off, 8398a82) |
 | Utilization at floorplan, plan's definition | 44% starting utilization | 23.1% on the outline grown by 35% (558,981 um2 of cells after scan replacement and 3% for spares over 2,490,106 um2); 44.0% on the frozen outline did not route | run a35k, floorplan check, 0f9adbf |
 | Die area and aspect | at most 3,440,000 um2, 1.98 to 2.02 | 4,639,850 um2, 2.00 (3046.12 by 1523.20 um), a listed miss; 4,124,996 um2 in runs A4 and A5 | run a35k, 0f9adbf |
@@ -81,7 +75,9 @@ run A12E, and run A12 with the global route's fixes, signed off as A12S) and
 runs X1, G0, G1, A13E and A13F on A12's route, and a reading of the clock
 tree's late leaves) and `runs/t2-clock-trim.rst` (the repair round signed
 off as A13H, and the clock trim, runs T1 to T3; the layout picture
-`runs/layout.png` is T2's final GDS).
+`runs/layout.png` is T2's final GDS), `runs/a14-design-fixes.rst` (three
+mends of the RTL, run A14) and `runs/a15-predicted-unwrap.rst` (the
+predicted unwrap, runs A15 and A16).
 
 ## Status
 
@@ -89,243 +85,67 @@ Neither stepping is signed off. Only `SIGNOFF PASS` from the installed
 `signoff` command signs a level off; no check of the project stands in for
 one of its checks, and no row of `signoff/pending` has a 'tool:' reason.
 
-Stepping A0, run A14 (`runs/a14-design-fixes.rst`), `make signoff` on a
-clean checkout of ce500f1, with the fit unit's anchored unwrap, the capture
-error with the sequencer's phase change and the AXI readies from the core
-reset synchronizer's first stage. Its clock tree took 1 h 32 min (1,266
-trim cells, every SRAM clock inside its window at both corners on
-estimates), its global route ended with 0 overflow and setup -0.08 ns after
-repair on estimates, and its detailed route on ten threads stood at 1,331
-violations after ten of its 15 passes. The session's stop ended the run in
-a later pass, before it wrote a database, so its finish, sign-off and own
-checks have not run, nor has B1 on its database,
-so `signoff/pending` still gives the figures of the runs before the fixes
-and B1's of run B1A7. The fixes' benches pass: bench 15 of 15 (new run
-`band`, and new checks in `capture` and `reset_core` that fail on the RTL
-of b465f99), unit benches, the model check (720 band-limited blocks within
-0.0001 samples) and the B1 patches made again on the new RTL (`b1-unit`,
-`b1-bench`, `b1-lock`); CI passed on ce500f1.
+**RTL of stepping A0.** The RTL of commit e3b20ab mends four faults of release 1.1's RTL, each with a test that fails on the
+RTL before it (`runs/a14-design-fixes.rst`,
+`runs/a15-predicted-unwrap.rst`):
 
-Stepping A0, run A7 (release 1.1). A clean clone of 8398a82 with an empty
-build folder and `HOME` ran `make signoff` (`runs/a7-placement-density.rst`).
-The placement density of 0.50 (in place of 0.58, which packed the control
-box and the through bus's register columns to 0.73 of a 100 um bin) and
-repair on the global route (0 overflow before and after it; setup -0.05 ns,
-hold +0.10 ns on its estimates) let the detailed route reach 840 violations
-in its 15 passes, against 3,084 after ten passes for a35k and 20,136 on the
-20% outline. Sign-off: `SIGNOFF OPEN`, 20 checks pass (the lock is compared in the working tree); open: routing (840,
-of which 656 are met4 stubs where routes meet SRAM pins on the north-south
-macro edges), DRC (the same stubs as 1,312 m4.1 faults, and 37 others in
-the control box and below fb_bank0), LVS (17 shorts), antennas (1,668 nets,
-no antenna repair runs), slack (setup -0.239 ns at ss on 31 endpoints,
-hold -0.014 ns on one input path), clocks (port-register skew 0.599 ns on
-`clk`, clock slew up to 302.8 ps at tt at fb_bank0's read capture flops),
-electrical (1,338 slew misses at ss, no repair on the routed database) and
-the die-area goal. Grid, IR drop (1.11%), equivalence, the RTL comparison,
-crossings, structure, the SDC checks and the rest pass. Variant p50r, run
-from the same settings before A7, gave the same database (equal SHA-256 of
-`6_final.odb`).
+- the fit unit unwraps each bin's phase from the anchor, the last bin with
+  signal, and predicts the step across a gap of 128 bins or more from the
+  delay of the fit over the bins up to the anchor (band-limited blocks
+  were measured up to 1.7 samples wrong),
+- STATUS returns the value before or after a discarded capture,
+- the AXI readies are low from the fourth clk edge of a core reset.
 
-After release 1.1 the flow takes each of A7's open classes at its cause
-(`runs/a8-route-classes.rst`): constant gates, which synthesis keeps behind
-tied module inputs, leave the netlist before the floorplan (410 gates; 19
-such nets held A7's worst slew misses, up to 13.2 ns); repair works to
-margins of 0.2 ns and 20% slew and capacitance; buffers at the `clk` port,
-after the AXI delay chain and on output ports that share a net; `rst_n`
-hold is timed as in shift mode; the register file's, AXI slave's and output
-stream's cells keep a site free each side from the clock tree on; one round
-of antenna repair follows the detailed route (on A7's route it took the
-antenna nets from 1,668 to 397, and the route ended at 854, run p50b); and
-met4 patches join the route to the turned SRAMs' pins over full width (on
-A7's route a met4 check from the LEF and DEF went from 1,312 width faults,
-sign-off's m4.1 count, to 42). Run A8 (`make signoff` from a clean clone)
-reached the global route with 0 overflow and setup -0.00 ns after repair on
-its estimates, and the detailed route with 1,010 violations after 16
-passes; its antenna round (52,802 violations after the first pass, 11,754
-after the seventh) was stopped, since it could not end and be signed off in
-the session, so A8 has no sign-off and A7's figures stand in
-`signoff/pending`.
+On this RTL the bench passes 15 of 15 runs, the unit benches pass, and the
+model check measures 1,512 band-limited blocks at seven delays up to 1.5
+samples within 0.01 samples and full-band noise with 0 of 160 slips up to
+1.5 samples. B1's patches, made again on it, pass `b1-unit`, `b1-bench`
+and `b1-lock`.
 
-Run A9 (`runs/a9-antenna-first.rst`) moved the bulk of the antenna repair
-before the detailed route: one iteration on the global route (4,188 diodes,
-559 jumpers; the units' padding cleared for it, and a check that only
-diodes stand beside ties). On A8's placement and tree, the detailed route
-ended its 16 passes at 1,144 violations (655 of them the SRAM pins' met4,
-which the pin patches take), and the round after it found 550 antenna nets
-(A8 1,547), inserted 2,607 diodes and began at 28,396 violations (A8
-52,802); it read 2,979 after thirteen of the round's 16 passes, and its
-finish and sign-off had not run when its records were written (the
-session's stop ended it). A7 remains the last clean-clone sign-off that
-wrote `runs/signoff.csv` in full; the table above and `signoff/pending`
-give A10R's and A11R's figures where those runs reached them.
+**Layout of stepping A0.** Run A16 (`make signoff` on a clean checkout of
+commit e3b20ab, with the detailed route on twelve threads) lays out this
+RTL. @A16_STATE@
 
-Runs A10 and A11 (`runs/a11-route-spots.rst`) routed in detail without the
-antenna round after the route (it runs on a saved route as `make
-flow-route-antenna`), so that route, finish and sign-off fit in a session.
-A10 (`make signoff`, clean clone of ef8b7c7, sibling SRAM clock leads)
-ended at 905 router violations (650 of them the SRAM pins' met4); its
-sign-off could not read the final netlist, since each SRAM clock lead and
-its net had one name (fixed in the flow; `scripts/rename_clashing_nets.tcl`
-renames them on an older database), and judged again so (A10R) it passes
-20 classes, among them equivalence, the RTL comparison, gate-level
-simulation, power and IR drop. A11 holds the control box's north-east
-corner to 40% and keeps the output stream's fence 40 um below the north
-row (placement k1, judged first by its guides, `scripts/place_guides.tcl`
-and `scripts/guide_density.py`): its detailed route ended at 722 (641 at
-the SRAM pins, 52 in the control box, none at the output stream's corner
-under fb_bank0, where A10 had 152), and its sign-off (A11R, run in the
-working checkout's build folder, not a clean clone) counts 18 shorts
-against A10's 70 and A7's 46. A11's netlist first failed equivalence and
-every gate-level bench: a port buffer had moved `scan_out[5]` off a net
-that repair had named `scan_out[5]`, which the netlist writes as the port
-itself; the flow's port buffers now keep the port on its net
-(`tests/flow/port_buffers_test.tcl` fails with the old script on k1's
-tree).
+Until A16 is signed off, the layout figures in the table above and in
+`signoff/pending` come from layouts of the RTL before the mends: run T2S
+(A12's placement with the first clock trim, working build), A12S, A11R,
+A10R and release 1.1's run A7. The fit unit of A16 is about 1,200 gates
+larger, and its clock tree has the later trim with the SRAM clock leads.
 
-Runs A12E and A12 (`runs/a12-antenna-margin.rst`) took A11R's open items
-at their causes. The repair round on the routed database (`flow/eco.tcl`,
-now with antenna diodes on the routed wires, the spare flops' clocks, the
-router's marker nets and port buffers) was tried on A11's route (A12E): its
-detailed route, in a session of its own, rose to 738,667 violations after
-one pass, and in diagnostic rounds to 770,759, or to 202,163 by 30% of the
-first pass, however the other nets' guides and wire copies were set; the
-cause was found later (`runs/a13-eco-extraction.rst`, below). A12 routed A11's placement and tree again
-with the fixes that act on the global route: spare cells FIRM after
-repair, port buffers where a cell other than a buffer drives a port alone,
-spare flops off trunk nets, and antenna repair at a 20% margin (6,849
-diodes). Its sign-off (A12S, working build, not a clean clone): `SIGNOFF
-FAIL`, 21 classes pass; antennas 504 nets (A11R 548), slew misses at ss
-684 (328), setup -0.183 ns on 2 endpoints, port-register skew 0.548 ns at a
-functional register, clock slew 286.9 ps at a spare flop that the first
-rule moved 961 um (since narrowed), routing 124 faults with 23 shorts, DRC
-81, LVS 10 shorts. The spare check passes for the first time since A7.
-
-Runs X1, G0, G1, A13E and A13F (`runs/a13-eco-extraction.rst`, working
-build, A12's route) found why the repair round's route exploded: the
-extraction before the repair ordered every wire anew in the database and
-dropped the router's patches (the router's own check read 129 markers on
-A12's patched route and 30,730 after the extraction). The round now keeps
-every wire through extraction, and its route converged (X1: 959
-violations after 16 passes), but its incremental global route sent 136
-nets on detours of 500 um and more, which took setup at ss from -0.024 to
--8.304 ns and slew misses from 607 to 980. The round with diodes on A12's
-504 antenna nets (A13E, 2,538 diodes) and the round with the detour fixes
-(A13F) were stopped before their end to land this work, so no repaired
-route has been signed off and the round stays out of `flow-finish`.
-
-Runs A13H, T1, T2 and T3 (`runs/t2-clock-trim.rst`, working build, A12's
-placement). A13H ran the committed repair round on A12's route to
-sign-off: antenna nets 504 -> 209, but router violations 124 -> 1,451, DRC
-81 -> 532, LVS 10 -> 192 shorts and setup at ss -0.183 -> -2.457 ns, so
-the round stays out of the flow. The clock trees get a trim
-(`flow/clock_trim.tcl`): each leaf buffer whose registers arrive early gets
-a chain of delay cells in front of it. On the clock-tree database the own
-check reads clk skew 257 ps at ss and 134 ps at ff (T3, commit 6eb4375;
-A12's tree 1,210 ps at ss on the same estimates), every SRAM clock inside
-its window at both corners; the trees' means are 15 ps apart at ss and 136
-ps at ff. The first version of the trim (T2, commit d5f3eff, before the
-SRAM leads) was routed and signed off as T2S: `SIGNOFF FAIL`, 21 classes
-pass, the same classes open as A12S; port-register skew passes (0.395 ns
-against 0.548), clock slew at tt 191.2 ps on 4 pins (286.9 on 16), own
-check's clk skew 781 ps at ss and 254 ps at ff (1,127 and 428 on A12S),
-9 of 10 SRAM clocks in their window at ff (7); setup at ss -1.231 ns on 16
-endpoints (A12S -0.183 on 2), the equalizer's path whose data path came
-out 1.14 ns longer after the route's repair; slew misses at ss 638 (684),
-antennas 528 (504), router faults 127, DRC 77, LVS 12 shorts. T3's
-detailed route ended with 756 violations after 15 passes; on its routed
-database (partial sign-off and own clock check) the skew is 943 ps at ss
-and 279 ps at ff, port-register skew 0.627 ns, setup -1.285 ns: the
-trim's balance, set on placement estimates, does not survive the route,
-so it has to be read again on the global route's parasitics.
-
-Stepping B1, run B1A7 (release 1.1): `make signoff-b1` on A7's database
-(commit f58e28e). The patches and benches pass; the ECO finds every tap,
-builds the change from 68 spares within 220 um (its 6,144 simulated
-patterns match) and keeps every untouched wire, but its route leaves 572
-router violations on the change's 137 nets in the control box, so the
-script stops on its own check; the XOR through li1 finds 37 li1 polygons
-(the contact enclosures at the spares' pins), so B1 is not yet metal-only
-by the requirements' measure. B1's sign-off: `SIGNOFF OPEN`, 20 checks pass
-(equivalence with the patched RTL and the RTL comparison among them);
-open: frozen (125 li1 changes), routing, antenna, DRC, LVS (23 shorts),
-slack, clocks, electrical and the die-area goal, each under `aligner_b1`
-in `signoff/pending`. Hand-off views of both steppings build with `make
-handoff` (`runs/handoff-a7.rst`).
-
-Release 1.0 (runs A4 and B1R, `runs/release-1.0.rst`) was built on the 20%
-outline, whose global route left 1,963 overflow and detailed route 20,497
-violations; run A5 repeated it with the clock tree's supply fix, which
-closed grid and IR drop (`runs/a5-routing-cells.rst`).
+**Stepping B1.** The last B1 layout is run B1A7, on A7's database (release
+1.1): the ECO finds every tap and builds the change from 68 spares, but its
+route leaves 572 router violations on the change's 137 nets in the control
+box, and the XOR through li1 finds 37 li1 polygons (the contact enclosures
+at the spares' pins), so B1 is not yet metal-only by the requirements'
+measure. B1 has not run on A16's database.
 
 Open (each in `signoff/pending` or `doc/design_review.rst`):
 
-- the detailed route (A10 905, A11 722 violations): 641 of A11's are the
-  turned SRAMs' met4 pins, which the pin patches take (sign-off DRC m4.1
-  38 on A10R against A7's 1,312; 23 to 33 patches held back for spacing);
-  52 remain in the control box's corner where the register file's and AXI
-  slave's nets meet (x 1,480-1,520 um, y 760-800 um), moved there from
-  under the bay mouth by the 40% density; A11 is not a clean-clone run
-- antennas: the round after the detailed route was left out of A10 to
-  A12 (527, 548 and 504 nets); it costs three hours after a route of two
-  (A9), and runs on a saved route as `make flow-route-antenna`; the global
-  route's 20% margin took 44 nets off at 2,611 more diodes (A12)
-- the repair round on the routed database (`flow/eco.tcl`): its route
-  exploded because the extraction rewrote every wire (fixed in 6b61ea0;
-  `tests/flow/wires_extract_test.tcl`); on A12's route it now converges
-  (X1 959 router violations after 16 passes; A13E, with 2,538 diodes on
-  A12's 504 antenna nets, 920 after 14, stopped), but its
-  incremental global route sends nets on detours of 500 um and more (136
-  in X1), which took setup at ss to -8.304 ns; A13F, with no share of tracks
-  reserved and a box guide for the nets that still detour, stood higher
-  (1,785 after 11 passes) when it was stopped; the committed round, run
-  to sign-off on A12's route (A13H), took antennas from 504 to 209 nets but
-  router faults from 124 to 1,451, DRC from 81 to 532, LVS shorts from 10
-  to 192 and setup at ss from -0.183 to -2.457 ns, so it stays out of
-  `flow-finish`, and antennas, slew (638 misses at ss in T2S), the last
-  setup misses and the clock slew are not yet repaired after routing;
-  antennas need a repair before the detailed route
-- the die-area goal (outline grown by 35%) and the 44% starting utilization
-- the clock trees after the trim (`runs/t2-clock-trim.rst`): own check's
-  clk skew on the routed database 781 ps at ss (T2S; T3's tree reads 257
-  ps on estimates and 943 ps on its routed database, so the trim needs
-  the global route's parasitics), the AXI tree's mean 77 ps
-  (T2S) and 136 ps (T3's tree) from clk's at ff, since the core tree's
-  long wires lower its ff-to-ss ratio (2.53 against 2.74) and the AXI chain
-  is cells only; clock slew at tt on spare flops (T2S 191.2 ps, 4 pins);
-  leaves with a lag below the smallest cell's 210 ps stay early; the
-  chains lengthen the uncommon clock paths, so the derates cost more on
-  long paths
-- the clock trees before the trim: port-register skew (A12S 0.548 ns at
-  `fb_capture/valid`; the scan-end spare flops on the south edge, A11R
-  0.601 ns, sit where every leaf arrives 0.35 to 0.7 ns after the mean);
-  clock slew at tt (A12S 286.9 ps at `spare_0_0`, moved 961 um by the first
-  spare-clock rule, since narrowed to 200 um); clk skew in the own check
-  (1,127 ps at ss on A12S, 1,755 on A10R); three SRAM clocks short of their
-  window at ff (A12S); the trees' means 80 ps apart at ff (A10R; the delay
-  cells slow down about 2.7 times from ff to ss and the core tree 2.49
-  times, so no chain of them meets both corners); on A12S the latest leaves
-  (4.9 ns at ss against 3.2 ns for the earliest) hang on
-  `clkbuf_4_4_0_clk_regs`, which the macro pushed under `ref_bank0`, 270
-  to 500 um from its 18 leaf buffers (0.84 ns on that net), and a trial
-  that moved the tree's 56 inner buffers to their sinks' centroid raised
-  the estimated skew from 1,210 to 1,841 ps, so the fix is the tree's
-  topology (`runs/a13-eco-extraction.rst`)
-- electrical: A12S 684 slew misses at ss; the worst (3.8 ns) are long
-  nets whose guides the detailed route lengthened, such as fb_bank0's
-  `din0[28]` behind a buf_16 that repair put at the top of the gap east of
-  fb_bank0; repair margins of 40% at the global route made its repair_design
-  several times slower (12,000 of 75,724 nets in 20 minutes) and were not
-  kept
-- placement: the router's markers move between the control box's spot
-  under the bay mouth and its west end (a 60 um box at 60% cells, 162 of
-  them the register file's) and the output stream's corner under fb_bank0
-  with the diode count (A11 52 and 0, A12 37 and 49)
-- B1: the route of the change (572 violations on its nets, B1A7) and the
-  XOR through li1 (`eco/README.rst`)
-- W1: the phase unwrap slips a turn on full-band noise above 1.5 samples of
-  delay, where a weak bin with signal moves the anchor (0 of 160 blocks up
-  to 1.5 samples, 11 of 80 at 8 samples, 69 of 80 at 32 samples, `make
-  model-check`); W5: two clock-gate mutants only an own check catches
+- A16's detailed route, finish, sign-off and own checks; B1 on its
+  database; the pending rows keyed to the items that fail in A16's
+  sign-off; the clk to axi_clk pin skew that the block tolerates (`make
+  clock-pin-skew` on A16's sign-off, for `doc/integration.rst`)
+- routing, DRC and LVS: T2S reads 127 router faults, DRC 77 (m4.1 52 at
+  the turned SRAMs' pins, m1.2 and m2.2 in the control box) and 12 LVS
+  shorts
+- antennas: T2S 528 nets; the round after the detailed route is left out
+  of the flow (three hours), and the repair round on the routed database
+  (`flow/eco.tcl`) made the route worse (A13H), so it stays out of
+  `flow-finish`
+- setup and slew: T2S setup -1.231 ns at ss on 16 endpoints (the
+  equalizer's `product_high` to `equalized_im`), 638 slew misses at ss
+- clock trees: the trim is set on placement estimates and does not hold
+  after the route (T3: clk skew 257 ps at ss on estimates, 943 ps routed,
+  against 360); the clk and axi_clk means 151 ps apart at ss on A14's
+  estimates (limit 50)
+- the die-area goal (outline grown by 35%) and the 44% starting
+  utilization
+- B1: the route of the change and the XOR through li1 (`eco/README.rst`)
+- W1: full-band noise slips a turn above 1.5 samples of delay (11 of 80
+  blocks at 8 samples, 69 of 80 at 32); W5: two clock-gate mutants that
+  only an own check catches; W7: a weak, narrow carrier before a long gap
+  can slip the predicted step at small delays (21 of 1,440 blocks in the
+  review's sweep, against none with the anchored rule)
 
 ## RTL freeze
 
@@ -347,7 +167,8 @@ Late changes, each with its reason:
 | 68dc5ff | the bank wrappers take the core reset for the same-row assertion alone (no logic) | design review W6: the assertion fired before reset from an all-ones start |
 | d1a5d09 | the fit unit registers its zero-denominator test (one flop, same value in every NORMALIZE cycle) | B1 rehearsal on run A1: the test existed only as logic, which the respin could not tap |
 | 3e8a00e | the cross-spectrum arrays are mapped to flops before synthesis (flow, no RTL change) | sign-off rtl check of run A1: 156 registers carried the names of the bit below |
-| 6bd252e, ce500f1 | the fit unit unwraps each bin's phase from the last bin with signal (ten flops for the anchor's turns); the sequencer drives `capture_error` from its condition; the AXI ready enable also samples the core reset synchronizer's first stage | a band-limited block at most receiver phases measured the delay up to 1.7 samples wrong (design review W1); STATUS read idle without CAPTURE_ERROR for one clk cycle after a discard; the readies stayed high for one or two clk edges after the core took a reset |
+| 6bd252e, ce500f1 | the fit unit unwraps each bin's phase from the last bin with signal; the sequencer drives `capture_error` from its condition; the AXI ready enable also samples the core reset synchronizer's first stage | a band-limited block at most receiver phases measured the delay up to 1.7 samples wrong (design review W1); STATUS read idle without CAPTURE_ERROR for one clk cycle after a discard; the readies stayed high for one or two clk edges after the core took a reset |
+| 0b057b8, e3b20ab | from 128 bins past the anchor the fit predicts the unwrap's step from the delay of the fit over the bins up to the anchor, measured by its own solver during the gap (144 flops of moment copies, a distance counter, a 12 by 10 bit product and one more pipeline stage) | across a gap of G empty bins the anchored unwrap slipped a turn from 512 / G samples of delay: the band across the block end from 0.64 samples, the two carriers from 1.07 (design review, review of the predicted unwrap) |
 
 ## Checks
 
@@ -384,6 +205,7 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the sky130A kit in
 | `make unit` | the geometry cases of the met4 pin patches, and the unit benches of the butterfly, the per-bin path and the AXI and register file |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make flow-global-place` | synthesis, floorplan and global placement |
+| `make flow-resume` | in a new checkout with a kept `build/`: dates back every flow input whose content equals the build's record (`scripts/keep_dates.sh`), so that the flow resumes from its saved stages and redoes only those behind a changed input; fails without a record |
 | `make flow-place`, `flow-cts`, `flow-route`, `flow-finish` | the flow's later stages, each from the saved database of the one before; `FLOW_VARIANT=name` keeps a variant's results apart |
 | `make flow-route-antenna`, `make flow-pin-patches` | antenna repair on a saved detailed route; the met4 pin patches (both run inside `flow-route`'s steps; `runs/a8-route-classes.rst`) |
 | `make flow-trial-route`, `make flow-budget` | a trial global route of the placed database; the crossing table |
