@@ -74,17 +74,17 @@
 +  assign weight_kept = in_magnitude[15:8] != '0;
  
    assign in_anchor = in_valid && (first_pending || in_magnitude != 16'd0);
-   assign slope_product = slope * $signed({1'b0, distance});
-@@ -101,7 +108,7 @@
-       slope <= gap_slope;
+   always_comb begin
+@@ -111,7 +118,7 @@
      end
+ 
      step_anchor <= in_magnitude != 16'd0;
 -    step_weight <= in_magnitude;
 +    step_weight <= {in_magnitude[15:8], in_magnitude[7:0] & {8{weight_kept}}};
      step_phase <= in_phase;
      step_predicted <= predicted;
      step_delta <= in_phase - phase_anchor;
-@@ -653,6 +660,12 @@
+@@ -663,6 +670,12 @@
      endcase
    end
  

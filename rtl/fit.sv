@@ -43,7 +43,7 @@ module fit (
   logic [9:0]         distance;             // of the bin at the input from the anchor
   logic               slope_valid;          // slope holds the fit up to the anchor
   logic signed [11:0] slope;                // delay of that fit, 1/256 sample
-  logic signed [21:0] slope_product;
+  logic signed [21:0] slope_product;        // 2 - slope times the distance, from PREDICT_DISTANCE on
   logic signed [20:0] predicted;
   logic               step_valid;
   logic               step_first;
@@ -60,11 +60,10 @@ module fit (
   logic signed [11:0] gap_slope;
 
   assign in_anchor = in_valid && (first_pending || in_magnitude != 16'd0);
-  assign slope_product = slope * $signed({1'b0, distance});
   always_comb begin
     predicted = '0;
     if (slope_valid && distance >= 10'(PREDICT_DISTANCE)) begin
-      predicted = 21'((22'sd2 - slope_product) >>> 2);
+      predicted = 21'(slope_product >>> 2);
     end
   end
 
@@ -100,6 +99,17 @@ module fit (
     if (gap_done) begin
       slope <= gap_slope;
     end
+
+    // The product is built by steps rather than by a multiplier, which
+    // missed setup at ss by 2.2 ns on the tree's estimates (run A16). The
+    // slope is final by then, since the gap solve ends before the bin
+    // PREDICT_DISTANCE - 1 past the anchor.
+    if (in_valid && distance == 10'(PREDICT_DISTANCE - 1)) begin
+      slope_product <= 22'sd2 - 22'(slope) * 22'(PREDICT_DISTANCE);
+    end else if (in_valid) begin
+      slope_product <= slope_product - 22'(slope);
+    end
+
     step_anchor <= in_magnitude != 16'd0;
     step_weight <= in_magnitude;
     step_phase <= in_phase;

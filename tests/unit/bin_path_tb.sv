@@ -171,9 +171,10 @@ module bin_path_tb;
   end
 
   // GAP SOLVE
-  // The unwrap takes the gap solve's slope from the bin PREDICT_DISTANCE past
-  // its anchor on, so the solve must have ended by then. Sampled at the
-  // falling edge, where the fit's inputs and state for the next edge are set.
+  // The unwrap starts its product from the gap solve's slope at the bin
+  // PREDICT_DISTANCE - 1 past its anchor, so the solve must have ended by
+  // then. Sampled at the falling edge, where the fit's inputs and state for
+  // the next edge are set.
   localparam int PREDICT_DISTANCE = 128;
   int predict_entries = 0;
   int anchor_stops = 0;
@@ -182,10 +183,10 @@ module bin_path_tb;
 
   always @(negedge clk) begin
     if (reset_n) begin
-      if (dut.fit_unit.in_valid && !dut.fit_unit.first_pending && dut.fit_unit.distance == 10'(PREDICT_DISTANCE)) begin
+      if (dut.fit_unit.in_valid && !dut.fit_unit.first_pending && dut.fit_unit.distance == 10'(PREDICT_DISTANCE - 1)) begin
         predict_entries++;
         check(!dut.fit_unit.gap_solve,
-              $sformatf("case %0d: a bin %0d past its anchor enters during a gap solve", current_case, PREDICT_DISTANCE));
+              $sformatf("case %0d: a bin %0d past its anchor enters during a gap solve", current_case, PREDICT_DISTANCE - 1));
       end
       if (dut.fit_unit.gap_solve && dut.fit_unit.in_anchor) begin
         anchor_stops++;
@@ -332,8 +333,8 @@ module bin_path_tb;
     $display("fit_done after spec_last: %0d to %0d cycles", fit_latency_min, fit_latency_max);
     $display("wb_valid after eq_valid: %0d cycles", eq_latency_seen);
     $display("bins entering %0d past their anchor: %0d, gap solves stopped by an anchor: %0d, by the block end: %0d",
-             PREDICT_DISTANCE, predict_entries, anchor_stops, block_end_stops);
-    check(predict_entries > 0, $sformatf("no bin entered %0d past its anchor", PREDICT_DISTANCE));
+             PREDICT_DISTANCE - 1, predict_entries, anchor_stops, block_end_stops);
+    check(predict_entries > 0, $sformatf("no bin entered %0d past its anchor", PREDICT_DISTANCE - 1));
     check(anchor_stops > 0, "no gap solve was stopped by an anchor");
     check(block_end_stops > 0, "no gap solve was stopped by the block end");
     $display("%0d passed, %0d failed", passed, failed);
