@@ -469,9 +469,10 @@ bin:
        of W7's kind seen
    * - RTL cost
      - the anchor's unwrapped phase as a 26-bit register, a 10-bit
-       distance counter, a 12-bit slope with its 12 by 10 bit product, a
+       distance counter, a 12-bit slope, a 22-bit product register that
+       starts at 2 - 128 s and subtracts s at each later bin (a 12 by 10
+       bit multiplier missed setup at ss by 2.2 ns, run A16), a
        registered step before the add on the anchor's phase (one more
        pipeline stage), and copies of three moments for the solver (144
-       flops). In a generic mapping the fit unit grows from 9,824 to
-       11,026 gates (0b057b8, without the extra stage); in the flow's
-       synthesis it has 9,841 cells (run A16)
+       flops). In a generic mapping the fit unit with the multiplier grew
+       from 9,824 to 11,026 gates (0b057b8)

@@ -1,5 +1,5 @@
-Runs A15 and A16: stepping A0 with the predicted unwrap
-========================================================
+Runs A15 to A17: stepping A0 with the predicted unwrap
+======================================================
 
 The anchored unwrap of run A14 took the whole phase change across a run of
 empty bins modulo a turn. Across a gap of G bins a delay of tau samples
@@ -88,7 +88,35 @@ back on ``anchor_unwrapped`` is one 26-bit add. A15 also showed the AXI
 chain's mean 116 ps from clk's at ss after the chain's choice (means 4.203
 and 4.383 ns at ss, 1.663 and 1.611 ns at ff before the SRAM trim).
 
-Run A16 is ``make signoff`` on a clean clone of e3b20ab with an empty build
+Run A16 is ``make signoff`` on a clean clone of e3b20ab. Synthesis gave
+the fit unit 9,841 cells and the design 53,207 with the macros. The clock
+tree's trim left the clk registers at 4.860 to 5.112 ns at ss on
+estimates (1,379 trim cells), and the tree step's repair began at setup
+-2.206 ns and stopped at -0.408 ns (8 endpoints), every worst endpoint in
+``bin_path/fit_unit/step_predicted``: the distance counter, the 12 by 10
+bit product, its negation and rounding and the prediction's enable in one
+stage. A16 was stopped in the tree step, and 99f607b builds the product by
+steps: at the bin 127 past the anchor the register takes 2 - 128 s (a
+shift), and each later bin subtracts s. The rule is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Worst setup at ss after the tree step's repair (estimates)
+   * - A15
+     - 2933fd9
+     - -0.719 ns, 43 endpoints, ``anchor_unwrapped[24]``
+   * - A16
+     - e3b20ab (step registered before the add)
+     - -0.408 ns, 8 endpoints, ``step_predicted[17]`` (-2.206 before
+       repair)
+   * - A17
+     - 99f607b (product by steps)
+     - @A17_CTS@
+
+Run A17 is ``make signoff`` on a clean clone of 99f607b with an empty build
 folder.
 
-@A16@
+@A17@

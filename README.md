@@ -26,7 +26,7 @@ DRC, LVS, slack, clocks, electrical, the die-area goal), each in
 Release 1.0 was commit 477a2e0 (runs A4 and B1R, `runs/release-1.0.rst`)
 on the 20% outline.
 
-Since release 1.1 the RTL mends four faults, and run A16 lays it out
+Since release 1.1 the RTL mends four faults, and run A17 lays it out
 again (Status). Every layout figure below predates the mends.
 
 ## Targets and results
@@ -77,7 +77,7 @@ tree's late leaves) and `runs/t2-clock-trim.rst` (the repair round signed
 off as A13H, and the clock trim, runs T1 to T3; the layout picture
 `runs/layout.png` is T2's final GDS), `runs/a14-design-fixes.rst` (three
 mends of the RTL, run A14) and `runs/a15-predicted-unwrap.rst` (the
-predicted unwrap, runs A15 and A16).
+predicted unwrap, runs A15 to A17).
 
 ## Status
 
@@ -85,7 +85,7 @@ Neither stepping is signed off. Only `SIGNOFF PASS` from the installed
 `signoff` command signs a level off; no check of the project stands in for
 one of its checks, and no row of `signoff/pending` has a 'tool:' reason.
 
-**RTL of stepping A0.** The RTL of commit e3b20ab mends four faults of release 1.1's RTL, each with a test that fails on the
+**RTL of stepping A0.** The RTL of commit 99f607b mends four faults of release 1.1's RTL, each with a test that fails on the
 RTL before it (`runs/a14-design-fixes.rst`,
 `runs/a15-predicted-unwrap.rst`):
 
@@ -102,29 +102,29 @@ samples within 0.01 samples and full-band noise with 0 of 160 slips up to
 1.5 samples. B1's patches, made again on it, pass `b1-unit`, `b1-bench`
 and `b1-lock`.
 
-**Layout of stepping A0.** Run A16 (`make signoff` on a clean checkout of
-commit e3b20ab, with the detailed route on twelve threads) lays out this
-RTL. @A16_STATE@
+**Layout of stepping A0.** Run A17 (`make signoff` on a clean checkout of
+commit 99f607b, with the detailed route on twelve threads) lays out this
+RTL. @A17_STATE@
 
-Until A16 is signed off, the layout figures in the table above and in
+Until A17 is signed off, the layout figures in the table above and in
 `signoff/pending` come from layouts of the RTL before the mends: run T2S
 (A12's placement with the first clock trim, working build), A12S, A11R,
-A10R and release 1.1's run A7. The fit unit of A16 is about 1,200 gates
-larger, and its clock tree has the later trim with the SRAM clock leads.
+A10R and release 1.1's run A7. A17's fit unit carries the predicted
+unwrap, and its clock tree has the later trim with the SRAM clock leads.
 
 **Stepping B1.** The last B1 layout is run B1A7, on A7's database (release
 1.1): the ECO finds every tap and builds the change from 68 spares, but its
 route leaves 572 router violations on the change's 137 nets in the control
 box, and the XOR through li1 finds 37 li1 polygons (the contact enclosures
 at the spares' pins), so B1 is not yet metal-only by the requirements'
-measure. B1 has not run on A16's database.
+measure. B1 has not run on A17's database.
 
 Open (each in `signoff/pending` or `doc/design_review.rst`):
 
-- A16's detailed route, finish, sign-off and own checks; B1 on its
-  database; the pending rows keyed to the items that fail in A16's
+- A17's detailed route, finish, sign-off and own checks; B1 on its
+  database; the pending rows keyed to the items that fail in A17's
   sign-off; the clk to axi_clk pin skew that the block tolerates (`make
-  clock-pin-skew` on A16's sign-off, for `doc/integration.rst`)
+  clock-pin-skew` on A17's sign-off, for `doc/integration.rst`)
 - routing, DRC and LVS: T2S reads 127 router faults, DRC 77 (m4.1 52 at
   the turned SRAMs' pins, m1.2 and m2.2 in the control box) and 12 LVS
   shorts
@@ -168,7 +168,7 @@ Late changes, each with its reason:
 | d1a5d09 | the fit unit registers its zero-denominator test (one flop, same value in every NORMALIZE cycle) | B1 rehearsal on run A1: the test existed only as logic, which the respin could not tap |
 | 3e8a00e | the cross-spectrum arrays are mapped to flops before synthesis (flow, no RTL change) | sign-off rtl check of run A1: 156 registers carried the names of the bit below |
 | 6bd252e, ce500f1 | the fit unit unwraps each bin's phase from the last bin with signal; the sequencer drives `capture_error` from its condition; the AXI ready enable also samples the core reset synchronizer's first stage | a band-limited block at most receiver phases measured the delay up to 1.7 samples wrong (design review W1); STATUS read idle without CAPTURE_ERROR for one clk cycle after a discard; the readies stayed high for one or two clk edges after the core took a reset |
-| 0b057b8, e3b20ab | from 128 bins past the anchor the fit predicts the unwrap's step from the delay of the fit over the bins up to the anchor, measured by its own solver during the gap (144 flops of moment copies, a distance counter, a 12 by 10 bit product and one more pipeline stage) | across a gap of G empty bins the anchored unwrap slipped a turn from 512 / G samples of delay: the band across the block end from 0.64 samples, the two carriers from 1.07 (design review, review of the predicted unwrap) |
+| 0b057b8, e3b20ab, 99f607b | from 128 bins past the anchor the fit predicts the unwrap's step from the delay of the fit over the bins up to the anchor, measured by its own solver during the gap (144 flops of moment copies, a distance counter, a product register built by steps and one more pipeline stage) | across a gap of G empty bins the anchored unwrap slipped a turn from 512 / G samples of delay: the band across the block end from 0.64 samples, the two carriers from 1.07 (design review, review of the predicted unwrap) |
 
 ## Checks
 
