@@ -114,9 +114,57 @@ shift), and each later bin subtracts s. The rule is unchanged.
        repair)
    * - A17
      - 99f607b (product by steps)
-     - @A17_CTS@
+     - -0.004 ns, 13 endpoints, ``eq_unit/partial_high_top[0][17]``; no
+       fit endpoint
 
 Run A17 is ``make signoff`` on a clean clone of 99f607b with an empty build
 folder.
 
-@A17@
+Synthesis gave the fit unit 9,579 cells and the design 52,957 with the
+macros (the multiplier's removal took 262 cells from A16's fit unit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Figures
+   * - synthesis to detailed placement
+     - 27 min
+     - --
+   * - clock tree with trim and SRAM leads
+     - 1 h 37 min (5,536 s in ``flow/cts_post.tcl``)
+     - 1,410 trim cells, clk registers 4.748 to 5.018 ns at ss on
+       estimates; AXI chain within 79 ps of clk's mean when chosen, then
+       after the step's repair the means are 4.627 and 4.778 ns at ss (151
+       ps apart, against 50) and 1.825 and 1.785 ns at ff (40 ps); every
+       SRAM clock inside its window at both corners after the trim;
+       setup -0.004 ns after the step's repair (13 endpoints in the
+       equalizer)
+   * - global route with repair
+     - 28 min
+     - 0 overflow before and after repair; setup at ss -0.55 ns (tns
+       -26.50) before repair, +0.03 ns after; hold +0.06 ns; 7,217 diodes
+       and 774 jumpers, 1,365 antenna violations found before the diodes
+   * - detailed route, twelve threads
+     - stopped after 8 min
+     - 31,931 violations at 60% of the first pass when the machine stopped;
+       no database written
+
+The repair of the global route left no setup or hold miss on estimates,
+which A14 (-0.08 ns) and earlier runs did not reach. The tree step's
+repair moved the AXI tree's mean by 99 ps at ss (4.679 to 4.778 ns) after
+the chain had been chosen, so the chain is chosen before a change that it
+should follow; this is left for a later change of ``flow/cts_post.tcl``.
+
+Not run on A17: the detailed route's end, pin patches, finish, sign-off,
+the own checks, ``make clock-pin-skew`` and stepping B1 on its database.
+The machine stopped in the detailed route's first pass, and the build
+folder with ``5_1_grt.odb`` did not survive the stop, so A17 ends at its
+global route.
+
+Run A18 is ``make signoff`` again, on a clean clone of a7f8838 with an
+empty build folder. Between 99f607b and a7f8838 only the documents, the
+run records, the benches' vectors and the B1 patches changed; the RTL,
+constraints, flow and sign-off configuration are 99f607b's, so A18 lays
+out the same inputs as A17.

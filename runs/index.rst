@@ -708,3 +708,43 @@ Standard-cell area is from synthesis, before scan replacement.
      - router 1,331 after 10 passes
      - 1,266 trim cells, 6,558 diodes and 765 jumpers at the global route
      - ``a14-design-fixes.rst``
+   * - A15
+     - 2933fd9 (predicted unwrap), ``make signoff`` on a clean checkout
+     - clock tree step, stopped there
+     - -0.719 after the tree step's repair on estimates (43 endpoints; fit ``anchor_unwrapped[24]``)
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - fit unit 9,965 cells, 53,224 with the macros
+     - ``a15-predicted-unwrap.rst``
+   * - A16
+     - e3b20ab (step registered before the add), ``make signoff`` on a clean checkout
+     - clock tree step, stopped there
+     - -0.408 after the tree step's repair on estimates (8 endpoints; fit ``step_predicted[17]``; -2.206 before)
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - fit unit 9,841 cells, 53,207 with the macros; 1,379 trim cells
+     - ``a15-predicted-unwrap.rst``
+   * - A17
+     - 99f607b (product by steps), ``make signoff`` on a clean checkout
+     - detailed route, first pass (stopped with the machine; the folder was lost)
+     - +0.03 after repair on the global route's estimates (-0.55 before; -0.004 after the tree step's repair, eq_unit ``partial_high_top``)
+     - 0.00 after repair on the global route's estimates (-26.50 before)
+     - +0.06 (estimates)
+     - 0 before and after repair on the route
+     - not finished
+     - 1,410 trim cells
+     - ``a15-predicted-unwrap.rst``
+   * - A18
+     - a7f8838 (99f607b's RTL, constraints and flow), ``make signoff`` on a clean checkout
+     - under way
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``a15-predicted-unwrap.rst``

@@ -26,7 +26,7 @@ DRC, LVS, slack, clocks, electrical, the die-area goal), each in
 Release 1.0 was commit 477a2e0 (runs A4 and B1R, `runs/release-1.0.rst`)
 on the 20% outline.
 
-Since release 1.1 the RTL mends four faults, and run A17 lays it out
+Since release 1.1 the RTL mends four faults, and run A18 lays it out
 again (Status). Every layout figure below predates the mends.
 
 ## Targets and results
@@ -102,14 +102,25 @@ samples within 0.01 samples and full-band noise with 0 of 160 slips up to
 1.5 samples. B1's patches, made again on it, pass `b1-unit`, `b1-bench`
 and `b1-lock`.
 
-**Layout of stepping A0.** Run A17 (`make signoff` on a clean checkout of
-commit 99f607b, with the detailed route on twelve threads) lays out this
-RTL. @A17_STATE@
+**Layout of stepping A0.** Run A18 (`make signoff` on a clean checkout of
+commit a7f8838, whose RTL, constraints and flow are those of 99f607b, with
+the detailed route on twelve threads) lays out this RTL; it is under way.
+Run A17 laid out the same inputs as far as the global route before the
+machine stopped and its build folder was lost: synthesis gave the fit unit
+9,579 cells and the design 52,957 with the macros; the clock tree step took
+1 h 37 min, 1 h 32 min of it in `flow/cts_post.tcl` (1,410 trim cells, clk
+registers 4.748 to 5.018 ns at ss on estimates, every SRAM clock inside its
+window at both corners; the clk and axi_clk means 151 ps apart at ss and
+40 ps at ff, against 50); the global route ended with 0 overflow, and its
+repair took setup at ss from -0.55 ns to +0.03 ns and hold to +0.06 ns on
+estimates (7,217 diodes, 774 jumpers), the first run without a timing miss
+at this stage. The route, finish, sign-off, own checks and B1 have not run
+on these inputs.
 
-Until A17 is signed off, the layout figures in the table above and in
+Until A18 is signed off, the layout figures in the table above and in
 `signoff/pending` come from layouts of the RTL before the mends: run T2S
 (A12's placement with the first clock trim, working build), A12S, A11R,
-A10R and release 1.1's run A7. A17's fit unit carries the predicted
+A10R and release 1.1's run A7. A18's fit unit carries the predicted
 unwrap, and its clock tree has the later trim with the SRAM clock leads.
 
 **Stepping B1.** The last B1 layout is run B1A7, on A7's database (release
@@ -117,14 +128,14 @@ unwrap, and its clock tree has the later trim with the SRAM clock leads.
 route leaves 572 router violations on the change's 137 nets in the control
 box, and the XOR through li1 finds 37 li1 polygons (the contact enclosures
 at the spares' pins), so B1 is not yet metal-only by the requirements'
-measure. B1 has not run on A17's database.
+measure. B1 has not run on the present RTL's layout.
 
 Open (each in `signoff/pending` or `doc/design_review.rst`):
 
-- A17's detailed route, finish, sign-off and own checks; B1 on its
-  database; the pending rows keyed to the items that fail in A17's
+- A18's detailed route, finish, sign-off and own checks; B1 on its
+  database; the pending rows keyed to the items that fail in A18's
   sign-off; the clk to axi_clk pin skew that the block tolerates (`make
-  clock-pin-skew` on A17's sign-off, for `doc/integration.rst`)
+  clock-pin-skew` on A18's sign-off, for `doc/integration.rst`)
 - routing, DRC and LVS: T2S reads 127 router faults, DRC 77 (m4.1 52 at
   the turned SRAMs' pins, m1.2 and m2.2 in the control box) and 12 LVS
   shorts
