@@ -93,6 +93,17 @@ set ::delay_cells {
   sky130_fd_sc_hd__dlygate4sd3_1
 }
 
+# A trial changes the master of one cell and so only the wires of that
+# cell's own nets, which the estimator's per-net step gives again
+# (est::estimate_parasitic_net); the design-wide estimate took about 13 s
+# a trial at 53,000 cells, most of the clock tree step. The estimate after
+# the choice stays design-wide.
+proc estimate_cell_nets {name} {
+  foreach net [get_nets -quiet -of_objects [get_pins -of_objects [get_cells $name]]] {
+    est::estimate_parasitic_net $net
+  }
+}
+
 # The cell of the most slack against the window at the worst scene
 proc choose_cell {name scorer {cells {}}} {
   if {$cells eq {}} {
@@ -102,7 +113,7 @@ proc choose_cell {name scorer {cells {}}} {
   set best_cell ""
   foreach cell $cells {
     replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
-    estimate_parasitics -placement
+    estimate_cell_nets $name
     set trial [{*}$scorer]
     if {$best_cell eq "" || $trial > $best_score} {
       set best_score $trial

@@ -59,10 +59,9 @@ flow-cts: flow-views
 # flow's own global route (30 passes, stopping on overflow with GRT-0116)
 # never stands in for it.
 ROUTE_RESULTS = $(FLOW_WORK)/results/sky130hd/aligner/$(FLOW_VARIANT)
-# The detailed route is the longest step: twelve threads from run A15 on
-# (ten from A8, seven before), pinned, since the router repeats its result
-# exactly only at a fixed thread count.
-ROUTE_CORES = 12
+# The detailed route is the longest step: fourteen threads, pinned, since
+# the router repeats its result exactly only at a fixed thread count.
+ROUTE_CORES = 14
 
 flow-route: flow-views
 	$(ORFS) cts
