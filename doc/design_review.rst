@@ -198,6 +198,23 @@ the first placement. They stay listed until they are fixed or accepted.
        Fit). Stepping B1 is not affected in the cases tried, since its
        weight mask leaves such bins out of the partial fit. Counts and the
        threshold that was tried are in the review of the predicted unwrap.
+   * - W8
+     - The AXI slave's ready enable (``axi_slave/core_open``, on
+       ``axi_clk``) samples the first stage of the core reset
+       synchronizer, so that stage feeds two flops, and sign-off's
+       crossings check fails the synchronizer of ``rst_n`` (run A18). The
+       readies must be low at the fourth clk edge after ``rst_n`` falls
+       (interface, AXI4-Lite): when the ``axi_clk``
+       edges fall on clk edges 2 and 4, only the first stage's value is
+       known at edge 2, and a ready enable that samples the second stage
+       first falls at edge 4 (working-tree trial: bench run
+       ``reset_core``, seed 9, fails with the readies high at clk edge 4).
+       A compliant mend takes the core's reset from a register after the
+       second stage, so that the core enters reset one clk edge later
+       while the ready enable samples the second stage; that moves the
+       readies' rule to the fifth clk edge.
+     - Open; needs the RTL, the interface's rule, the bench's edge count
+       and a new layout of stepping A0.
 
 Review of the physical plan
 ---------------------------

@@ -104,9 +104,14 @@ Clocks
 from one PLL with their rising edges aligned at the block's pins, so that
 ``axi_clk`` rises with every other ``clk`` edge. Every path between the two
 domains is timed as synchronous, with no synchronizer, so any skew between
-the two pins adds directly to the setup and hold of those paths. The pin
-skew that the paths tolerate has not been derived (*to be updated* once a
-run closes timing inside the block).
+the two pins adds directly to the setup and hold of those paths. On run
+A18's sign-off extraction (``make clock-pin-skew``, function mode), the
+paths tolerate ``axi_clk`` lagging ``clk`` at the pins by up to 0.221 ns
+and leading it by up to 0.148 ns, both bound at ff by hold (at ss 0.891 and
+0.798 ns): ``regs/ack_rdata[31]`` to ``axi_slave/s_axi_rdata[31]`` (hold
+slack 0.221 ns at ff) and ``axi_slave/write_address[10]`` to
+``regs/coef_addr[8]`` (0.148 ns). The setup slack of the paths between the
+clocks is at least 3.426 ns at ss.
 
 Inside the block, each clock has its own tree, and the trees are built to
 equal mean insertion at the registers. In scan shift, both clocks run at
@@ -293,6 +298,5 @@ What was not run
 * The timing models and the abstract were read back by OpenROAD (three
   models of one cell, the LEF at 2622 by 1311.04 um with 718 pins), but no
   chip-level timing or layout has used them yet.
-* Flat timing of the block inside a chip, and the pin skew that the
-  ``clk`` to ``axi_clk`` paths tolerate.
+* Flat timing of the block inside a chip.
 * B1's views beyond those of its hand-off build (run record of A7).
