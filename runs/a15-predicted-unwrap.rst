@@ -168,3 +168,76 @@ empty build folder. Between 99f607b and a7f8838 only the documents, the
 run records, the benches' vectors and the B1 patches changed; the RTL,
 constraints, flow and sign-off configuration are 99f607b's, so A18 lays
 out the same inputs as A17.
+
+Run A18 is ``make signoff`` on a clean clone of a7f8838 with an empty
+build folder, brought to 527f73e after the detailed placement: the tree
+step then estimates only a trial cell's own nets in each trial, and the
+detailed route runs on fourteen threads. a7f8838 and 527f73e hold 99f607b's
+RTL and constraints, so A18 lays out A17's inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Figures
+   * - synthesis to detailed placement
+     - 23 min
+     - as A17
+   * - clock tree with trim and SRAM leads
+     - 24 min (1,275 s in ``flow/cts_post.tcl``, against 5,536 s in A17)
+     - as A17 to the printed digit: 1,410 trim cells, clk registers 4.748
+       to 5.018 ns at ss, AXI chain within 79 ps when chosen, means 4.627
+       and 4.778 ns at ss and 1.825 and 1.785 ns at ff after the repair,
+       every SRAM clock inside its window at both corners
+   * - global route with repair
+     - 31 min
+     - as A17: 0 overflow; setup at ss -0.55 ns before repair, +0.03 ns
+       after, hold +0.06 ns (estimates); 7,217 diodes and 774 jumpers
+   * - detailed route, fourteen threads
+     - 3 h 0 min (16 passes)
+     - 72,246 violations after the first pass, 4,576 after the fifth,
+       1,217 after the tenth and 698 after the sixteenth (A14: 1,331
+       after ten passes on ten threads; A12S: 750 after 16)
+   * - pin patches, fill, finish
+     - 7 min
+     - 671 met4 patches at the SRAM pins, 30 held for spacing; four-state
+       check of the RTL and the netlist passes
+
+A18's sign-off (``make signoff``, signoff 1.6d, about 50 minutes) ended
+``SIGNOFF FAIL``: 20 checks passed, crossings failed, and routing,
+antenna, DRC, LVS, slack, clocks, electrical and goals were open under the
+pending list of that commit (rows keyed to whole checks). Failing items::
+
+   crossings   synchroniser/rst_n: stage 1 of 2 (core_reset_sync.first_stage)
+               feeds axi_slave.core_open and core_reset_sync.second_stage
+   slack       setup/func/ss_100C_1v60 -0.886 ns, 49 of 18,144 endpoints
+               (bin_path/eq_unit/product_high[3][0] to equalized_im[32])
+   clocks      port_skew/func/ss_100C_1v60/clk 0.675 ns (13 of 891);
+               slew/func and slew/shift at tt 178.72 ps (15 of 8,346)
+   electrical  slew at ss 860 pins (1.552 ns), at tt 46 pins (0.933 ns),
+               in both modes; capacitance at ss 1 pin (twiddle dout1[15])
+   antenna     nets: 581
+   routing     NS met4 25, met4 spacing 19, met2 shorts 24, met1 shorts 3,
+               met2 spacing 7, met3 and met4 shorts 1 each; 8 shorts
+   drc         m4.1 50, m4.2 12, m2.2 4, m2.1 2, m2.7 1
+   lvs         4 shorts
+   goals       die_area_um2 4,639,850 (at most 3,440,000)
+
+Passing figures: bench 13,639 cycles a block pair, coverage 99.41% of lines
+and 97.37% of branches, mutants 30 of 30 and 18 of 20 in control (survivors
+103 and 110, W5), equivalence and the RTL match (one of 24,492 points on
+random cycles), hold +0.018 ns at ff, power 132.75 mW, IR drop 1.15%,
+76,067 placed cells, the clk and axi_clk register means 4.677 and 4.741 ns
+at ss (64 ps apart) and 1.712 and 1.688 ns at ff on the extraction.
+
+The crossings failure is design review W8: the readies' mend of ce500f1
+has the AXI ready enable sample the core reset synchronizer's first stage.
+In the working tree, the enable on the second stage failed the bench run
+``reset_core`` (seed 9) with the readies high at clk edge 4, so the mend
+stays open. ``make clock-pin-skew`` on this extraction: axi_clk may lag
+clk by 0.221 ns and lead it by 0.148 ns at the pins (ff, hold); 0.891 and
+0.798 ns at ss.
+
+Not run on A18: stepping B1 (``make signoff-b1``) and any repair on the
+routed database.

@@ -739,12 +739,12 @@ Standard-cell area is from synthesis, before scan replacement.
      - 1,410 trim cells
      - ``a15-predicted-unwrap.rst``
    * - A18
-     - a7f8838 (99f607b's RTL, constraints and flow), ``make signoff`` on a clean checkout
-     - under way
-     - --
-     - --
-     - --
-     - --
-     - --
-     - --
+     - a7f8838 to placement, 527f73e from the tree step (99f607b's RTL), ``make signoff`` on a clean checkout
+     - sign-off: SIGNOFF FAIL (crossings), 20 checks pass
+     - -0.886 at ss, 49 of 18,144 endpoints (+0.03 on the global route's estimates)
+     - -9.775
+     - +0.018 at ff
+     - 0 before and after repair on the route
+     - router 698 after 16 passes; sign-off 80 faults, 8 shorts; DRC 69; LVS 4 shorts; 581 antenna nets
+     - 1,410 trim cells; 76,067 placed cells; power 132.75 mW; IR 1.15%
      - ``a15-predicted-unwrap.rst``

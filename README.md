@@ -11,11 +11,11 @@ synchronous AXI4-Lite clock.
 
 ![Stepping A0, routed](runs/layout.png)
 
-The picture is the GDS of run T2 (commit d5f3eff on A12's placement, the
-outline grown by 35%, placement at a density of 0.50), drawn by `make
-layout-picture` with met3, met4, the n-wells and the cell outlines: the
-reference banks west, the feedback banks east, twiddle over eq_coef in the
-middle column, and the central channel between the rows.
+The picture is the final GDS of run A18 (the RTL of commit 99f607b, the
+flow of 527f73e; the outline grown by 35%, placement at a density of 0.50),
+drawn by `make layout-picture` with met3, met4, the n-wells and the cell
+outlines: the reference banks west, the feedback banks east, twiddle over
+eq_coef in the middle column, and the central channel between the rows.
 
 **Release 1.1** is the design and flow of commit f58e28e: run A7 built
 stepping A0 from a clean checkout and ran its sign-off, and run B1A7 did
@@ -27,7 +27,9 @@ Release 1.0 was commit 477a2e0 (runs A4 and B1R, `runs/release-1.0.rst`)
 on the 20% outline.
 
 Since release 1.1 the RTL mends four faults, and run A18 lays it out
-again (Status). Every layout figure below predates the mends.
+and signs it off (Status): `SIGNOFF FAIL`, since crossings fails on the
+core reset synchronizer that one of the mends feeds (design review W8).
+Layout figures below are A18's where it gives them, and name their run.
 
 ## Targets and results
 
@@ -42,13 +44,13 @@ again (Status). Every layout figure below predates the mends.
 | Die area and aspect | at most 3,440,000 um2, 1.98 to 2.02 | 4,639,850 um2, 2.00 (3046.12 by 1523.20 um), a listed miss; 4,124,996 um2 in runs A4 and A5 | run a35k, 0f9adbf |
 | Macro area | at least 2,000,000 um2 | 2,000,951 um2 | run J2 |
 | Global route on met1 to met4 | no overflow | 0 after the tree and 0 after repair on the route (A7; placement at 0.50); 1,963 on the 20% outline (A2, A4, A5); at the 44% outline 39,020 (J0) and 12,312 on the first floorplan (A1) | run A7, 8398a82; runs A5 (adac9d3), J0 (79eb409), A1 |
-| Setup and hold, extracted parasitics, both modes | no violation | setup -1.231 ns at ss (16 of 17,208 endpoints), hold +0.028 ns (T2S, with the clock trim); setup -0.183 ns at ss (2 of 17,202 endpoints), hold +0.059 ns (A12S); -0.174 ns (13 endpoints), hold passes (A11R); setup -0.037 ns (2 endpoints), hold +0.076 ns (A10R); A7: -0.239 ns and -0.014 ns | runs T2S (d5f3eff, working build), A12S (6b223a1, working build), A11R (011d2ee, working build) and A10R (ef8b7c7) sign-off; A7, 8398a82 |
+| Setup and hold, extracted parasitics, both modes | no violation | setup -0.886 ns at ss (49 of 18,144 endpoints, the equalizer's `product_high` to `equalized_im`), +3.46 ns at tt, +4.31 ns at ff; hold +0.018 ns at ff, +0.130 ns at ss; shift mode setup +2.30 ns at ss | run A18 sign-off (RTL of 99f607b, flow of 527f73e) |
 | SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | routed: 10 of 10 at ss, 9 of 10 at ff (ref_bank3 13 ps against 14); A12S 7 of 10 at ff; on T3's tree 10 of 10 at both corners (estimates) | run T2S (d5f3eff, working build), `make clock-check` on its extraction; T3 (6eb4375) on its clock-tree database (A10R: 6 of 10 at ff) |
 | clk and axi_clk mean insertion | within 50 ps | on the routed database 8 ps apart at ss and 77 ps at ff; `clk` skew 781 ps at ss and 254 ps at ff against 360 (own check); A12S 56 and 71 ps, skew 1,127 and 428 ps; T3's tree 15 and 136 ps, skew 257 and 134 ps (estimates) | run T2S, `make clock-check` on its extraction; A12S; T3's clock-tree database |
-| Power | none set | 131.12 mW, 17.70 mW of it in the clock (T2S, with 1,556 trim cells); A12S 129.08 mW (bench workload; A10R 128.02 mW, A7 126.7 mW in `runs/signoff.csv`) | runs T2S and A12S sign-off |
-| Detailed route, antennas, DRC, LVS | clean | T2S: 752 router violations after 15 passes (sign-off reads 127 faults after the pin patches), 528 antenna nets, DRC m4.1 52, m4.2 12, m1.2 11, m2.2 2, LVS 12 shorts. A12S: 750 router violations after 16 passes (645 met4 at the SRAM pins; 37 in the control box, 49 at the output stream's corner), 504 antenna nets (global route's repair at 20% margin, no round after the route), DRC m4.1 48, m4.2 9, m1.2 18, m1.1 2, m1.7 1, m2.2 3, LVS 10 shorts. A11: 722 router violations after 16 passes (641 met4 at the SRAM pins, which the pin patches take; 52 in the control box); 548 antenna nets (no round after the route); DRC m4.1 48, m4.2 10, m1.2 11, m2.2 4; LVS 8 shorts. A10R: 905, 527, m4.1 38 and m1.2 29, 25 shorts; A7: 840, 1,668, m4.1 1,312, 17 shorts | runs T2S (d5f3eff, working build), A12S (6b223a1, working build) and A11R sign-off (011d2ee, working build); A10R (ef8b7c7); A7 (8398a82) |
-| Static IR drop | 3% per rail | 19.9 mV (1.10%) on VDD, fed from the met5 pins on the west and east edges | run A11R sign-off (ir); A7 1.11% |
-| Equivalence | proved | final against synthesized netlist and RTL against netlist both pass (one of 23,556 compare points on 20,000 random cycles, `out_stream.guard[16]`) | runs A10R and A11R sign-off (equiv, rtl); A7 |
+| Power | none set | 132.75 mW, 18.57 mW of it in the clock and 73.68 mW in the macros (bench workload) | run A18 sign-off |
+| Detailed route, antennas, DRC, LVS | clean | 698 router violations after 16 passes, 671 met4 pin patches; sign-off reads 80 router faults (25 NS met4 and 19 met4 spacing at the SRAM pins, 24 met2 and 3 met1 shorts and 7 met2 spacing in the control box's corner) and 8 shorts; 581 antenna nets; DRC m4.1 50, m4.2 12, m2.2 4, m2.1 2, m2.7 1; LVS 4 shorts | run A18 sign-off |
+| Static IR drop | 3% per rail | 20.7 mV (1.15%), fed from the met5 pins on the west and east edges | run A18 sign-off (ir) |
+| Equivalence | proved | final against synthesized netlist and RTL against netlist both pass (one of 24,492 compare points on 20,000 random cycles, `out_stream.guard[16]`) | run A18 sign-off (equiv, rtl) |
 | Scan chains | every flop in a chain | 9 chains, 7,776 scan flops, stitched on the final places; shift simulation passes on the final netlist | run A7, `make scan-shift` |
 | Spares | 3% of the cell area, one within 100 um of every cell | 3,318 cells in 222 clusters, 3.56% on the final database, every cell within 78.5 um of one, all FIRM, every spare flop on a leaf of the ungated `clk` tree; reset spares near 93.4% of the fit unit and 91.1% of the register file; the check passes | run A12S's database, `make spare-check` (A10R and A11R failed it) |
 | Crossings, structure, four-state reset | pass | pass; floorplan check passes | run A7 sign-off, `make final-xcheck`, `make floorplan-check` |
@@ -74,10 +76,9 @@ run A12E, and run A12 with the global route's fixes, signed off as A12S) and
 `runs/a13-eco-extraction.rst` (the cause of the repair round's explosion,
 runs X1, G0, G1, A13E and A13F on A12's route, and a reading of the clock
 tree's late leaves) and `runs/t2-clock-trim.rst` (the repair round signed
-off as A13H, and the clock trim, runs T1 to T3; the layout picture
-`runs/layout.png` is T2's final GDS), `runs/a14-design-fixes.rst` (three
+off as A13H, and the clock trim, runs T1 to T3), `runs/a14-design-fixes.rst` (three
 mends of the RTL, run A14) and `runs/a15-predicted-unwrap.rst` (the
-predicted unwrap, runs A15 to A17).
+predicted unwrap, runs A15 to A18; the layout picture is A18's final GDS).
 
 ## Status
 
@@ -102,26 +103,44 @@ samples within 0.01 samples and full-band noise with 0 of 160 slips up to
 1.5 samples. B1's patches, made again on it, pass `b1-unit`, `b1-bench`
 and `b1-lock`.
 
-**Layout of stepping A0.** Run A18 (`make signoff` on a clean checkout of
-commit a7f8838, whose RTL, constraints and flow are those of 99f607b, with
-the detailed route on twelve threads) lays out this RTL; it is under way.
-Run A17 laid out the same inputs as far as the global route before the
-machine stopped and its build folder was lost: synthesis gave the fit unit
-9,579 cells and the design 52,957 with the macros; the clock tree step took
-1 h 37 min, 1 h 32 min of it in `flow/cts_post.tcl` (1,410 trim cells, clk
-registers 4.748 to 5.018 ns at ss on estimates, every SRAM clock inside its
-window at both corners; the clk and axi_clk means 151 ps apart at ss and
-40 ps at ff, against 50); the global route ended with 0 overflow, and its
-repair took setup at ss from -0.55 ns to +0.03 ns and hold to +0.06 ns on
-estimates (7,217 diodes, 774 jumpers), the first run without a timing miss
-at this stage. The route, finish, sign-off, own checks and B1 have not run
-on these inputs.
+**Layout of stepping A0.** Run A18 lays out this RTL: `make signoff` on
+a clean checkout of commit a7f8838, brought to 527f73e after the detailed
+placement (the same RTL, constraints and flow up to placement as 99f607b;
+from the tree step on, each trial of `flow/cts_post.tcl` estimates only its
+cell's nets, and the detailed route runs on fourteen threads). Synthesis
+gave the fit unit 9,579 cells and the design 52,957 with the macros. The
+clock tree step took 24 min (1 h 37 min in run A17, which laid out the
+same inputs up to the global route before the machine stopped and its
+build folder was lost) and gave A17's figures to the printed digit: 1,410
+trim cells, clk registers 4.748 to 5.018 ns at ss on estimates, every SRAM
+clock inside its window at both corners, the clk and axi_clk means 151 ps
+apart at ss and 40 ps at ff (against 50). The global route ended with 0
+overflow, and its repair took setup at ss from -0.55 ns to +0.03 ns and
+hold to +0.06 ns on estimates (7,217 diodes, 774 jumpers). The detailed
+route took 3 h on fourteen threads and ended its 16 passes at 698 markers;
+the pin patches took 671 of them at the SRAMs' met4 pins.
 
-Until A18 is signed off, the layout figures in the table above and in
-`signoff/pending` come from layouts of the RTL before the mends: run T2S
-(A12's placement with the first clock trim, working build), A12S, A11R,
-A10R and release 1.1's run A7. A18's fit unit carries the predicted
-unwrap, and its clock tree has the later trim with the SRAM clock leads.
+A18's sign-off (`make signoff`, signoff 1.6d) ends `SIGNOFF FAIL`:
+crossings fails on the synchronizer of `rst_n`, whose first stage also
+feeds the AXI ready enable (W8), a fault of the readies' mend that no
+earlier layout had been signed off with. Passing: lock, design, size,
+bench, coverage, mutants (30 of 30, 18 of 20 in control), structure,
+equiv, rtl, gatesim, grid, macros, placement, parasitics, power, ir,
+corners, sdc, constrained and exceptions. Open, each item in
+`signoff/pending` with its figure: routing (8 of 12 items: 25 NS met4 and
+19 met4 spacing at the SRAM pins, 24 met2 and 3 met1 shorts and 7 met2
+spacing in the control box's corner, 8 shorts), LVS (4 shorts), antenna
+(581 nets), slack (setup -0.886 ns at ss on 49 of 18,144 endpoints, the
+equalizer's `product_high` to `equalized_im`; hold passes), electrical
+(slew at ss and tt, one capacitance pin), clocks (port skew 0.675 ns on
+`clk` at ss, clock slew 178.7 ps at tt on 15 pins), DRC (m4.1 50 and
+m4.2 12 at the SRAM pins, m2.2 4, m2.1 2 and m2.7 1 in the control box's
+corner) and the die-area goal. With the crossings row now in
+`signoff/pending`, the same results would end `SIGNOFF OPEN`; the run
+itself ended `SIGNOFF FAIL`. Its main figures are in `runs/signoff.csv`:
+power 132.75 mW, IR drop 1.15%, hold +0.018 ns at ff, 76,067 placed
+cells, 790,418 um2 of cells, the clk and axi_clk register means 64 ps
+apart at ss and 24 ps at ff on the extraction.
 
 **Stepping B1.** The last B1 layout is run B1A7, on A7's database (release
 1.1): the ECO finds every tap and builds the change from 68 spares, but its
@@ -132,26 +151,26 @@ measure. B1 has not run on the present RTL's layout.
 
 Open (each in `signoff/pending` or `doc/design_review.rst`):
 
-- A18's detailed route, finish, sign-off and own checks; B1 on its
-  database; the pending rows keyed to the items that fail in A18's
-  sign-off; the clk to axi_clk pin skew that the block tolerates (`make
-  clock-pin-skew` on A18's sign-off, for `doc/integration.rst`)
-- routing, DRC and LVS: T2S reads 127 router faults, DRC 77 (m4.1 52 at
-  the turned SRAMs' pins, m1.2 and m2.2 in the control box) and 12 LVS
-  shorts
-- antennas: T2S 528 nets; the round after the detailed route is left out
+- W8: the core reset synchronizer's first stage feeds the AXI ready
+  enable (crossings fails); the mend needs the RTL, the interface's rule,
+  the bench's edge count and a new A0 layout
+- B1 on the present A0 layout (`make signoff-b1` on A18's database), and
+  B1's pending rows keyed to the items that fail in that run; B1's route
+  of the change and the XOR through li1 (`eco/README.rst`)
+- routing, DRC and LVS on A18: the SRAMs' met4 pins and the control box's
+  corner at the register file (x 1,500 to 1,530 um, y 840 to 910 um)
+- antennas: A18 581 nets; the round after the detailed route is left out
   of the flow (three hours), and the repair round on the routed database
   (`flow/eco.tcl`) made the route worse (A13H), so it stays out of
   `flow-finish`
-- setup and slew: T2S setup -1.231 ns at ss on 16 endpoints (the
-  equalizer's `product_high` to `equalized_im`), 638 slew misses at ss
-- clock trees: the trim is set on placement estimates and does not hold
-  after the route (T3: clk skew 257 ps at ss on estimates, 943 ps routed,
-  against 360); the clk and axi_clk means 151 ps apart at ss on A14's
-  estimates (limit 50)
+- setup and slew: A18 setup -0.886 ns at ss on 49 endpoints (the
+  equalizer's `product_high` to `equalized_im`), 860 slew misses at ss;
+  no repair on the routed database
+- clock trees: port skew 0.675 ns on `clk` at ss, clock slew at tt; the
+  clk and axi_clk means 151 ps apart at ss on A18's tree-step estimates
+  (limit 50), the AXI chain being chosen before the tree step's repair
 - the die-area goal (outline grown by 35%) and the 44% starting
   utilization
-- B1: the route of the change and the XOR through li1 (`eco/README.rst`)
 - W1: full-band noise slips a turn above 1.5 samples of delay (11 of 80
   blocks at 8 samples, 69 of 80 at 32); W5: two clock-gate mutants that
   only an own check catches; W7: a weak, narrow carrier before a long gap
