@@ -239,5 +239,14 @@ stays open. ``make clock-pin-skew`` on this extraction: axi_clk may lag
 clk by 0.221 ns and lead it by 0.148 ns at the pins (ff, hold); 0.891 and
 0.798 ns at ss.
 
+The own checks after the sign-off (``make -k own-checks``): scan shift
+passes on all nine chains, the floorplan check and the four-state check of
+the final netlist pass; the spare check fails on the reset spares (89.3% of
+the fit unit's cells and 85.3% of the register file's within 100 um of
+one, against 90%); the clock check fails at ss (clk skew 1,083 ps against
+360, means 64 ps apart against 50) and at ff (fb_bank2's SRAM clock 6 ps
+after its capture flops, window from 15 ps). ``make signoff`` therefore
+exits with an error.
+
 Not run on A18: stepping B1 (``make signoff-b1``) and any repair on the
 routed database.

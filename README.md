@@ -45,15 +45,15 @@ Layout figures below are A18's where it gives them, and name their run.
 | Macro area | at least 2,000,000 um2 | 2,000,951 um2 | run J2 |
 | Global route on met1 to met4 | no overflow | 0 after the tree and 0 after repair on the route (A7; placement at 0.50); 1,963 on the 20% outline (A2, A4, A5); at the 44% outline 39,020 (J0) and 12,312 on the first floorplan (A1) | run A7, 8398a82; runs A5 (adac9d3), J0 (79eb409), A1 |
 | Setup and hold, extracted parasitics, both modes | no violation | setup -0.886 ns at ss (49 of 18,144 endpoints, the equalizer's `product_high` to `equalized_im`), +3.46 ns at tt, +4.31 ns at ff; hold +0.018 ns at ff, +0.130 ns at ss; shift mode setup +2.30 ns at ss | run A18 sign-off (RTL of 99f607b, flow of 527f73e) |
-| SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | routed: 10 of 10 at ss, 9 of 10 at ff (ref_bank3 13 ps against 14); A12S 7 of 10 at ff; on T3's tree 10 of 10 at both corners (estimates) | run T2S (d5f3eff, working build), `make clock-check` on its extraction; T3 (6eb4375) on its clock-tree database (A10R: 6 of 10 at ff) |
-| clk and axi_clk mean insertion | within 50 ps | on the routed database 8 ps apart at ss and 77 ps at ff; `clk` skew 781 ps at ss and 254 ps at ff against 360 (own check); A12S 56 and 71 ps, skew 1,127 and 428 ps; T3's tree 15 and 136 ps, skew 257 and 134 ps (estimates) | run T2S, `make clock-check` on its extraction; A12S; T3's clock-tree database |
+| SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | routed: 10 of 10 at ss, 9 of 10 at ff (fb_bank2 6 ps against 15); every macro inside at both corners on the tree step's estimates | run A18, `make clock-check` on its sign-off extraction |
+| clk and axi_clk mean insertion | within 50 ps | routed: 64 ps apart at ss and 24 ps at ff; `clk` skew 1,083 ps at ss and 333 ps at ff against 360 (own check); on the tree step's estimates 151 and 40 ps | run A18, `make clock-check` on its sign-off extraction |
 | Power | none set | 132.75 mW, 18.57 mW of it in the clock and 73.68 mW in the macros (bench workload) | run A18 sign-off |
 | Detailed route, antennas, DRC, LVS | clean | 698 router violations after 16 passes, 671 met4 pin patches; sign-off reads 80 router faults (25 NS met4 and 19 met4 spacing at the SRAM pins, 24 met2 and 3 met1 shorts and 7 met2 spacing in the control box's corner) and 8 shorts; 581 antenna nets; DRC m4.1 50, m4.2 12, m2.2 4, m2.1 2, m2.7 1; LVS 4 shorts | run A18 sign-off |
 | Static IR drop | 3% per rail | 20.7 mV (1.15%), fed from the met5 pins on the west and east edges | run A18 sign-off (ir) |
 | Equivalence | proved | final against synthesized netlist and RTL against netlist both pass (one of 24,492 compare points on 20,000 random cycles, `out_stream.guard[16]`) | run A18 sign-off (equiv, rtl) |
-| Scan chains | every flop in a chain | 9 chains, 7,776 scan flops, stitched on the final places; shift simulation passes on the final netlist | run A7, `make scan-shift` |
-| Spares | 3% of the cell area, one within 100 um of every cell | 3,318 cells in 222 clusters, 3.56% on the final database, every cell within 78.5 um of one, all FIRM, every spare flop on a leaf of the ungated `clk` tree; reset spares near 93.4% of the fit unit and 91.1% of the register file; the check passes | run A12S's database, `make spare-check` (A10R and A11R failed it) |
-| Crossings, structure, four-state reset | pass | pass; floorplan check passes | run A7 sign-off, `make final-xcheck`, `make floorplan-check` |
+| Scan chains | every flop in a chain | 9 chains (8 of 1,030 or 1,031 on clk, 105 on axi_clk), stitched on the final places; shift simulation passes on the final netlist | run A18, `make scan-shift` |
+| Spares | 3% of the cell area, one within 100 um of every cell | 3,641 cells in 222 clusters, 4.46% of the other standard cells, every cell within 77.5 um of one, all FIRM, every spare flop on the ungated `clk` tree; reset spares within 100 um of 89.3% of the fit unit and 85.3% of the register file against 90%, so the check fails | run A18's final database, `make spare-check` |
+| Crossings, structure, four-state reset | pass | crossings fails on the core reset synchronizer (W8); structure passes; the four-state check passes on the RTL and both netlists; floorplan check passes | run A18 sign-off, `make xcheck`, `make final-xcheck`, `make floorplan-check` |
 
 Runs are listed in `runs/index.rst`, with a record of each run that
 decided something: `runs/a1-first-full-pass.rst` (the first full pass),
