@@ -95,7 +95,9 @@ RTL before it (`runs/a14-design-fixes.rst`,
   delay of the fit over the bins up to the anchor (band-limited blocks
   were measured up to 1.7 samples wrong),
 - STATUS returns the value before or after a discarded capture,
-- the AXI readies are low from the fourth clk edge of a core reset.
+- the AXI readies are low from the fourth clk edge of a core reset (by
+  sampling the core reset synchronizer's first stage, which fails
+  sign-off's crossings check: W8).
 
 On this RTL the bench passes 15 of 15 runs, the unit benches pass, and the
 model check measures 1,512 band-limited blocks at seven delays up to 1.5
@@ -122,8 +124,7 @@ the pin patches took 671 of them at the SRAMs' met4 pins.
 
 A18's sign-off (`make signoff`, signoff 1.6d) ends `SIGNOFF FAIL`:
 crossings fails on the synchronizer of `rst_n`, whose first stage also
-feeds the AXI ready enable (W8), a fault of the readies' mend that no
-earlier layout had been signed off with. Passing: lock, design, size,
+feeds the AXI ready enable (W8). Passing: lock, design, size,
 bench, coverage, mutants (30 of 30, 18 of 20 in control), structure,
 equiv, rtl, gatesim, grid, macros, placement, parasitics, power, ir,
 corners, sdc, constrained and exceptions. Open, each item in
@@ -135,9 +136,8 @@ equalizer's `product_high` to `equalized_im`; hold passes), electrical
 (slew at ss and tt, one capacitance pin), clocks (port skew 0.675 ns on
 `clk` at ss, clock slew 178.7 ps at tt on 15 pins), DRC (m4.1 50 and
 m4.2 12 at the SRAM pins, m2.2 4, m2.1 2 and m2.7 1 in the control box's
-corner) and the die-area goal. With the crossings row now in
-`signoff/pending`, the same results would end `SIGNOFF OPEN`; the run
-itself ended `SIGNOFF FAIL`. Its main figures are in `runs/signoff.csv`:
+corner) and the die-area goal. The crossings miss now has its row in
+`signoff/pending` too; no sign-off has run with that list. Its main figures are in `runs/signoff.csv`:
 power 132.75 mW, IR drop 1.15%, hold +0.018 ns at ff, 76,067 placed
 cells, 790,418 um2 of cells, the clk and axi_clk register means 64 ps
 apart at ss and 24 ps at ff on the extraction.
