@@ -109,17 +109,55 @@ signoff: flow-finish xcheck
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-# Stepping B1 on the routed A0 database that `make signoff` built: the
-# patches, benches, ECO, XOR and spare report (eco/b1.mk), then the synthesis
-# of the patched RTL and B1's whole sign-off, recorded in runs/signoff.csv.
-# Each step runs even when one before it failed (make -k), and the target
-# then fails.
+# STEPPING A0 AS AN ECO
+
+# The core reset's register (design review W8) added by eco/a0_reset_eco.tcl
+# to a routed database whose RTL lacks it: run A18's, the base variant built
+# by `make flow-finish` at commit 527f73e (scripts/a0_reset_build.sh builds
+# it in a worktree). The ECO writes the flow variant reset of the same work
+# folder, and the flow's final steps write its netlist and GDS. Its
+# reference netlist for equivalence is the synthesis of rtl/.
+RESET_RESULTS = $(FLOW_WORK)/results/sky130hd/aligner/reset
+RESET_START = $(FLOW_WORK)/results/sky130hd/aligner/base
+RESET_FLOW = $(ORFS) FLOW_VARIANT=reset NUM_CORES=4
+
+.PHONY: a0-reset a0-reset-synth a0-reset-eco a0-reset-finish signoff-a0-reset
+a0-reset: a0-reset-synth a0-reset-eco a0-reset-finish
+
+a0-reset-synth:
+	$(RESET_FLOW) synth
+
+a0-reset-eco:
+	mkdir -p $(RESET_RESULTS)
+	rm -f $(RESET_RESULTS)/6_1_fill.odb
+	cp $(RESET_START)/6_final.sdc $(RESET_RESULTS)/6_1_fill.sdc
+	$(RESET_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/a0_reset_eco.tcl RUN_LOG_NAME_STEM=6_0_reset_eco \
+	  ECO_DB=$$(realpath -m --relative-to=$(RESET_RESULTS) $(RESET_START)/6_final.odb) \
+	  ECO_SDC=$$(realpath -m --relative-to=$(RESET_RESULTS) $(RESET_START)/6_final.sdc)
+
+a0-reset-finish:
+	$(RESET_FLOW) do-6_report do-gds
+
+# The whole sign-off of the reset variant, recorded in runs/signoff.csv, and
+# the own checks on it. Every step runs, and the target fails when one fails.
+signoff-a0-reset:
+	status=0; \
+	$(SIGNOFF) -D variant=reset --out build/signoff/aligner-reset --record || status=$$?; \
+	$(MAKE) -k own-checks FLOW_VARIANT=reset CLOCK_PARASITICS=build/signoff/aligner-reset/parasitics CHECKS=build/checks-reset || status=1; \
+	exit $$status
+
+# Stepping B1 on a routed A0 database (A0_VARIANT: base, which `make
+# signoff` builds, or reset): the patches, benches, ECO, XOR and spare
+# report (eco/b1.mk), then the synthesis of the patched RTL and B1's whole
+# sign-off, recorded in runs/signoff.csv. Each step runs even when one
+# before it failed (make -k), and the target then fails.
+A0_VARIANT ?= base
 .PHONY: signoff-b1
 signoff-b1:
 	status=0; \
-	$(MAKE) -k -f eco/b1.mk b1 || status=$$?; \
+	$(MAKE) -k -f eco/b1.mk b1 A0_RESULTS=$(FLOW_WORK)/results/sky130hd/aligner/$(A0_VARIANT) || status=$$?; \
 	$(MAKE) -f eco/b1.mk b1-synth || status=$$?; \
-	$(SIGNOFF_B1) --out build/signoff/aligner_b1 --record || status=$$?; \
+	$(SIGNOFF_B1) -D a0=$(A0_VARIANT) --out build/signoff/aligner_b1 --record || status=$$?; \
 	exit $$status
 
 SIGNOFF_B1 = signoff run signoff/aligner_b1.toml

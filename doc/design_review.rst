@@ -200,21 +200,24 @@ the first placement. They stay listed until they are fixed or accepted.
        threshold that was tried are in the review of the predicted unwrap.
    * - W8
      - The AXI slave's ready enable (``axi_slave/core_open``, on
-       ``axi_clk``) samples the first stage of the core reset
-       synchronizer, so that stage feeds two flops, and sign-off's
-       crossings check fails the synchronizer of ``rst_n`` (run A18). The
-       readies must be low at the fourth clk edge after ``rst_n`` falls
-       (interface, AXI4-Lite): when the ``axi_clk``
-       edges fall on clk edges 2 and 4, only the first stage's value is
-       known at edge 2, and a ready enable that samples the second stage
-       first falls at edge 4 (working-tree trial: bench run
-       ``reset_core``, seed 9, fails with the readies high at clk edge 4).
-       A compliant mend takes the core's reset from a register after the
-       second stage, so that the core enters reset one clk edge later
-       while the ready enable samples the second stage; that moves the
-       readies' rule to the fifth clk edge.
-     - Open; needs the RTL, the interface's rule, the bench's edge count
-       and a new layout of stepping A0.
+       ``axi_clk``) sampled the first stage of the core reset
+       synchronizer, so that stage fed two flops, and sign-off's crossings
+       check failed the synchronizer of ``rst_n`` (run A18). A ready
+       enable on the second stage alone falls at clk edge 4 when the
+       ``axi_clk`` edges fall on clk edges 2 and 4, one edge after the
+       core's flops took the reset.
+     - Mended in the RTL, not yet laid out: the core's reset comes from a
+       register after the second stage (``core_reset_sync``, parameter
+       ``REGISTERED``), so the core's flops take a reset at the fourth clk
+       edge, and the ready enable samples the second stage. The readies'
+       rule is the fifth clk edge (interface, AXI4-Lite). The bench run
+       ``reset_core`` checks it at both ``axi_clk`` phases and fails at
+       edge 5 on a copy of the RTL whose ready enable waits for the
+       registered level alone. A core reset of one clk cycle, shorter
+       than the interface's three edges, can pass between two ``axi_clk``
+       edges without closing the readies, and an access accepted at its
+       fourth edge is answered SLVERR; the bench's one-cycle reset waits
+       four cycles before its reads.
 
 Review of the physical plan
 ---------------------------

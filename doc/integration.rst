@@ -138,7 +138,9 @@ Resets
 
 ``rst_n`` and ``axi_rst_n`` are active low and may be driven asynchronously.
 Each passes a two-stage synchronizer in its own domain, so assertion and
-release both reach the logic two edges of that clock after the pin changes.
+release both reach the logic at an edge of that clock: two ``axi_clk``
+edges after ``axi_rst_n`` changes, and three ``clk`` edges after ``rst_n``
+changes, since the core's reset passes one more register.
 Each reset must be held low for at least three rising edges of its own
 clock, with that clock running. In ``test_mode`` the
 synchronizers are bypassed and the pins drive the flops directly.

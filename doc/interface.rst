@@ -106,7 +106,7 @@ accepted in the same cycle, the write is served first. Addresses are byte
 addresses, and bits 1:0 are ignored. Every access is answered OKAY except
 those listed as SLVERR below. An access is answered within three ``axi_clk``
 cycles of its acceptance, five for a window read (for a read accepted with a
-write, counted from the write's response). From the fourth ``clk`` edge
+write, counted from the write's response). From the fifth ``clk`` edge
 after ``rst_n`` falls the ready signals are low.
 
 Registers
@@ -191,7 +191,9 @@ Resets
 ------
 
 Each reset is asynchronous at its port and reaches its domain through a
-two-stage synchronizer, two clock edges after the port changes. A core reset
+two-stage synchronizer: the AXI domain two ``axi_clk`` edges after the port
+changes, and the core domain, through one more register, three ``clk``
+edges after. A core reset
 alone clears CTRL, STATUS, DELAY, EXPONENT and BLOCKS, stops any capture,
 processing or output, and drops ``out_valid``. An AXI reset alone returns
 the AXI interface to idle and leaves registers and processing untouched.

@@ -351,7 +351,9 @@ between them is timed as synchronous. The AXI interface state machines run on
 
 Each reset port is sampled by a two-stage synchronizer in its own domain, so
 both assertion and release reach the logic at a clock edge. All control flops
-reset synchronously from the synchronizer output. In ``test_mode`` the
+reset synchronously from the synchronizer output; in the core domain that
+output passes one more register, so the core's flops take a reset at the
+fourth ``clk`` edge after ``rst_n`` changes. In ``test_mode`` the
 synchronizer is bypassed and the port drives the reset directly. Datapath
 pipelines have no reset. A unit's clock gate is enabled while the domain
 is in reset, so its control flops take the reset.
@@ -360,9 +362,9 @@ A request moves from the AXI side to the core side as held data with a
 four-phase request and acknowledge, idle 0 on both sides. Each domain's
 synchronized reset reaches the other domain as a registered level, and both
 ends of the handshake return to idle while either domain is in reset. The
-AXI slave's ready enable also samples the first stage of the core's reset
-synchronizer on ``axi_clk``, as a second stage of its own, so that the ready
-signals fall before the core's flops take a reset. This path is timed as
+AXI slave's ready enable also samples the second stage of the core's reset
+synchronizer on ``axi_clk``, ahead of the core's reset register, so that the
+ready signals fall before the core's flops take a reset. This path is timed as
 synchronous from ``clk`` to ``axi_clk``, and the release still waits for the
 registered level.
 

@@ -114,8 +114,8 @@ request                Q of ``axi_slave/req``, ``req_write``, ``req_wstrb[0]``,
                        their ports), ``write_address[13:2]``, ``read_address[13:2]``
 handshake              Q of ``regs/ack``, ``regs/core_in_reset``, ``axi_slave/axi_in_reset``
 read step idle         Q of the ``regs/read_step`` flop that the core reset sets
-core reset             output of the cell after ``core_reset_sync/second_stage`` that
-                       selects ``rst_n`` on ``test_mode``
+core reset             output of the cell that selects ``rst_n`` on ``test_mode``, after
+                       the register that ``core_reset_sync/second_stage`` feeds at D
 STATUS read data       D and DE of ``regs/ack_rdata[5]``
 =====================  =================================================================
 

@@ -50,15 +50,15 @@ module aligner #(
 
   // RESETS
   logic core_reset_n;
-  logic core_reset_first_n;
+  logic core_reset_synced_n;
   logic axi_reset_n;
 
-  reset_sync core_reset_sync (
+  reset_sync #(.REGISTERED(1'b1)) core_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .reset_n   (core_reset_n),
-    .first_stage (core_reset_first_n)
+    .synced_n  (core_reset_synced_n)
   );
 
   reset_sync axi_reset_sync (
@@ -66,7 +66,7 @@ module aligner #(
     .rst_n_in  (axi_rst_n),
     .test_mode (test_mode),
     .reset_n   (axi_reset_n),
-    .first_stage ()
+    .synced_n  ()
   );
 
   // THROUGH BUS
@@ -117,7 +117,7 @@ module aligner #(
     .ack_rdata     (ack_rdata),
     .ack_error     (ack_error),
     .core_in_reset (core_in_reset),
-    .core_reset_first_n (core_reset_first_n),
+    .core_reset_synced_n (core_reset_synced_n),
     .axi_in_reset  (axi_in_reset)
   );
 

@@ -30,7 +30,7 @@ module axi_slave (
   input  logic [31:0] ack_rdata,
   input  logic        ack_error,
   input  logic        core_in_reset,  // registered level from the core domain
-  input  logic        core_reset_first_n, // core reset synchronizer's first stage
+  input  logic        core_reset_synced_n, // core reset synchronizer's second stage
   output logic        axi_in_reset    // registered level to the core domain
 );
 
@@ -62,15 +62,16 @@ module axi_slave (
     axi_in_reset <= !reset_n;
   end
 
-  // core_open also samples the core reset synchronizer's first stage, as a
-  // second stage of its own, so that the ready signals are low from the
-  // fourth clk edge after rst_n falls, before the core's flops take the
-  // reset; the release still waits for core_in_reset.
+  // core_open also samples the core reset synchronizer's second stage, so
+  // that the ready signals are low from the fifth clk edge after rst_n
+  // falls: the core's reset comes from a register after that stage, and
+  // its flops take the reset at the fourth edge. The release still waits
+  // for core_in_reset.
   always_ff @(posedge axi_clk) begin
     if (!reset_n) begin
       core_open <= 1'b0;
     end else begin
-      core_open <= !core_in_reset && core_reset_first_n;
+      core_open <= !core_in_reset && core_reset_synced_n;
     end
   end
 

@@ -4,7 +4,11 @@ related_clocks = [["clk", "axi_clk"]]
 
 # Stepping B1 is the ECO of eco/b1_eco.tcl on A0's routed database, in the
 # flow variant b1 of build/eco-work. Its reference netlist is the synthesis
-# of the patched RTL.
+# of the patched RTL. A0's database is the flow variant a0 (-D a0=NAME):
+# base, or reset for the core reset's ECO on run A18 (make a0-reset).
+[vars]
+a0 = "base"
+
 [files]
 synth = "build/eco-work/results/sky130hd/aligner/b1/1_2_yosys.v"
 odb = "build/eco-work/results/sky130hd/aligner/b1/6_final.odb"
@@ -17,7 +21,7 @@ gds = "build/eco-work/results/sky130hd/aligner/b1/6_final.gds"
 # spare already on a leaf), and ports, pins and outline stay. Signal wires
 # change on met1 to met4 only, so li1 and the met5 grid are held too.
 [frozen]
-start = "build/flow/results/sky130hd/aligner/base/6_final.odb"
+start = "build/flow/results/sky130hd/aligner/$a0/6_final.odb"
 keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["li1", "via4", "met5"]
 reason = "the respin reconnects placed spares and reroutes their nets on met1 to met4"

@@ -1418,10 +1418,10 @@ module aligner_tb;
       read_expect(twiddle_address(40), value);
     end
 
-    // Readies must be low at every axi_clk edge from the fourth clk edge of a
+    // Readies must be low at every axi_clk edge from the fifth clk edge of a
     // core reset until the core leaves it. The reset falls one or two clk
-    // edges ahead of an axi_clk edge, so that edge 5 or edge 4 is the first
-    // one checked. The access raised after edge 3 must wait for the release.
+    // edges ahead of an axi_clk edge, so that edge 6 or edge 5 is the first
+    // one checked. The access raised after edge 4 must wait for the release.
     for (int shift = 0; shift < 2; shift++) begin
       for (int write = 0; write < 2; write++) begin
         axi_tick();
@@ -1435,7 +1435,7 @@ module aligner_tb;
             @(negedge clk);
             #(period_ns / 4.0);
             while (!rst_n || clock_count <= release_clock + 1) begin
-              if (!axi_clk && clock_count - fall_clock >= 3 && (s_axi_arready || s_axi_awready || s_axi_wready))
+              if (!axi_clk && clock_count - fall_clock >= 4 && (s_axi_arready || s_axi_awready || s_axi_wready))
                 fail($sformatf("AXI ready high at clk edge %0d of a core reset (arready %b, awready %b, wready %b)",
                                clock_count - fall_clock + 1, s_axi_arready, s_axi_awready, s_axi_wready));
               @(negedge clk);
@@ -1444,7 +1444,7 @@ module aligner_tb;
           end
 
           begin
-            repeat (2) @(negedge clk);
+            repeat (3) @(negedge clk);
             if (write)
               write_word(CTRL_ADDRESS, START);
             else
@@ -1487,12 +1487,16 @@ module aligner_tb;
     end
 
     // A reset of a single cycle in the equalize pass must clear it as fully
-    // as a long one. The block after it is checked below.
+    // as a long one. The block after it is checked below. The interface asks
+    // for three edges: a pulse of one cycle can pass between two axi_clk
+    // edges without closing the readies, so the reads wait until the core
+    // has taken and left it.
     write_word(CTRL_ADDRESS, START);
     wait_status(ARMED, ARMED);
     feed_block(0, 0);
     repeat (6900) @(negedge clk);
     core_reset_pulse(1);
+    repeat (4) @(negedge clk);
     read_expect(STATUS_ADDRESS, 0);
     read_expect(DELAY_ADDRESS, 0);
     repeat (300) @(negedge clk);

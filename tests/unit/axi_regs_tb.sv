@@ -24,7 +24,7 @@ module axi_regs_tb;
   logic rst_n;
   logic axi_rst_n;
   logic core_reset_n;
-  logic core_reset_first_n;
+  logic core_reset_synced_n;
   logic axi_reset_n;
 
   // axi_clk rises with every other clk edge
@@ -45,12 +45,12 @@ module axi_regs_tb;
     end
   end
 
-  reset_sync core_reset (
+  reset_sync #(.REGISTERED(1'b1)) core_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (1'b0),
     .reset_n   (core_reset_n),
-    .first_stage (core_reset_first_n)
+    .synced_n  (core_reset_synced_n)
   );
 
   reset_sync axi_reset (
@@ -58,7 +58,7 @@ module axi_regs_tb;
     .rst_n_in  (axi_rst_n),
     .test_mode (1'b0),
     .reset_n   (axi_reset_n),
-    .first_stage ()
+    .synced_n  ()
   );
 
   // UNITS UNDER TEST
@@ -117,7 +117,7 @@ module axi_regs_tb;
   axi_slave slave (
     .axi_clk            (axi_clk),
     .reset_n            (axi_reset_n),
-    .core_reset_first_n (core_reset_first_n),
+    .core_reset_synced_n (core_reset_synced_n),
     .*
   );
 
