@@ -120,13 +120,27 @@ foreach iterm $moved {
 
 # THE REGISTER
 
-# The nearest free plain scan flop on the synchronizer's clock net. A spare
-# flop is free while its D is on its cluster's tie net.
+# The nearest free spare scan flop on the synchronizer's clock leaf or on a
+# leaf beside it (driven from the same net): an sdfxtp, or an sdfrtp whose
+# reset input is tied high. A spare flop is free while its D is on its
+# cluster's tie net.
+proc leaf_parent {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set input [lindex [input_pins [$driver getInst]] 0]
+  return [expr {$input eq "" || [$input getNet] eq "NULL" ? "" : [[$input getNet] getName]}]
+}
+set parent [leaf_parent $clock_net]
 set best ""
 set best_distance 0
 foreach inst $spares {
-  if {[kind $inst] ne "sdfxtp"} continue
-  if {[[pin $inst CLK] getNet] ne $clock_net} continue
+  set cell [kind $inst]
+  if {$cell ni {sdfxtp sdfrtp}} continue
+  if {$cell eq "sdfrtp" && [tie_level [[pin $inst RESET_B] getNet]] ne "1"} continue
+  set leaf [[pin $inst CLK] getNet]
+  if {$leaf ne $clock_net && ($parent eq "" || [leaf_parent $leaf] ne $parent)} continue
   if {[tie_level [[pin $inst D] getNet]] eq ""} continue
   set d [distance $inst $second]
   if {$best eq "" || $d < $best_distance} {
@@ -135,15 +149,36 @@ foreach inst $spares {
   }
 }
 if {$best eq ""} {
-  error "eco: no free sdfxtp spare on [$clock_net getName]"
+  error "eco: no free spare flop on [$clock_net getName] or a leaf beside it"
 }
 set spare_q [[pin $best Q] getNet]
 if {$spare_q eq "NULL"} {
   error "eco: spare [$best getName] has no net at Q"
 }
 lassign [center $best] x y
-puts [format "eco: reset register is spare %s (%s) at (%.2f, %.2f) um, %.1f um from second_stage, Q net %s" \
-  [$best getName] [[$best getMaster] getName] [expr {$x / $um}] [expr {$y / $um}] [expr {$best_distance / $um}] [$spare_q getName]]
+puts [format "eco: reset register is spare %s (%s) at (%.2f, %.2f) um on %s, %.1f um from second_stage, Q net %s" \
+  [$best getName] [[$best getMaster] getName] [expr {$x / $um}] [expr {$y / $um}] [[[pin $best CLK] getNet] getName] \
+  [expr {$best_distance / $um}] [$spare_q getName]]
+
+# The first stage is a stronger flop than the second, and its functional
+# load is a long wire (220 um to the ready enable's buffer on run A18). The
+# second stage drives it through a free spare buffer, tried from the
+# nearest, and the first that adds no slew miss on placement estimates is
+# kept. A spare buffer is free while its input is on a tie net and its
+# output drives nothing.
+set buffers {}
+foreach inst $spares {
+  if {[kind $inst] ne "buf"} continue
+  set input [lindex [input_pins $inst] 0]
+  set output [output_pin $inst]
+  if {[tie_level [$input getNet]] eq ""} continue
+  if {[$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} continue
+  lappend buffers [list [distance $inst $second] $inst]
+}
+set buffers [lrange [lsort -real -index 0 $buffers] 0 7]
+if {[llength $buffers] == 0} {
+  error "eco: no free spare buffer"
+}
 
 # RECONNECTION
 
@@ -177,22 +212,50 @@ set kept_touch [$mux isDoNotTouch]
 $mux setDoNotTouch 0
 attach $mux_pin $spare_q
 $mux setDoNotTouch $kept_touch
-foreach iterm $moved {
-  set inst [$iterm getInst]
-  set kept_touch [$inst isDoNotTouch]
+proc touch_free {inst} {
+  set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
-  attach $iterm $second_net
-  $inst setDoNotTouch $kept_touch
+  return $kept
 }
-
-estimate_parasitics -placement
-set slew_after [sta::max_slew_violation_count]
-set load_after [sta::max_capacitance_violation_count]
-puts "eco: slew violations $slew_before before and $slew_after after, load violations $load_before and $load_after (placement estimate)"
-if {$slew_after > $slew_before || $load_after > $load_before} {
+set chosen ""
+foreach entry $buffers {
+  set buffer [lindex $entry 1]
+  set input [lindex [input_pins $buffer] 0]
+  set output [output_pin $buffer]
+  set tie [$input getNet]
+  set kept_touch [touch_free $buffer]
+  attach $input $second_net
+  set out_net [$output getNet]
+  if {$out_net eq "NULL"} {
+    set out_net [odb::dbNet_create $block eco_core_reset_synced_n_[llength [$block getNets]]]
+    attach $output $out_net
+  }
+  $buffer setDoNotTouch $kept_touch
+  foreach iterm $moved {
+    set inst [$iterm getInst]
+    set kept_touch [touch_free $inst]
+    attach $iterm $out_net
+    $inst setDoNotTouch $kept_touch
+  }
+  estimate_parasitics -placement
+  set slew_after [sta::max_slew_violation_count]
+  set load_after [sta::max_capacitance_violation_count]
+  puts [format "eco: buffer %s at %.1f um: slew violations %d before and %d after, load violations %d and %d (placement estimate)" \
+    [$buffer getName] [expr {[lindex $entry 0] / $um}] $slew_before $slew_after $load_before $load_after]
+  if {$slew_after <= $slew_before && $load_after <= $load_before} {
+    set chosen $buffer
+    break
+  }
+  set kept_touch [touch_free $buffer]
+  attach $input $tie
+  $buffer setDoNotTouch $kept_touch
+}
+if {$chosen eq ""} {
   report_check_types -max_slew -max_capacitance -violators
-  error "eco: the change breaks slew or load limits"
+  error "eco: none of the [llength $buffers] nearest spare buffers drives the ready enable's input within the slew and load limits"
 }
+lassign [center $chosen] x y
+puts [format "eco: the ready enable's input is driven by spare %s at (%.2f, %.2f) um from second_stage" [$chosen getName] [expr {$x / $um}] [expr {$y / $um}]]
 
 # CHECK
 
@@ -205,8 +268,8 @@ foreach iterm [$first_net getITerms] {
   if {($inst eq $second && $name eq "D") || $name eq "SCD"} continue
   error "eco: first_stage still feeds [$inst getName]/$name"
 }
-if {[[pin $best D] getNet] ne $second_net || [$mux_pin getNet] ne $spare_q} {
-  error "eco: the reset register is not in place"
+if {[[pin $best D] getNet] ne $second_net || [$mux_pin getNet] ne $spare_q || [[lindex [input_pins $chosen] 0] getNet] ne $second_net} {
+  error "eco: the reset register or the buffer is not in place"
 }
 
 # ROUTING
