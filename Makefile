@@ -137,6 +137,7 @@ a0-reset-eco:
 
 a0-reset-finish:
 	$(RESET_FLOW) do-6_report do-gds
+	cp $(RESET_RESULTS)/6_1_fill.sdc $(RESET_RESULTS)/6_final.sdc
 
 # The whole sign-off of the reset variant, recorded in runs/signoff.csv, and
 # the own checks on it. Every step runs, and the target fails when one fails.

@@ -311,8 +311,10 @@ foreach cell [lsort [dict keys $free]] {
 # corner, in um. Half of the cell's Liberty load limit is taken, less its
 # pin loads, at about 0.2 fF per um. Buffers and inverters (buf_2, inv_2)
 # drive a whole segment. An a22oi as a two-input NAND reached 0.77 ns on
-# placement estimates at 109 um (run A18's database), so it is given 90.
-set drive_um {nor4 30 nor2 100 nand2 200 nand4 90 a21oi 85 o21ai 90 a22oi 90 mux2 240 inv 300 buf 300}
+# placement estimates at 109 um into a buf_2 (run A18's database), and
+# 0.75 ns is reached near 100 um, so it is given 80 with a margin; a
+# weaker form counts as farther in the choice of spares (take, below).
+set drive_um {nor4 30 nor2 100 nand2 200 nand4 90 a21oi 85 o21ai 90 a22oi 80 mux2 240 inv 300 buf 300}
 
 # Each function lists the spare cells that can build it, with the argument
 # that drives each pin. Pins that are left out stay on the tie-low net, which
