@@ -140,11 +140,14 @@ a0-reset-finish:
 	cp $(RESET_RESULTS)/6_1_fill.sdc $(RESET_RESULTS)/6_final.sdc
 
 # The whole sign-off of the reset variant, recorded in runs/signoff.csv, and
-# the own checks on it. Every step runs, and the target fails when one fails.
+# the own checks on it; the floorplan check reads the start's floorplan,
+# which the ECO keeps. Every step runs, and the target fails when one fails.
 signoff-a0-reset:
 	status=0; \
 	$(SIGNOFF) -D variant=reset --out build/signoff/aligner-reset --record || status=$$?; \
-	$(MAKE) -k own-checks FLOW_VARIANT=reset CLOCK_PARASITICS=build/signoff/aligner-reset/parasitics CHECKS=build/checks-reset || status=1; \
+	$(MAKE) -k scan-shift spare-check clock-check final-xcheck FLOW_VARIANT=reset \
+	  CLOCK_PARASITICS=build/signoff/aligner-reset/parasitics CHECKS=build/checks-reset || status=1; \
+	$(MAKE) floorplan-check FLOW_VARIANT=base || status=1; \
 	exit $$status
 
 # Stepping B1 on a routed A0 database (A0_VARIANT: base, which `make

@@ -206,10 +206,12 @@ the first placement. They stay listed until they are fixed or accepted.
        enable on the second stage alone falls at clk edge 4 when the
        ``axi_clk`` edges fall on clk edges 2 and 4, one edge after the
        core's flops took the reset.
-     - Mended in the RTL, not yet laid out: the core's reset comes from a
-       register after the second stage (``core_reset_sync``, parameter
-       ``REGISTERED``), so the core's flops take a reset at the fourth clk
-       edge, and the ready enable samples the second stage. The readies'
+     - Mended: the core's reset comes from a register after the second
+       stage (``core_reset_sync``, parameter ``REGISTERED``), so the core's
+       flops take a reset at the fourth clk edge, and the ready enable
+       samples the second stage. Run A18R lays it out as an ECO on run
+       A18's database (``make a0-reset``), and sign-off's crossings check
+       passes the synchronizer of ``rst_n`` there. The readies'
        rule is the fifth clk edge (interface, AXI4-Lite). The bench run
        ``reset_core`` checks it at both ``axi_clk`` phases and fails at
        edge 5 on a copy of the RTL whose ready enable waits for the

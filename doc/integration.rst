@@ -105,13 +105,13 @@ from one PLL with their rising edges aligned at the block's pins, so that
 ``axi_clk`` rises with every other ``clk`` edge. Every path between the two
 domains is timed as synchronous, with no synchronizer, so any skew between
 the two pins adds directly to the setup and hold of those paths. On run
-A18's sign-off extraction (``make clock-pin-skew``, function mode), the
+A18R's sign-off extraction (``make clock-pin-skew``, function mode), the
 paths tolerate ``axi_clk`` lagging ``clk`` at the pins by up to 0.221 ns
-and leading it by up to 0.148 ns, both bound at ff by hold (at ss 0.891 and
+and leading it by up to 0.148 ns, both bound at ff by hold (at ss 0.892 and
 0.798 ns): ``regs/ack_rdata[31]`` to ``axi_slave/s_axi_rdata[31]`` (hold
 slack 0.221 ns at ff) and ``axi_slave/write_address[10]`` to
 ``regs/coef_addr[8]`` (0.148 ns). The setup slack of the paths between the
-clocks is at least 3.426 ns at ss.
+clocks is at least 3.427 ns at ss.
 
 Inside the block, each clock has its own tree, and the trees are built to
 equal mean insertion at the registers. In scan shift, both clocks run at

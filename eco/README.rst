@@ -50,6 +50,9 @@ File                      Contents
 ``b1_unit.patch``         bin path bench: ``fit_invalid`` equals ``fit_den_zero`` in every cycle
 ``b1_design.json``        B1's design for its sign-off: the patched RTL, bench and cases
 ``b1_eco.tcl``            the ECO on A0's routed database
+``netlist.tcl``           netlist queries that both ECOs use: names, Liberty functions, taps
+``a0_reset_eco.tcl``      stepping A0's own ECO: the core reset's register on run A18's
+                          database (``make a0-reset``, run A18R)
 ``spare_report.tcl``      spare cells used and free, by kind and region, of a database
 ``xor_base_layers.py``    XOR of two GDS over every layer through li1
 ``move_one_cell.py``      a copy of a GDS with one cell moved, for the XOR's own test

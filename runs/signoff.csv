@@ -6,14 +6,14 @@ aligner,die_area_um2,4.63985e+06
 aligner,die_aspect,1.99982
 aligner,excepted_endpoints,12
 aligner,exceptions,7
-aligner,hold_slack_ns,0.017642
+aligner,hold_slack_ns,0.017598
 aligner,max_delays_ns,36
 aligner,period_ns,12
-aligner,power_mw,132.748
-aligner,setup_slack_ns,-0.885949
-aligner,synth_cells,52947
-aligner,timed_endpoints,36896
-aligner,wire_length_um,4.56594e+06
+aligner,power_mw,132.701
+aligner,setup_slack_ns,-0.885947
+aligner,synth_cells,52948
+aligner,timed_endpoints,36898
+aligner,wire_length_um,4.56604e+06
 aligner_b1,bench_pair_cycles,13637
 aligner_b1,cell_area_um2,719843
 aligner_b1,core_area_um2,4.49106e+06
