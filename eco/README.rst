@@ -252,6 +252,26 @@ a density of 0.50; run record of A7 in ``runs/``):
 * the XOR through li1 finds 37 li1 polygons (the contact enclosures at the
   spares' pins), and sign-off's frozen check 125 li1 changes.
 
+Stepping A0 of run A18R
+-----------------------
+
+Run B1A18R (``make signoff-b1 A0_VARIANT=reset`` on run A18R's database,
+commit 9312068; run record of A18R in ``runs/``):
+
+* the core reset multiplexer is found behind the reset register that the
+  A0 ECO built from a spare flop, and every other tap is found; the spares
+  within 220 um build the change (65 used, with A0's 2 for the reset
+  register and its buffer); the simulation of the new gates passes on
+  6,144 patterns;
+* the route of the change leaves 561 router violations on its 132 nets
+  (746 in all) after its four passes, which fell from 2,315 to 1,526, 938
+  and 746; the script stops on its own check;
+* the XOR through li1 finds 30 li1 polygons (the contact enclosures at the
+  spares' pins), and sign-off's frozen check 120 li1 changes;
+* before the a22oi's reach went to 80 um, the ECO stopped on its slew
+  check on A18's database (run B1A18) and on A18R's: the a22oi that builds
+  ``flag_clear_7`` reached 0.77 ns at 109 um on placement estimates.
+
 Not run
 -------
 

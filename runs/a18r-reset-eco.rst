@@ -1,5 +1,5 @@
 Run A18R: stepping A0 by the core reset's ECO on run A18; B1 on it
-=================================================================
+==================================================================
 
 Run A18's sign-off failed crossings: the AXI ready enable
 (``axi_slave/core_open``, on ``axi_clk``) sampled the first stage of the
@@ -90,3 +90,43 @@ and goals open with every failing item on the list, at the figures above.
 ``make clock-pin-skew`` on A18R's extraction: ``axi_clk`` may lag ``clk``
 by 0.221 ns and lead it by 0.148 ns at the pins (ff, hold), 0.892 and
 0.798 ns at ss; A18 gave the same but 0.891 ns at ss.
+
+Stepping B1 on A18R
+-------------------
+
+``make signoff-b1`` was tried three times:
+
+* Run B1A18, on A18's own database (a clean clone of 527f73e with A18's
+  build folder): the patches, unit bench, 11 bench
+  runs and B1's lock, design and bench sign-off passed; the ECO stopped on
+  its slew check (73 misses before and 75 after, placement estimates):
+  ``spare_12_8_a22oi_0`` builds ``flag_clear_7`` as a NAND2 and drives
+  ``spare_12_7_buf_0`` 109 um away at 0.77 ns. Sign-off then failed for
+  want of the ECO's database.
+* On A18R at 2b015fd (a22oi reach 90 um): the same stop; the choice of
+  spares did not move. At 9312068 the a22oi's reach is 80 um; a trial
+  with ``ECO_ROUTE=0`` passed the slew check (73 and 73) and the pattern
+  check of the new gates.
+* Run B1A18R, ``make signoff-b1 A0_VARIANT=reset`` at 9312068 (two
+  threads): every tap is found, the reset multiplexer behind the ECO's
+  spare register among them; 65 spares build the change; 132 nets are
+  routed again, and 554 wires of untouched nets that the incremental
+  global route took are put back. The detailed route's four passes end
+  at 2,315, 1,526, 938 and 746 violations, 561 of them on the touched nets,
+  so the script stops on its own check and ``b1-finish`` takes its
+  database; 585 antenna nets (A18R 581). The XOR through li1 finds 30
+  li1 polygons.
+
+B1A18R's sign-off (signoff 1.6d, 52 min) ended ``SIGNOFF OPEN`` with 21
+checks passed, under the pending rows of 9312068, which were keyed to
+whole checks for want of a B1 run on the present A0. Failing items:
+frozen ``layer/li1`` (120 li1 changes); routing 11 of 15 items (met1
+shorts 307, met2 shorts 141, met1 spacing 133, met2 spacing 52, met3
+shorts 16, met4 shorts 4, met3 spacing 2, via cut shorts 2, and A18R's
+NS met4 25 and met4 spacing 19; 192 shorts); LVS 22 shorts; DRC 165
+(m1.2 65, m2.2 34, m3.2 1, m4.1 50, m4.2 12, m2.1 2, m2.7 1); antenna 585
+nets; setup -0.886 ns at ss on 49 of 18,146 endpoints (A18R's path);
+port skew 0.675 ns and clock slew 178.72 ps at tt (A18R's tree); slew 894
+pins at ss and 46 at tt, one capacitance pin; the die-area goal. Equiv,
+rtl, crossings, gatesim, power (in ``runs/signoff.csv``) and the other
+checks pass.

@@ -748,3 +748,33 @@ Standard-cell area is from synthesis, before scan replacement.
      - router 698 after 16 passes; sign-off 80 faults, 8 shorts; DRC 69; LVS 4 shorts; 581 antenna nets
      - 1,410 trim cells; 76,067 placed cells; power 132.75 mW; IR 1.15%
      - ``a15-predicted-unwrap.rst``
+   * - A18R
+     - A18's route with the core reset's ECO, ``make a0-reset`` at 2b015fd (RTL of b3f7e66)
+     - sign-off: SIGNOFF OPEN with the W8 row removed (21 checks pass); before that SIGNOFF FAIL on the stale row alone
+     - -0.886 at ss, 49 of 18,145 endpoints
+     - -9.779
+     - +0.018 at ff
+     - A18's
+     - router 81 (none on the ECO's 5 nets); sign-off 80 faults, 8 shorts; DRC 69; LVS 4 shorts; 581 antenna nets
+     - 76,067 placed cells; power 132.70 mW; IR 1.15%
+     - ``a18r-reset-eco.rst``
+   * - B1A18
+     - ``make signoff-b1`` on A18's database, 527f73e
+     - B1 ECO stopped on its slew check (a22oi, 0.77 ns at 109 um); no B1 database
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - ``a18r-reset-eco.rst``
+   * - B1A18R
+     - ``make signoff-b1 A0_VARIANT=reset`` on A18R's database, 9312068
+     - sign-off: SIGNOFF OPEN under whole-check rows (21 checks pass)
+     - -0.886 at ss, 49 of 18,146 endpoints
+     - -9.793
+     - passes
+     - A18's, and the ECO's incremental route
+     - router 746 after four passes, 561 on the change's 132 nets; sign-off 192 shorts; DRC 165; LVS 22 shorts; 585 antenna nets; 120 li1 changes
+     - 65 spares used for the change
+     - ``a18r-reset-eco.rst``

@@ -11,8 +11,9 @@ synchronous AXI4-Lite clock.
 
 ![Stepping A0, routed](runs/layout.png)
 
-The picture is the final GDS of run A18 (the RTL of commit 99f607b, the
-flow of 527f73e; the outline grown by 35%, placement at a density of 0.50),
+The picture is the final GDS of run A18R (run A18's layout of the RTL of
+commit 99f607b with the flow of 527f73e, and the core reset's ECO of
+2b015fd; the outline grown by 35%, placement at a density of 0.50),
 drawn by `make layout-picture` with met3, met4, the n-wells and the cell
 outlines: the reference banks west, the feedback banks east, twiddle over
 eq_coef in the middle column, and the central channel between the rows.
@@ -26,34 +27,37 @@ DRC, LVS, slack, clocks, electrical, the die-area goal), each in
 Release 1.0 was commit 477a2e0 (runs A4 and B1R, `runs/release-1.0.rst`)
 on the 20% outline.
 
-Since release 1.1 the RTL mends four faults, and run A18 lays it out
-and signs it off (Status): `SIGNOFF FAIL`, since crossings fails on the
-core reset synchronizer that one of the mends feeds (design review W8).
-Layout figures below are A18's where it gives them, and name their run.
+Since release 1.1 the RTL mends five faults. Run A18 laid out the first
+four, and its sign-off failed crossings on the core reset synchronizer
+that one of the mends fed (design review W8). The fifth mend, the core's
+reset from a register after the synchronizer (commit b3f7e66), is laid out
+by an ECO on A18's routed database: run A18R, stepping A0 as it stands
+(Status). Layout figures below are A18R's where it gives them, and name
+their run.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Block pair, last capture sample to last output, two butterfly units | at most 15,000 cycles | 13,639 cycles | `signoff run --only lock,design,bench,mutants,coverage` on 843918c |
-| Bench runs on the RTL | every run passes | 11 runs, 15 of 15 items | the same run on 843918c |
-| Line and branch coverage | 90% each | 99.41% and 97.35% | the same run on 843918c |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 (survivors 103 and 110, design review W5) | the same run on 843918c |
+| Block pair, last capture sample to last output, two butterfly units | at most 15,000 cycles | 13,639 cycles | run A18R sign-off (RTL of b3f7e66) |
+| Bench runs on the RTL | every run passes | 11 runs, 15 of 15 items | run A18R sign-off (RTL of b3f7e66) |
+| Line and branch coverage | 90% each | 99.41% and 97.14% | run A18R sign-off (RTL of b3f7e66) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 (survivors 103 and 110, design review W5) | run A18R sign-off (RTL of b3f7e66) |
 | Cells | about 38,000 estimated, about 42,000 placed | 51,265 standard cells after synthesis (0.509 mm2); 64,791 placed cells in the routed block as sign-off counts them (scan, spares, tree and repair buffers included), 719,843 um2 | runs F2 (synthesis, 7444c4f) and A7 (sign-off, 8398a82) |
 | Utilization at floorplan, plan's definition | 44% starting utilization | 23.1% on the outline grown by 35% (558,981 um2 of cells after scan replacement and 3% for spares over 2,490,106 um2); 44.0% on the frozen outline did not route | run a35k, floorplan check, 0f9adbf |
 | Die area and aspect | at most 3,440,000 um2, 1.98 to 2.02 | 4,639,850 um2, 2.00 (3046.12 by 1523.20 um), a listed miss; 4,124,996 um2 in runs A4 and A5 | run a35k, 0f9adbf |
 | Macro area | at least 2,000,000 um2 | 2,000,951 um2 | run J2 |
 | Global route on met1 to met4 | no overflow | 0 after the tree and 0 after repair on the route (A7; placement at 0.50); 1,963 on the 20% outline (A2, A4, A5); at the 44% outline 39,020 (J0) and 12,312 on the first floorplan (A1) | run A7, 8398a82; runs A5 (adac9d3), J0 (79eb409), A1 |
-| Setup and hold, extracted parasitics, both modes | no violation | setup -0.886 ns at ss (49 of 18,144 endpoints, the equalizer's `product_high` to `equalized_im`), +3.46 ns at tt, +4.31 ns at ff; hold +0.018 ns at ff, +0.130 ns at ss; shift mode setup +2.30 ns at ss | run A18 sign-off (RTL of 99f607b, flow of 527f73e) |
-| SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | routed: 10 of 10 at ss, 9 of 10 at ff (fb_bank2 6 ps against 15); every macro inside at both corners on the tree step's estimates | run A18, `make clock-check` on its sign-off extraction |
-| clk and axi_clk mean insertion | within 50 ps | routed: 64 ps apart at ss and 24 ps at ff; `clk` skew 1,083 ps at ss and 333 ps at ff against 360 (own check); on the tree step's estimates 151 and 40 ps | run A18, `make clock-check` on its sign-off extraction |
-| Power | none set | 132.75 mW, 18.57 mW of it in the clock and 73.68 mW in the macros (bench workload) | run A18 sign-off |
-| Detailed route, antennas, DRC, LVS | clean | 698 router violations after 16 passes, 671 met4 pin patches; sign-off reads 80 router faults (25 NS met4 and 19 met4 spacing at the SRAM pins, 24 met2 and 3 met1 shorts and 7 met2 spacing in the control box's corner) and 8 shorts; 581 antenna nets; DRC m4.1 50, m4.2 12, m2.2 4, m2.1 2, m2.7 1; LVS 4 shorts | run A18 sign-off |
-| Static IR drop | 3% per rail | 20.7 mV (1.15%), fed from the met5 pins on the west and east edges | run A18 sign-off (ir) |
-| Equivalence | proved | final against synthesized netlist and RTL against netlist both pass (one of 24,492 compare points on 20,000 random cycles, `out_stream.guard[16]`) | run A18 sign-off (equiv, rtl) |
-| Scan chains | every flop in a chain | 9 chains (8 of 1,030 or 1,031 on clk, 105 on axi_clk), stitched on the final places; shift simulation passes on the final netlist | run A18, `make scan-shift` |
-| Spares | 3% of the cell area, one within 100 um of every cell | 3,641 cells in 222 clusters, 4.46% of the other standard cells, every cell within 77.5 um of one, all FIRM, every spare flop on the ungated `clk` tree; reset spares within 100 um of 89.3% of the fit unit and 85.3% of the register file against 90%, so the check fails | run A18's final database, `make spare-check` |
-| Crossings, structure, four-state reset | pass | crossings fails on the core reset synchronizer (W8); structure passes; the four-state check passes on the RTL and both netlists; floorplan check passes | run A18 sign-off, `make xcheck`, `make final-xcheck`, `make floorplan-check` |
+| Setup and hold, extracted parasitics, both modes | no violation | setup -0.886 ns at ss (49 of 18,145 endpoints, the equalizer's `product_high` to `equalized_im`), +3.46 ns at tt, +4.31 ns at ff; hold +0.018 ns at ff, +0.130 ns at ss; shift mode setup +2.30 ns at ss | run A18R sign-off |
+| SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | routed: 10 of 10 at ss, 9 of 10 at ff (fb_bank2 6 ps against 15); every macro inside at both corners on A18's tree-step estimates | run A18R, `make clock-check` on its sign-off extraction |
+| clk and axi_clk mean insertion | within 50 ps | routed: 64 ps apart at ss and 24 ps at ff; `clk` skew 1,083 ps at ss and 333 ps at ff against 360 (own check); on A18's tree-step estimates 151 and 40 ps | run A18R, `make clock-check` on its sign-off extraction |
+| Power | none set | 132.70 mW, 18.56 mW of it in the clock and 73.68 mW in the macros (bench workload) | run A18R sign-off |
+| Detailed route, antennas, DRC, LVS | clean | A18's route: 698 router violations after 16 passes, 671 met4 pin patches; the ECO's route of its 5 nets: none on them, 81 in the design; sign-off reads 80 router faults (25 NS met4 and 19 met4 spacing at the SRAM pins, 24 met2 and 3 met1 shorts and 7 met2 spacing in the control box's corner) and 8 shorts; 581 antenna nets; DRC m4.1 50, m4.2 12, m2.2 4, m2.1 2, m2.7 1; LVS 4 shorts | runs A18 (route) and A18R (ECO, sign-off) |
+| Static IR drop | 3% per rail | 20.7 mV (1.15%), fed from the met5 pins on the west and east edges | run A18R sign-off (ir) |
+| Equivalence | proved | final against synthesized netlist and RTL against netlist both pass (one of 24,495 compare points on 20,000 random cycles, `out_stream.guard[16]`); the ECO's spare flop is matched to the RTL's reset register | run A18R sign-off (equiv, rtl) |
+| Scan chains | every flop in a chain | 9 chains (8 of 1,030 or 1,031 on clk, 105 on axi_clk), stitched on the final places; shift simulation passes on the final netlist | run A18R, `make scan-shift` |
+| Spares | 3% of the cell area, one within 100 um of every cell | 3,641 cells in 222 clusters, 4.46% of the other standard cells, every cell within 77.5 um of one, all FIRM, every spare flop on the ungated `clk` tree; reset spares within 100 um of 89.3% of the fit unit and 85.3% of the register file against 90%, so the check fails; the reset ECO uses one spare flop and one spare buffer | run A18R's final database, `make spare-check` |
+| Crossings, structure, four-state reset | pass | crossings passes both reset synchronizers (A18 failed the core's, W8); structure passes; the four-state check passes on the RTL and both netlists; floorplan check passes (on A18's floorplan, which the ECO keeps) | run A18R sign-off, `make xcheck`, `make final-xcheck`, `make floorplan-check FLOW_VARIANT=base` |
 
 Runs are listed in `runs/index.rst`, with a record of each run that
 decided something: `runs/a1-first-full-pass.rst` (the first full pass),
@@ -78,7 +82,9 @@ runs X1, G0, G1, A13E and A13F on A12's route, and a reading of the clock
 tree's late leaves) and `runs/t2-clock-trim.rst` (the repair round signed
 off as A13H, and the clock trim, runs T1 to T3), `runs/a14-design-fixes.rst` (three
 mends of the RTL, run A14) and `runs/a15-predicted-unwrap.rst` (the
-predicted unwrap, runs A15 to A18; the layout picture is A18's final GDS).
+predicted unwrap, runs A15 to A18) and `runs/a18r-reset-eco.rst` (the
+core reset's register, run A18R by ECO on A18's database, and B1 on it;
+the layout picture is A18R's final GDS).
 
 ## Status
 
@@ -86,84 +92,105 @@ Neither stepping is signed off. Only `SIGNOFF PASS` from the installed
 `signoff` command signs a level off; no check of the project stands in for
 one of its checks, and no row of `signoff/pending` has a 'tool:' reason.
 
-**RTL of stepping A0.** The RTL of commit 99f607b mends four faults of release 1.1's RTL, each with a test that fails on the
-RTL before it (`runs/a14-design-fixes.rst`,
-`runs/a15-predicted-unwrap.rst`):
+**RTL of stepping A0.** The RTL of commit b3f7e66 mends five faults of
+release 1.1's RTL, each with a test that fails on the RTL before it
+(`runs/a14-design-fixes.rst`, `runs/a15-predicted-unwrap.rst`,
+`runs/a18r-reset-eco.rst`):
 
 - the fit unit unwraps each bin's phase from the anchor, the last bin with
   signal, and predicts the step across a gap of 128 bins or more from the
   delay of the fit over the bins up to the anchor (band-limited blocks
   were measured up to 1.7 samples wrong),
 - STATUS returns the value before or after a discarded capture,
-- the AXI readies are low from the fourth clk edge of a core reset (by
-  sampling the core reset synchronizer's first stage, which fails
-  sign-off's crossings check: W8).
+- the AXI readies are low from the fifth clk edge of a core reset: the
+  ready enable samples the core reset synchronizer's second stage, and the
+  core's reset comes from a register after it, so the core's flops take
+  the reset at the fourth edge (W8; 99f607b sampled the first stage,
+  which failed sign-off's crossings check).
 
 On this RTL the bench passes 15 of 15 runs, the unit benches pass, and the
 model check measures 1,512 band-limited blocks at seven delays up to 1.5
 samples within 0.01 samples and full-band noise with 0 of 160 slips up to
-1.5 samples. B1's patches, made again on it, pass `b1-unit`, `b1-bench`
-and `b1-lock`.
+1.5 samples. B1's patches apply to it, and `b1-unit`, `b1-bench` and
+`b1-lock` pass in run B1A18R.
 
-**Layout of stepping A0.** Run A18 lays out this RTL: `make signoff` on
-a clean checkout of commit a7f8838, brought to 527f73e after the detailed
-placement (the same RTL, constraints and flow up to placement as 99f607b;
-from the tree step on, each trial of `flow/cts_post.tcl` estimates only its
-cell's nets, and the detailed route runs on fourteen threads). Synthesis
-gave the fit unit 9,579 cells and the design 52,957 with the macros. The
-clock tree step took 24 min (1 h 37 min in run A17, which laid out the
-same inputs up to the global route before the machine stopped and its
-build folder was lost) and gave A17's figures to the printed digit: 1,410
-trim cells, clk registers 4.748 to 5.018 ns at ss on estimates, every SRAM
-clock inside its window at both corners, the clk and axi_clk means 151 ps
-apart at ss and 40 ps at ff (against 50). The global route ended with 0
-overflow, and its repair took setup at ss from -0.55 ns to +0.03 ns and
-hold to +0.06 ns on estimates (7,217 diodes, 774 jumpers). The detailed
-route took 3 h on fourteen threads and ended its 16 passes at 698 markers;
-the pin patches took 671 of them at the SRAMs' met4 pins.
+**Layout of stepping A0.** Run A18 laid out the RTL of 99f607b: `make
+signoff` on a clean checkout of commit a7f8838, brought to 527f73e after
+the detailed placement (`runs/a15-predicted-unwrap.rst`). Its clock tree
+step took 24 min, its global route ended with 0 overflow and setup
++0.03 ns on estimates after repair, and its detailed route took 3 h on
+fourteen threads and ended its 16 passes at 698 markers, 671 of them
+patched at the SRAMs' met4 pins. A18's sign-off failed crossings (W8).
 
-A18's sign-off (`make signoff`, signoff 1.6d) ends `SIGNOFF FAIL`:
-crossings fails on the synchronizer of `rst_n`, whose first stage also
-feeds the AXI ready enable (W8). Passing: lock, design, size,
-bench, coverage, mutants (30 of 30, 18 of 20 in control), structure,
-equiv, rtl, gatesim, grid, macros, placement, parasitics, power, ir,
-corners, sdc, constrained and exceptions. Open, each item in
-`signoff/pending` with its figure: routing (8 of 12 items: 25 NS met4 and
-19 met4 spacing at the SRAM pins, 24 met2 and 3 met1 shorts and 7 met2
-spacing in the control box's corner, 8 shorts), LVS (4 shorts), antenna
-(581 nets), slack (setup -0.886 ns at ss on 49 of 18,144 endpoints, the
-equalizer's `product_high` to `equalized_im`; hold passes), electrical
-(slew at ss and tt, one capacitance pin), clocks (port skew 0.675 ns on
-`clk` at ss, clock slew 178.7 ps at tt on 15 pins), DRC (m4.1 50 and
-m4.2 12 at the SRAM pins, m2.2 4, m2.1 2 and m2.7 1 in the control box's
-corner) and the die-area goal. The crossings miss now has its row in
-`signoff/pending` too; no sign-off has run with that list. Its main figures are in `runs/signoff.csv`:
-power 132.75 mW, IR drop 1.15%, hold +0.018 ns at ff, 76,067 placed
-cells, 790,418 um2 of cells, the clk and axi_clk register means 64 ps
-apart at ss and 24 ps at ff on the extraction.
+Run A18R is stepping A0 as it stands: A18's routed database with the core
+reset's register added by ECO (`make a0-reset` at 2b015fd,
+`eco/a0_reset_eco.tcl`). A free spare flop beside the synchronizer takes
+the second stage and drives the reset multiplexer, the ready enable's
+wire moves from the first stage to the second through a spare buffer,
+and five nets are routed again (none of the router's 81 violations is on
+them); every other cell and wire is A18's. Its reference netlist is the
+synthesis of `rtl/`. `scripts/a0_reset_build.sh` rebuilds it from
+committed files: the start at 527f73e, then the ECO and the sign-off. It
+has not run end to end; A18 itself was built at a7f8838 up to the
+placement and at 527f73e from the tree step on, which lay out the same
+inputs.
 
-**Stepping B1.** The last B1 layout is run B1A7, on A7's database (release
-1.1): the ECO finds every tap and builds the change from 68 spares, but its
-route leaves 572 router violations on the change's 137 nets in the control
-box, and the XOR through li1 finds 37 li1 polygons (the contact enclosures
-at the spares' pins), so B1 is not yet metal-only by the requirements'
-measure. B1 has not run on the present RTL's layout.
+A18R's sign-off (`make signoff-a0-reset`, signoff 1.6d) ended `SIGNOFF
+FAIL` with 20 checks passed, crossings failing only on its pending row of
+W8, under which nothing failed any more; with that row removed, the same
+sign-off (`--out build/signoff/aligner-reset-open`) ends `SIGNOFF OPEN`
+with 21 checks passed: every miss is on the pending list. Passing: lock,
+design, size, bench, coverage, mutants
+(30 of 30, 18 of 20 in control), structure, crossings, equiv, rtl,
+gatesim, grid, macros, placement, parasitics, power, ir, corners, sdc,
+constrained and exceptions. Open, each item in `signoff/pending` with its
+figure: routing (8 of 12 items: 25 NS met4 and 19 met4 spacing at the
+SRAM pins, 24 met2 and 3 met1 shorts and 7 met2 spacing in the control
+box's corner, 8 shorts), LVS (4 shorts), antenna (581 nets), slack (setup
+-0.886 ns at ss on 49 of 18,145 endpoints, the equalizer's `product_high`
+to `equalized_im`; hold passes), electrical (slew at ss and tt, one
+capacitance pin), clocks (port skew 0.675 ns on `clk` at ss, clock slew
+178.7 ps at tt on 15 pins), DRC (m4.1 50 and m4.2 12 at the SRAM pins,
+m2.2 4, m2.1 2 and m2.7 1 in the control box's corner) and the die-area
+goal. Its main figures are in `runs/signoff.csv`: power 132.70 mW, IR
+drop 1.15%, hold +0.018 ns at ff, 76,067 placed cells, 790,418 um2 of
+cells, the clk and axi_clk register means 64 ps apart at ss and 24 ps at
+ff on the extraction.
+
+**Stepping B1.** Run B1A18R is B1 on A18R's database (`make signoff-b1
+A0_VARIANT=reset` at 9312068; `runs/a18r-reset-eco.rst`). B1's patches
+apply to the present RTL, and its unit bench, its 11 bench runs and its
+sign-off's lock, design and bench pass. The ECO finds every tap and builds
+the change from 65 spares within 220 um; the simulation of its new gates
+passes on 6,144 patterns. Its route of the 132 touched nets in the control
+box ends its four passes at 746 router violations, 561 of them on those
+nets (2,315, 1,526, 938, 746 after each pass), so the script stops on its
+own check, and the XOR through li1 finds 30 li1 polygons (the contact
+enclosures at the spares' pins): B1 is not metal-only by the requirements'
+measure. B1A18R's sign-off ends `SIGNOFF OPEN` under the pending rows of
+9312068, which were keyed to whole checks; `signoff/pending` now keys
+each of its failing items with its figure: frozen (120 li1 changes), routing (11 of
+15 items; 307 met1 and 141 met2 shorts, 192 shorts in all), LVS (22
+shorts), DRC (165: m1.2 65, m2.2 34 and m3.2 1, most on the change's route, with A18R's m4.1 50, m4.2 12, m2.1 2 and m2.7 1), antenna (585 nets), slack (setup -0.886 ns at ss,
+A0's path), electrical (894 slew pins at ss against A0's 860), clocks
+(A0's) and the die-area goal; 21 checks pass, equiv, rtl and crossings
+among them. Before the present reach of the a22oi in the ECO, B1 on A18's and on
+A18R's databases stopped on the ECO's slew check (run B1A18 and B1A18R's
+first try).
 
 Open (each in `signoff/pending` or `doc/design_review.rst`):
 
-- W8: the core reset synchronizer's first stage feeds the AXI ready
-  enable (crossings fails); the mend needs the RTL, the interface's rule,
-  the bench's edge count and a new A0 layout
-- B1 on the present A0 layout (`make signoff-b1` on A18's database), and
-  B1's pending rows keyed to the items that fail in that run; B1's route
-  of the change and the XOR through li1 (`eco/README.rst`)
-- routing, DRC and LVS on A18: the SRAMs' met4 pins and the control box's
-  corner at the register file (x 1,500 to 1,530 um, y 840 to 910 um)
-- antennas: A18 581 nets; the round after the detailed route is left out
+- B1 (run B1A18R): the route of the change leaves 561 router violations
+  on its 132 nets in the control box after four passes, still falling
+  (2,315 to 746 in all); the XOR through li1 finds 30 li1 polygons at the
+  spares' contacts, and frozen 120 li1 changes (`eco/README.rst`)
+- routing, DRC and LVS on A18R (A18's route): the SRAMs' met4 pins and
+  the control box's corner at the register file (x 1,500 to 1,530 um, y 840 to 910 um)
+- antennas: A18R 581 nets; the round after the detailed route is left out
   of the flow (three hours), and the repair round on the routed database
   (`flow/eco.tcl`) made the route worse (A13H), so it stays out of
   `flow-finish`
-- setup and slew: A18 setup -0.886 ns at ss on 49 endpoints (the
+- setup and slew: A18R setup -0.886 ns at ss on 49 endpoints (the
   equalizer's `product_high` to `equalized_im`), 860 slew misses at ss;
   no repair on the routed database
 - clock trees: port skew 0.675 ns on `clk` at ss, clock slew at tt; the
@@ -171,6 +198,10 @@ Open (each in `signoff/pending` or `doc/design_review.rst`):
   (limit 50), the AXI chain being chosen before the tree step's repair
 - the die-area goal (outline grown by 35%) and the 44% starting
   utilization
+- a core reset of one clk cycle, shorter than the interface's three
+  edges, can pass between two `axi_clk` edges without closing the
+  readies, and an access accepted at its fourth edge is answered SLVERR
+  (W8)
 - W1: full-band noise slips a turn above 1.5 samples of delay (11 of 80
   blocks at 8 samples, 69 of 80 at 32); W5: two clock-gate mutants that
   only an own check catches; W7: a weak, narrow carrier before a long gap
@@ -199,6 +230,7 @@ Late changes, each with its reason:
 | 3e8a00e | the cross-spectrum arrays are mapped to flops before synthesis (flow, no RTL change) | sign-off rtl check of run A1: 156 registers carried the names of the bit below |
 | 6bd252e, ce500f1 | the fit unit unwraps each bin's phase from the last bin with signal; the sequencer drives `capture_error` from its condition; the AXI ready enable also samples the core reset synchronizer's first stage | a band-limited block at most receiver phases measured the delay up to 1.7 samples wrong (design review W1); STATUS read idle without CAPTURE_ERROR for one clk cycle after a discard; the readies stayed high for one or two clk edges after the core took a reset |
 | 0b057b8, e3b20ab, 99f607b | from 128 bins past the anchor the fit predicts the unwrap's step from the delay of the fit over the bins up to the anchor, measured by its own solver during the gap (144 flops of moment copies, a distance counter, a product register built by steps and one more pipeline stage) | across a gap of G empty bins the anchored unwrap slipped a turn from 512 / G samples of delay: the band across the block end from 0.64 samples, the two carriers from 1.07 (design review, review of the predicted unwrap) |
+| b3f7e66 | the core's reset comes from a register after the core reset synchronizer, and the AXI ready enable samples the synchronizer's second stage; the readies' rule moves to the fifth clk edge | sign-off's crossings check failed the synchronizer of `rst_n` on run A18, since the ready enable sampled its first stage (design review W8) |
 
 ## Checks
 
@@ -242,10 +274,12 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the sky130A kit in
 | `make own-checks` | scan shift, spares, clocks (ss and ff), floorplan and the four-state check on the final database and netlist |
 | `make clock-pin-skew` | after a sign-off run: the skew between the `clk` and `axi_clk` pins that the paths between them tolerate, each way, from their worst setup and hold slack in `func` at ss and ff |
 | `make layout-picture` | `runs/layout.png` from the final GDS |
-| `make signoff` | the whole flow to GDS, the full sign-off run (recorded in `runs/signoff.csv`) and the own checks; fails when any of them fails (hours) |
+| `make signoff` | the whole flow to GDS from `rtl/`, the full sign-off run (recorded in `runs/signoff.csv`) and the own checks; fails when any of them fails (about five hours; not run on the RTL of b3f7e66, whose stepping A0 is run A18R) |
+| `make a0-reset`, `make signoff-a0-reset` | on a build whose base variant is run A18's database (built at 527f73e): the synthesis of `rtl/`, the core reset's ECO (`eco/a0_reset_eco.tcl`) and the final steps as the variant `reset`; then its whole sign-off (recorded in `runs/signoff.csv`) and the own checks |
+| `sh scripts/a0_reset_build.sh` | stepping A0 as it stands from committed files: the base variant built in a worktree of 527f73e, then `make a0-reset signoff-a0-reset` (about six hours) |
 | `make handoff` | the hand-off views under `build/handoff/` (`doc/integration.rst`) |
 | `make -f eco/b1.mk b1` | the stepping B1 patches, ECO, XOR and spare report on the routed A0 database (`eco/README.rst`) |
-| `make signoff-b1` | after `make signoff`: `make -k -f eco/b1.mk b1`, the synthesis of the patched RTL and B1's whole sign-off, recorded in `runs/signoff.csv` (about an hour) |
+| `make signoff-b1` | after `make signoff` (or `A0_VARIANT=reset` after `make a0-reset`): `make -k -f eco/b1.mk b1` on that A0 database, the synthesis of the patched RTL and B1's whole sign-off, recorded in `runs/signoff.csv` (about two hours) |
 
 Kept outside the build and CI: `scripts/rename_clashing_nets.tcl`
 renames nets that share a name with an SRAM clock lead or a port, on
