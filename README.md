@@ -286,7 +286,11 @@ renames nets that share a name with an SRAM clock lead or a port, on
 databases built before commit 6a55841 (run A10's of ef8b7c7, A11's
 placement k1; the flow names them apart since), and the repair
 round on a routed database, `make flow-eco` (`flow/eco.tcl`, runs at the
-present commit, not part of `flow-finish`; `runs/t2-clock-trim.rst`).
+present commit, not part of `flow-finish`; `runs/t2-clock-trim.rst`). The
+core reset's ECO (`make a0-reset`, `eco/a0_reset_eco.tcl`) runs at the
+present commit on run A18's database, built at commit 527f73e; a layout
+of the present RTL by `make signoff` has no need of it, and it is not
+part of `make signoff` or CI.
 
 Every result is rebuilt from the committed files into `build/`. The
 sign-off configuration judges the base variant that `make` builds, or
@@ -309,4 +313,4 @@ A2S was judged so, with the settings that `flow/config.mk` now holds).
 | `signoff/` | sign-off configuration of both steppings, the locked limits and the pending list |
 | `doc/` | specification (with the physical plan), interface, design review, integration notes |
 | `runs/` | the table of runs, run records, `signoff.csv`, the layout picture and the congestion maps |
-| `eco/` | the stepping B1 patches, ECO script and targets |
+| `eco/` | the stepping B1 patches, ECO script and targets, and stepping A0's core reset ECO |
