@@ -130,3 +130,15 @@ port skew 0.675 ns and clock slew 178.72 ps at tt (A18R's tree); slew 894
 pins at ss and 46 at tt, one capacitance pin; the die-area goal. Equiv,
 rtl, crossings, gatesim, power (in ``runs/signoff.csv``) and the other
 checks pass.
+
+With every row of ``aligner_b1`` keyed to one of these items, the same
+sign-off ran again (``signoff run signoff/aligner_b1.toml -D a0=reset
+--out build/signoff/aligner_b1-keyed --record``): ``SIGNOFF FAIL`` with 21
+checks passed, failing only clocks, where the port-skew row had lost the
+space after its key and matched nothing (``pending/...: remove the row``);
+every other failing item fell under its row. With the space back,
+``--only clocks`` (``--out build/signoff/aligner_b1-clocks``) ends
+``OPEN``, and a full run on that list (``--out
+build/signoff/aligner_b1-final``, 53 min) ends ``SIGNOFF OPEN`` with 22
+checks passed: every miss is on the list, and the record check matches
+the figures in ``runs/signoff.csv``.

@@ -174,7 +174,9 @@ each of its failing items with its figure: frozen (120 li1 changes), routing (11
 shorts), DRC (165: m1.2 65, m2.2 34 and m3.2 1, most on the change's route, with A18R's m4.1 50, m4.2 12, m2.1 2 and m2.7 1), antenna (585 nets), slack (setup -0.886 ns at ss,
 A0's path), electrical (894 slew pins at ss against A0's 860), clocks
 (A0's) and the die-area goal; 21 checks pass, equiv, rtl and crossings
-among them. Before the present reach of the a22oi in the ECO, B1 on A18's and on
+among them. On the keyed list the same sign-off
+(`--out build/signoff/aligner_b1-final`) ends `SIGNOFF OPEN` with 22
+checks passed, the record check with them. Before the present reach of the a22oi in the ECO, B1 on A18's and on
 A18R's databases stopped on the ECO's slew check (run B1A18 and B1A18R's
 first try).
 
