@@ -770,7 +770,7 @@ Standard-cell area is from synthesis, before scan replacement.
      - ``a18r-reset-eco.rst``
    * - B1A18R
      - ``make signoff-b1 A0_VARIANT=reset`` on A18R's database, 9312068
-     - sign-off: SIGNOFF OPEN under whole-check rows (21 checks pass)
+     - sign-off: SIGNOFF OPEN under whole-check rows (21 checks pass); on the list keyed by item SIGNOFF OPEN (22 pass)
      - -0.886 at ss, 49 of 18,146 endpoints
      - -9.793
      - passes
