@@ -11,8 +11,8 @@ ATAN_TABLE = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1,
 CORDIC_BITS = 26
 UNWRAP_BITS = 26               # the unwrapped phase wraps at 2^26, 512 turns either way
 UNWRAP_THRESHOLD = 1           # least magnitude of a bin that moves the unwrap's anchor
-PREDICT_DISTANCE = 128         # least distance from the anchor at which a step is predicted
-PREDICT_LIMIT = 2047           # largest slope of a prediction, in 1/256 sample
+LONG_GAP = 128                 # a gap of this many bins from the anchor ends a segment
+PREDICT_LIMIT = 2047           # largest slope of a segment fit, in 1/256 sample
 GAIN_COMPENSATION = 19898      # round(32768 / K)
 QUOTIENT_DIGITS = 33
 DELAY_LIMIT = (1 << 31) - 1
@@ -266,50 +266,87 @@ def divide(N, D):
 
 
 def predicted_step(delay, distance):
-    """Phase change predicted over distance bins from the delay of a partial fit."""
+    """Phase change over distance bins at the slope of a fit with the given delay."""
     slope = max(-PREDICT_LIMIT, min(PREDICT_LIMIT, (delay + 128) >> 8))
     return (-slope * distance + 2) >> 2
+
+
+def fit_of(sums):
+    """Delay and denominator of the fit over one set of sums (S0, S1, S2, Sp, S1p)."""
+    S0, S1, S2, Sp, S1p = sums
+    D = S0 * S2 - S1 * S1
+    return solve(S0 * S1p - S1 * Sp, D)["delay"], D
 
 
 def fit(ref_bins, fb_bins):
     """Regression of unwrapped phase on frequency; lists are in frequency order."""
     cross, magnitude, phase, unwrapped = [], [], [], []
-    S0 = S1 = S2 = Sp = S1p = 0
+    segment = [0] * 5              # sums over the bins since the last long gap
+    before = [0] * 5               # sums over the bins before it
+    best = (None, 0)               # delay and D of the segment fit with the largest D so far
+    gap = None                     # distance and phase step of the long gap before the segment
     anchor_f = anchor_u = anchor_p = 0
-    partial = None
+
+    def turns(gap, delay):
+        # The step across the gap at the slope of the fit, taken modulo a
+        # turn only in its error, against the step modulo a turn.
+        distance, delta = gap
+        predicted = 0 if delay is None else predicted_step(delay, distance)
+        return (predicted + sext16(delta - predicted) - sext16(delta)) >> 16
+
+    def close_segment(segment, before, best, gap):
+        # The step across the long gap before the segment is decided by the
+        # fit with the larger D: the segment's own, or the best segment fit
+        # before the gap. The bins before the gap move by that many turns.
+        delay, D = fit_of(segment)
+        if gap is not None:
+            chosen = delay if D > best[1] else best[0]
+            n = turns(gap, chosen if max(D, best[1]) > 0 else None)
+            before[3] -= (n << 16) * before[0]
+            before[4] -= (n << 16) * before[1]
+        for i in range(5):
+            before[i] += segment[i]
+        return (delay, D) if D > best[1] else best
+
     for f, k in frequency_order():
         c = cross_spectrum(ref_bins[k], fb_bins[k])
         m, p = cordic_vector(c[0] >> 9, c[1] >> 9)
         # Each bin steps from the anchor, the last bin with signal (m >= 1),
-        # or from bin -512; a bin without signal does not move the anchor.
-        # From PREDICT_DISTANCE bins past the anchor the step is predicted
-        # from the delay of the fit over the bins up to the anchor, and only
-        # the rest is taken modulo a turn.
+        # or from bin -512, modulo a turn.
         if phase:
             distance = f - anchor_f
-            if distance == PREDICT_DISTANCE:
-                partial = solve(S0 * S1p - S1 * Sp, S0 * S2 - S1 * S1)["delay"]
-            predicted = 0
-            if distance >= PREDICT_DISTANCE and partial is not None:
-                predicted = predicted_step(partial, distance)
-            u = wrap(anchor_u + predicted + sext16(p - anchor_p - predicted), UNWRAP_BITS)
+            if distance == LONG_GAP:
+                # A long gap: the segment is complete.
+                best = close_segment(segment, before, best, gap)
+                segment = [0] * 5
+                gap = None
+            u = wrap(anchor_u + sext16(p - anchor_p), UNWRAP_BITS)
         else:
+            distance = 0
             u = sext16(p)
         if not phase or m >= UNWRAP_THRESHOLD:
+            if distance >= LONG_GAP:
+                gap = (distance, (p - anchor_p) & 0xFFFF)
             anchor_f, anchor_u, anchor_p = f, u, p
-            partial = None
 
         cross.append(c)
         magnitude.append(m)
         phase.append(p)
         unwrapped.append(u)
 
-        S0 += m
-        S1 += m * f
-        S2 += m * f * f
-        Sp += m * u
-        S1p += m * f * u
+        w = m
+        segment[0] += w
+        segment[1] += w * f
+        segment[2] += w * f * f
+        segment[3] += w * u
+        segment[4] += w * f * u
 
+    if gap is not None:
+        close_segment(segment, before, best, gap)
+    else:
+        for i in range(5):
+            before[i] += segment[i]
+    S0, S1, S2, Sp, S1p = before
     N = S0 * S1p - S1 * Sp
     D = S0 * S2 - S1 * S1
     result = {"S0": S0, "S1": S1, "S2": S2, "Sp": Sp, "S1p": S1p, "N": N, "D": D}

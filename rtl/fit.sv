@@ -15,14 +15,16 @@ module fit (
   output logic        busy
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     ACCUMULATE,
     FLUSH,
     WEIGHT,
     MULTIPLY,
     MAGNITUDE,
     NORMALIZE,
-    DIVIDE
+    DIVIDE,
+    DECIDE,
+    MERGE
   } state_t;
 
   state_t state;
@@ -30,42 +32,41 @@ module fit (
   // UNWRAP
   // Each bin steps from the anchor, the last bin with signal (magnitude of
   // at least 1) or bin -512, so that a bin without signal does not move the
-  // unwrap: u = u_anchor + P + sext16(p - p_anchor - P). The prediction P is
-  // zero up to PREDICT_DISTANCE - 1 bins past the anchor. From there on it is
-  // the phase change over the distance at the slope of the fit over the bins
-  // up to the anchor, which the solver measures during the gap (GAP SOLVE
-  // below), so that only the rest is taken modulo a turn.
-  localparam int PREDICT_DISTANCE = 128;
-  localparam int GAP_START = 8;             // distance at which the gap solve starts
+  // unwrap: u = u_anchor + sext16(p - p_anchor).
+  //
+  // SEGMENTS
+  // A gap of LONG_GAP bins or more from the anchor ends a segment. The sums
+  // of the open segment are the running sums below; the sums of the bins
+  // before it are held apart (BEFORE SUMS). When a segment is complete, at
+  // the bin LONG_GAP past its last anchor or at the block's end, the turn
+  // of the long gap in front of it is decided: the step across the gap is
+  // predicted from the fit with the larger denominator, the segment's own
+  // or the best segment fit before the gap, and the bins before the gap
+  // move by the turns that the prediction takes beyond the step modulo a
+  // turn. The segment's fit is measured by the solver during the gap after
+  // its last anchor (SEGMENT SOLVE below), and the sums before the gap take
+  // the turns one a cycle, so both end before the bin LONG_GAP past it.
+  localparam int LONG_GAP = 128;
+  localparam int GAP_START = 8;             // distance at which the segment solve starts
 
   logic               first_pending;
   logic               in_anchor;
   logic [9:0]         distance;             // of the bin at the input from the anchor
-  logic               slope_valid;          // slope holds the fit up to the anchor
-  logic signed [11:0] slope;                // delay of that fit, 1/256 sample
-  logic signed [21:0] slope_product;        // 2 - slope times the distance, from PREDICT_DISTANCE on
-  logic signed [20:0] predicted;
   logic               step_valid;
   logic               step_first;
   logic               step_last;
   logic [15:0]        step_weight;
   logic [15:0]        step_phase;
   logic               step_anchor;
-  logic signed [20:0] step_predicted;
   logic [15:0]        step_delta;          // p - p_anchor modulo a turn
-  logic [15:0]        step_rest;           // p - p_anchor - P modulo a turn
   logic [15:0]        phase_anchor;
   logic               gap_start;
-  logic               gap_done;
-  logic signed [11:0] gap_slope;
+  logic               segment_end;         // the bin at the input is LONG_GAP past the anchor
+  logic               long_gap_anchor;     // an anchor LONG_GAP or more past the last one
 
   assign in_anchor = in_valid && (first_pending || in_magnitude != 16'd0);
-  always_comb begin
-    predicted = '0;
-    if (slope_valid && distance >= 10'(PREDICT_DISTANCE)) begin
-      predicted = 21'(slope_product >>> 2);
-    end
-  end
+  assign segment_end = in_valid && !first_pending && distance == 10'(LONG_GAP);
+  assign long_gap_anchor = in_anchor && !first_pending && distance >= 10'(LONG_GAP);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -73,18 +74,12 @@ module fit (
       step_valid <= 1'b0;
       step_first <= 1'b0;
       step_last <= 1'b0;
-      slope_valid <= 1'b0;
     end else begin
       step_valid <= in_valid;
       step_first <= in_valid && first_pending;
       step_last <= in_valid && in_last;
       if (in_valid) begin
         first_pending <= in_last;
-      end
-      if (in_anchor) begin
-        slope_valid <= 1'b0;
-      end else if (gap_done) begin
-        slope_valid <= 1'b1;
       end
     end
   end
@@ -96,31 +91,17 @@ module fit (
     end else if (in_valid) begin
       distance <= distance + 10'd1;
     end
-    if (gap_done) begin
-      slope <= gap_slope;
-    end
-
-    // The product is built by steps rather than by a multiplier, which
-    // missed setup at ss by 2.2 ns on the tree's estimates (run A16). The
-    // slope is final by then, since the gap solve ends before the bin
-    // PREDICT_DISTANCE - 1 past the anchor.
-    if (in_valid && distance == 10'(PREDICT_DISTANCE - 1)) begin
-      slope_product <= 22'sd2 - 22'(slope) * 22'(PREDICT_DISTANCE);
-    end else if (in_valid) begin
-      slope_product <= slope_product - 22'(slope);
-    end
 
     step_anchor <= in_magnitude != 16'd0;
     step_weight <= in_magnitude;
     step_phase <= in_phase;
-    step_predicted <= predicted;
     step_delta <= in_phase - phase_anchor;
   end
 
-  // The gap solve starts when the bin GAP_START past the anchor enters: the
-  // sums, seven stages behind the input, then hold every bin up to the
-  // anchor and no later signal, and take only zero weights until the next
-  // anchor, which stops the solve.
+  // The segment solve starts when the bin GAP_START past the anchor enters:
+  // the sums, seven stages behind the input, then hold every bin of the
+  // segment up to the anchor and no later signal, and take only zero
+  // weights until the next anchor, which stops the solve.
   assign gap_start = in_valid && !in_anchor && distance == 10'(GAP_START);
 
   // The step from the anchor is registered before it is added to the
@@ -132,9 +113,7 @@ module fit (
   logic               offset_anchor;
   logic [15:0]        offset_weight;
   logic [15:0]        offset_phase;
-  logic signed [25:0] offset;              // P + sext16(p - p_anchor - P)
-
-  assign step_rest = step_delta - step_predicted[15:0];
+  logic signed [25:0] offset;              // sext16(p - p_anchor)
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -152,7 +131,7 @@ module fit (
     offset_anchor <= step_anchor;
     offset_weight <= step_weight;
     offset_phase <= step_phase;
-    offset <= 26'(step_predicted) + 26'($signed(step_rest));
+    offset <= 26'($signed(step_delta));
   end
 
   logic              unwrap_valid;
@@ -336,45 +315,146 @@ module fit (
   //   phase_moment   = sum w u (512 - x)             = 512 Sp - S1p
   // Substituting gives N = weight_moment Sp - S0 phase_moment and
   // D = S0 (2 weight_moment2 + weight_moment) - weight_moment^2, equal to
-  // S0 S1p - S1 Sp and S0 S2 - S1^2 exactly.
+  // S0 S1p - S1 Sp and S0 S2 - S1^2 exactly. At every step the moments are
+  // taken about the same point for every set of sums, so two sets add.
+  //
+  // These are the sums of the open segment. At segment_close they pass to
+  // the before sums and restart from zero; in MERGE the before sums are
+  // added back, and the solve of the block takes the total.
   logic [25:0]        weight_sum;
   logic [35:0]        weight_moment;
   logic [45:0]        weight_moment2;
   logic signed [51:0] phase_sum;
   logic signed [61:0] phase_moment;
 
-  always_ff @(posedge clk) begin
-    if (term_valid) begin
-      if (term_first) begin
-        weight_sum <= 26'(term_weight);
-        phase_sum <= weighted_phase;
-      end else begin
-        weight_sum <= weight_sum + 26'(term_weight);
-        phase_sum <= phase_sum + weighted_phase;
-      end
-    end
+  logic               moment_step;
+  logic [25:0]        weight_sum_next;
+  logic [35:0]        weight_moment_next;
+  logic [45:0]        weight_moment2_next;
+  logic signed [51:0] phase_sum_next;
+  logic signed [61:0] phase_moment_next;
+  logic               segment_close;       // registered segment_end
 
+  logic [25:0]        before_weight_sum;
+  logic [35:0]        before_weight_moment;
+  logic [45:0]        before_weight_moment2;
+  logic signed [51:0] before_phase_sum;
+  logic signed [61:0] before_phase_moment;
+
+  assign moment_step = term_valid || state == FLUSH;
+
+  always_comb begin
+    weight_sum_next = weight_sum;
+    phase_sum_next = phase_sum;
+    weight_moment_next = weight_moment;
+    weight_moment2_next = weight_moment2;
+    phase_moment_next = phase_moment;
+    if (term_valid) begin
+      weight_sum_next = weight_sum + 26'(term_weight);
+      phase_sum_next = phase_sum + weighted_phase;
+    end
+    if (moment_step) begin
+      weight_moment_next = weight_moment + 36'(weight_sum);
+      weight_moment2_next = weight_moment2 + 46'(weight_moment);
+      phase_moment_next = phase_moment + phase_sum;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (term_valid && term_first) begin
+      weight_sum <= 26'(term_weight);
+      phase_sum <= weighted_phase;
       weight_moment <= '0;
       weight_moment2 <= '0;
       phase_moment <= '0;
-    end else if (term_valid || state == FLUSH) begin
-      weight_moment <= weight_moment + 36'(weight_sum);
-      weight_moment2 <= weight_moment2 + 46'(weight_moment);
-      phase_moment <= phase_moment + phase_sum;
+    end else if (segment_close) begin
+      weight_sum <= '0;
+      phase_sum <= '0;
+      weight_moment <= '0;
+      weight_moment2 <= '0;
+      phase_moment <= '0;
+    end else if (state == MERGE) begin
+      weight_sum <= weight_sum + before_weight_sum;
+      phase_sum <= phase_sum + before_phase_sum;
+      weight_moment <= weight_moment + before_weight_moment;
+      weight_moment2 <= weight_moment2 + before_weight_moment2;
+      phase_moment <= phase_moment + before_phase_moment;
+    end else begin
+      weight_sum <= weight_sum_next;
+      phase_sum <= phase_sum_next;
+      weight_moment <= weight_moment_next;
+      weight_moment2 <= weight_moment2_next;
+      phase_moment <= phase_moment_next;
+    end
+  end
+
+  // BEFORE SUMS
+  // The sums of every bin before the open segment's long gap. They take no
+  // bins, step their moments with the segment's, take the segment's next
+  // values at segment_close, and move by one turn a cycle, all their
+  // unwrapped phases at once, until shifted_turns reaches target_turns:
+  // a turn t changes phase_sum by t weight_sum and phase_moment by t
+  // weight_moment, taken after this cycle's step.
+  logic signed [5:0]  target_turns;        // turns the bins before the gap move down
+  logic signed [5:0]  shifted_turns;
+  logic               shift_down;
+  logic               shift_up;
+  logic [35:0]        before_moment_stepped;
+  logic signed [51:0] before_turn_sum;
+  logic signed [61:0] before_turn_moment;
+
+  assign shift_down = !segment_close && shifted_turns < target_turns;
+  assign shift_up = !segment_close && shifted_turns > target_turns;
+  assign before_moment_stepped = before_weight_moment + (moment_step ? 36'(before_weight_sum) : 36'd0);
+  assign before_turn_sum = $signed({10'd0, before_weight_sum, 16'd0});
+  assign before_turn_moment = $signed({10'd0, before_moment_stepped, 16'd0});
+
+  always_ff @(posedge clk) begin
+    if (term_valid && term_first) begin
+      before_weight_sum <= '0;
+      before_phase_sum <= '0;
+      before_weight_moment <= '0;
+      before_weight_moment2 <= '0;
+      before_phase_moment <= '0;
+    end else if (segment_close) begin
+      before_weight_sum <= before_weight_sum + weight_sum_next;
+      before_phase_sum <= before_phase_sum + phase_sum_next;
+      before_weight_moment <= before_moment_stepped + weight_moment_next;
+      before_weight_moment2 <= before_weight_moment2 + (moment_step ? 46'(before_weight_moment) : 46'd0)
+                               + weight_moment2_next;
+      before_phase_moment <= before_phase_moment + (moment_step ? 62'(before_phase_sum) : 62'sd0)
+                             + phase_moment_next;
+    end else begin
+      before_weight_moment <= before_moment_stepped;
+      if (moment_step) begin
+        before_weight_moment2 <= before_weight_moment2 + 46'(before_weight_moment);
+      end
+      if (shift_down) begin
+        before_phase_sum <= before_phase_sum - before_turn_sum;
+        before_phase_moment <= before_phase_moment + (moment_step ? 62'(before_phase_sum) : 62'sd0)
+                               - before_turn_moment;
+      end else if (shift_up) begin
+        before_phase_sum <= before_phase_sum + before_turn_sum;
+        before_phase_moment <= before_phase_moment + (moment_step ? 62'(before_phase_sum) : 62'sd0)
+                               + before_turn_moment;
+      end else if (moment_step) begin
+        before_phase_moment <= before_phase_moment + 62'(before_phase_sum);
+      end
     end
   end
 
   // SOLVE OPERANDS
   // N and D do not depend on the point from which the moments are taken, so
   // a solve may start between any two bins. The moments move with every
-  // bin, so the solve takes copies when it starts: in WEIGHT for the solve
-  // of the block, and at gap_start for a gap solve. weight_sum and
-  // phase_sum hold still during either, since a gap brings zero weights
-  // only and its end stops the gap solve.
+  // bin, so the solve takes copies when it starts: in WEIGHT for a solve
+  // at the block's end, and at gap_start for a segment solve during a gap.
+  // weight_sum and phase_sum hold still during either, since a gap brings
+  // zero weights only and its end stops the segment solve, which ends
+  // before segment_close.
   logic               solve_load;
   logic               gap_begin;
-  logic               gap_solve;           // the running solve is a gap solve
+  logic               gap_solve;           // the running solve is a segment solve during a gap
+  logic               end_segment;         // the running solve is the last segment's, at the block's end
   logic [35:0]        solve_moment;        // weight_moment
   logic [45:0]        solve_moment2;       // 2 weight_moment2 + weight_moment
   logic signed [61:0] solve_phase_moment;  // phase_moment
@@ -508,39 +588,158 @@ module fit (
 
   assign magnitude = quotient[32:31] != 2'b00 ? 32'h7FFF_FFFF : {1'b0, quotient[30:0]};
 
-  // GAP SOLVE
-  // A gap solve ends as the block's solve does, but gives its delay to the
-  // unwrap as slope, rounded to 1/256 sample and limited to PREDICT_LIMIT,
-  // and raises no fit_done. A zero denominator leaves slope_valid low. It
-  // takes at most 82 cycles (36 MULTIPLY, 1 MAGNITUDE, up to 11 NORMALIZE
-  // and 34 DIVIDE), so it ends before the bin PREDICT_DISTANCE past the
-  // anchor enters, which comes at least PREDICT_DISTANCE - GAP_START cycles
-  // after the start.
+  // SEGMENT SOLVE
+  // A segment solve ends as the block's solve does, but raises no fit_done.
+  // Its delay, rounded to 1/256 sample and limited to PREDICT_LIMIT, and
+  // its denominator are the segment's fit; a zero denominator gives a zero
+  // slope. During a gap it starts at gap_start and takes at most 82 cycles
+  // (36 MULTIPLY, 1 MAGNITUDE, up to 11 NORMALIZE and 34 DIVIDE), so it
+  // ends by the bin 90 past the anchor. The decision then takes three
+  // cycles and the before sums at most 16 more, so both end before the bin
+  // LONG_GAP past the anchor enters.
   localparam int PREDICT_LIMIT = 2047;
   logic signed [31:0] solved_delay;
   logic signed [32:0] rounded_delay;
   logic signed [24:0] delay_steps;         // 1/256 sample
+  logic signed [11:0] limited_slope;
+  logic               segment_done;        // a segment solve ends this cycle
+  logic               segment_zero_slope;  // with a zero numerator or denominator
 
   assign solved_delay = numerator_negative ? $signed(magnitude) : -$signed(magnitude);
   assign rounded_delay = 33'(solved_delay) + 33'sd128;
   assign delay_steps = rounded_delay[32:8];
 
   always_comb begin
-    gap_done = 1'b0;
-    gap_slope = '0;
-    if (gap_solve && !in_anchor && !(term_valid && term_last)) begin
-      if (state == NORMALIZE && !denominator_zero && numerator_zero) begin
-        gap_done = 1'b1;
+    if (delay_steps > 25'(PREDICT_LIMIT)) begin
+      limited_slope = 12'(PREDICT_LIMIT);
+    end else if (delay_steps < -25'(PREDICT_LIMIT)) begin
+      limited_slope = -12'(PREDICT_LIMIT);
+    end else begin
+      limited_slope = 12'(delay_steps);
+    end
+  end
+
+  always_comb begin
+    segment_done = 1'b0;
+    segment_zero_slope = 1'b0;
+    if (end_segment || (gap_solve && !in_anchor && !(term_valid && term_last))) begin
+      if (state == NORMALIZE && (denominator_zero || numerator_zero)) begin
+        segment_done = 1'b1;
+        segment_zero_slope = 1'b1;
       end else if (state == DIVIDE && divide_done) begin
-        gap_done = 1'b1;
-        if (delay_steps > 25'(PREDICT_LIMIT)) begin
-          gap_slope = 12'(PREDICT_LIMIT);
-        end else if (delay_steps < -25'(PREDICT_LIMIT)) begin
-          gap_slope = -12'(PREDICT_LIMIT);
+        segment_done = 1'b1;
+      end
+    end
+  end
+
+  // SEGMENT FITS AND DECISION
+  // best_den and best_slope hold the segment fit with the largest
+  // denominator among the segments before the open one's long gap. The
+  // decision takes the segment's fit if its denominator is larger, else
+  // the best; a zero denominator has slope zero, which predicts no step.
+  // Then P = (2 - s g) >>> 2 over the gap's distance g, and the bins before
+  // the gap move down by (P + sext16(delta - P) - sext16(delta)) / 2^16
+  // turns, where delta is the phase step across the gap modulo a turn.
+  logic               gap_pending;         // a long gap lies in front of the open segment
+  logic [9:0]         gap_distance;
+  logic [15:0]        gap_delta;
+  logic               before_valid;        // the before sums hold the bins of a closed segment
+  logic [69:0]        segment_den;         // D of the last segment solve
+  logic signed [11:0] segment_slope;
+  logic               segment_ready;       // the last segment solve holds every bin of the open segment
+  logic [69:0]        best_den;
+  logic signed [11:0] best_slope;
+  logic               decide_request;
+  logic               decide_choose;
+  logic signed [11:0] decide_slope;
+  logic               decide_predict;
+  logic signed [20:0] decide_predicted;
+  logic [15:0]        decide_rest;
+  logic signed [25:0] decide_turn_offset;
+  logic               decide_busy;
+
+  logic signed [22:0] decide_product;      // s g
+
+  assign decide_product = decide_slope * $signed({1'b0, gap_distance});
+  assign decide_rest = gap_delta - decide_predicted[15:0];
+  assign decide_turn_offset = 26'(decide_predicted) + 26'($signed(decide_rest)) - 26'($signed(gap_delta));
+  assign decide_busy = decide_request || decide_choose || decide_predict;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      gap_pending <= 1'b0;
+      before_valid <= 1'b0;
+      segment_ready <= 1'b0;
+      segment_close <= 1'b0;
+      decide_request <= 1'b0;
+      decide_choose <= 1'b0;
+      decide_predict <= 1'b0;
+      target_turns <= '0;
+      shifted_turns <= '0;
+    end else begin
+      segment_close <= segment_end;
+      decide_request <= segment_done && (gap_pending || end_segment);
+      decide_choose <= decide_request;
+      decide_predict <= decide_choose;
+      if (in_valid && first_pending) begin
+        gap_pending <= 1'b0;
+        before_valid <= 1'b0;
+        segment_ready <= 1'b0;
+        target_turns <= '0;
+        shifted_turns <= '0;
+      end else begin
+        if (long_gap_anchor) begin
+          gap_pending <= 1'b1;
+          target_turns <= '0;
+          shifted_turns <= '0;
         end else begin
-          gap_slope = 12'(delay_steps);
+          if (segment_end) begin
+            gap_pending <= 1'b0;
+          end
+          if (decide_predict) begin
+            target_turns <= 6'(decide_turn_offset >>> 16);
+          end
+          if (shift_down) begin
+            shifted_turns <= shifted_turns + 6'sd1;
+          end else if (shift_up) begin
+            shifted_turns <= shifted_turns - 6'sd1;
+          end
+        end
+        if (segment_close) begin
+          before_valid <= 1'b1;
+        end
+        if (in_anchor || segment_close) begin
+          segment_ready <= 1'b0;
+        end else if (segment_done) begin
+          segment_ready <= 1'b1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid && first_pending) begin
+      best_den <= '0;
+      best_slope <= '0;
+    end else if (segment_close && segment_ready && segment_den > best_den) begin
+      best_den <= segment_den;
+      best_slope <= segment_slope;
+    end
+    if (long_gap_anchor) begin
+      gap_distance <= distance;
+      gap_delta <= in_phase - phase_anchor;
+    end
+    if ((gap_solve || end_segment) && state == MAGNITUDE) begin
+      segment_den <= denominator;
+    end
+    if (segment_done) begin
+      segment_slope <= segment_zero_slope ? 12'sd0 : limited_slope;
+    end
+    if (decide_request) begin
+      decide_slope <= segment_den > best_den ? segment_slope : best_slope;
+    end
+    if (decide_choose) begin
+      decide_predicted <= 21'((23'sd2 - decide_product) >>> 2);
     end
   end
 
@@ -554,6 +753,7 @@ module fit (
       fit_done <= 1'b0;
       fit_den_zero <= 1'b0;
       gap_solve <= 1'b0;
+      end_segment <= 1'b0;
       delay <= '0;
     end else begin
       fit_done <= 1'b0;
@@ -564,6 +764,14 @@ module fit (
       end else if (gap_solve && in_anchor) begin
         state <= ACCUMULATE;
         gap_solve <= 1'b0;
+      end else if (segment_done) begin
+        if (gap_solve) begin
+          state <= ACCUMULATE;
+        end else begin
+          state <= DECIDE;
+        end
+        gap_solve <= 1'b0;
+        end_segment <= 1'b0;
       end else case (state)
         ACCUMULATE: begin
           if (gap_begin) begin
@@ -573,7 +781,14 @@ module fit (
           end
         end
         FLUSH: begin
-          state <= WEIGHT;
+          if (gap_pending) begin
+            end_segment <= 1'b1;
+            state <= WEIGHT;
+          end else if (before_valid) begin
+            state <= MERGE;
+          end else begin
+            state <= WEIGHT;
+          end
         end
         WEIGHT: begin
           bit_index <= 6'd35;
@@ -592,16 +807,12 @@ module fit (
         end
         NORMALIZE: begin
           if (denominator_zero) begin
-            fit_done <= !gap_solve;
-            fit_den_zero <= !gap_solve;
-            gap_solve <= 1'b0;
+            fit_done <= 1'b1;
+            fit_den_zero <= 1'b1;
             state <= ACCUMULATE;
           end else if (numerator_zero) begin
-            fit_done <= !gap_solve;
-            if (!gap_solve) begin
-              delay <= '0;
-            end
-            gap_solve <= 1'b0;
+            fit_done <= 1'b1;
+            delay <= '0;
             state <= ACCUMULATE;
           end else if (normalized) begin
             state <= DIVIDE;
@@ -612,13 +823,18 @@ module fit (
         end
         DIVIDE: begin
           if (divide_done) begin
-            fit_done <= !gap_solve;
-            if (!gap_solve) begin
-              delay <= solved_delay;
-            end
-            gap_solve <= 1'b0;
+            fit_done <= 1'b1;
+            delay <= solved_delay;
             state <= ACCUMULATE;
           end
+        end
+        DECIDE: begin
+          if (!decide_busy && shifted_turns == target_turns) begin
+            state <= MERGE;
+          end
+        end
+        MERGE: begin
+          state <= WEIGHT;
         end
         default: begin
           state <= ACCUMULATE;

@@ -5,8 +5,9 @@ module bin_path_tb;
 
   localparam int BINS = 1024;
   localparam int ABORT_BINS = 300;
-  // 26 cycles from spec_last to the last bin's sums, then at most 100 for the solve
-  localparam int FIT_LATENCY_LIMIT = 126;
+  // 26 cycles from spec_last to the last bin's sums, then at most 210 for the
+  // last segment's solve, its gap's turns and the solve of the block
+  localparam int FIT_LATENCY_LIMIT = 236;
   localparam int EQ_LATENCY = 24;
   localparam int TIMEOUT = 2000;
   localparam int RESET_BEFORE = 1;
@@ -170,23 +171,33 @@ module bin_path_tb;
     fit_done_previous = fit_done;
   end
 
-  // GAP SOLVE
-  // The unwrap starts its product from the gap solve's slope at the bin
-  // PREDICT_DISTANCE - 1 past its anchor, so the solve must have ended by
-  // then. Sampled at the falling edge, where the fit's inputs and state for
-  // the next edge are set.
-  localparam int PREDICT_DISTANCE = 128;
-  int predict_entries = 0;
+  // SEGMENTS
+  // When the bin LONG_GAP past the anchor enters, the open segment passes to
+  // the before sums, so by then its segment solve, the decision on the gap
+  // in front of it and the before sums' turns must have ended. The fit
+  // relies on this and does not wait. Sampled at the falling edge, where
+  // the fit's inputs and state for the next edge are set.
+  localparam int LONG_GAP = 128;
+  int segment_ends = 0;
+  int turned_closes = 0;
   int anchor_stops = 0;
   int block_end_stops = 0;
+  int end_decisions = 0;
   bit gap_solve_previous = 1'b0;
 
   always @(negedge clk) begin
     if (reset_n) begin
-      if (dut.fit_unit.in_valid && !dut.fit_unit.first_pending && dut.fit_unit.distance == 10'(PREDICT_DISTANCE - 1)) begin
-        predict_entries++;
-        check(!dut.fit_unit.gap_solve,
-              $sformatf("case %0d: a bin %0d past its anchor enters during a gap solve", current_case, PREDICT_DISTANCE - 1));
+      if (dut.fit_unit.segment_end) begin
+        segment_ends++;
+        if (dut.fit_unit.target_turns != 0) begin
+          turned_closes++;
+        end
+        check(dut.fit_unit.state == dut.fit_unit.ACCUMULATE && !dut.fit_unit.gap_solve,
+              $sformatf("case %0d: the bin %0d past its anchor enters during a segment solve", current_case, LONG_GAP));
+        check(dut.fit_unit.segment_ready,
+              $sformatf("case %0d: a segment ends without its solve", current_case));
+        check(!dut.fit_unit.decide_busy && dut.fit_unit.shifted_turns == dut.fit_unit.target_turns,
+              $sformatf("case %0d: a segment ends while its gap's turns are still moving", current_case));
       end
       if (dut.fit_unit.gap_solve && dut.fit_unit.in_anchor) begin
         anchor_stops++;
@@ -194,7 +205,10 @@ module bin_path_tb;
       if (dut.fit_unit.gap_solve && dut.fit_unit.term_valid && dut.fit_unit.term_last) begin
         block_end_stops++;
       end
-      check(!(fit_done && gap_solve_previous), $sformatf("case %0d: fit_done at the end of a gap solve", current_case));
+      if (dut.fit_unit.state == dut.fit_unit.DECIDE && dut.fit_unit.decide_request) begin
+        end_decisions++;
+      end
+      check(!(fit_done && gap_solve_previous), $sformatf("case %0d: fit_done at the end of a segment solve", current_case));
     end
     gap_solve_previous = dut.fit_unit.gap_solve;
   end
@@ -332,11 +346,13 @@ module bin_path_tb;
     end
     $display("fit_done after spec_last: %0d to %0d cycles", fit_latency_min, fit_latency_max);
     $display("wb_valid after eq_valid: %0d cycles", eq_latency_seen);
-    $display("bins entering %0d past their anchor: %0d, gap solves stopped by an anchor: %0d, by the block end: %0d",
-             PREDICT_DISTANCE - 1, predict_entries, anchor_stops, block_end_stops);
-    check(predict_entries > 0, $sformatf("no bin entered %0d past its anchor", PREDICT_DISTANCE - 1));
-    check(anchor_stops > 0, "no gap solve was stopped by an anchor");
-    check(block_end_stops > 0, "no gap solve was stopped by the block end");
+    $display("segments ended by a long gap: %0d (%0d with turns), segment solves stopped by an anchor: %0d, by the block end: %0d, decisions at the block end: %0d",
+             segment_ends, turned_closes, anchor_stops, block_end_stops, end_decisions);
+    check(segment_ends > 0, "no segment ended on a long gap");
+    check(turned_closes > 0, "no long gap moved the bins before it by a turn");
+    check(anchor_stops > 0, "no segment solve was stopped by an anchor");
+    check(block_end_stops > 0, "no segment solve was stopped by the block end");
+    check(end_decisions > 0, "no long gap was decided at the block end");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0) begin
       $display("UNIT PASS");
