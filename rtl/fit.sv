@@ -24,7 +24,8 @@ module fit (
     NORMALIZE,
     DIVIDE,
     DECIDE,
-    MERGE
+    MERGE,
+    TOTAL
   } state_t;
 
   state_t state;
@@ -319,8 +320,9 @@ module fit (
   // taken about the same point for every set of sums, so two sets add.
   //
   // These are the sums of the open segment. At segment_close they pass to
-  // the before sums and restart from zero; in MERGE the before sums are
-  // added back, and the solve of the block takes the total.
+  // the before sums and restart from zero. At the block's end MERGE adds
+  // them to the before sums, and TOTAL loads the result back for the solve
+  // of the block.
   logic [25:0]        weight_sum;
   logic [35:0]        weight_moment;
   logic [45:0]        weight_moment2;
@@ -373,12 +375,12 @@ module fit (
       weight_moment <= '0;
       weight_moment2 <= '0;
       phase_moment <= '0;
-    end else if (state == MERGE) begin
-      weight_sum <= weight_sum + before_weight_sum;
-      phase_sum <= phase_sum + before_phase_sum;
-      weight_moment <= weight_moment + before_weight_moment;
-      weight_moment2 <= weight_moment2 + before_weight_moment2;
-      phase_moment <= phase_moment + before_phase_moment;
+    end else if (state == TOTAL) begin
+      weight_sum <= before_weight_sum;
+      phase_sum <= before_phase_sum;
+      weight_moment <= before_weight_moment;
+      weight_moment2 <= before_weight_moment2;
+      phase_moment <= before_phase_moment;
     end else begin
       weight_sum <= weight_sum_next;
       phase_sum <= phase_sum_next;
@@ -390,24 +392,112 @@ module fit (
 
   // BEFORE SUMS
   // The sums of every bin before the open segment's long gap. They take no
-  // bins, step their moments with the segment's, take the segment's next
-  // values at segment_close, and move by one turn a cycle, all their
-  // unwrapped phases at once, until shifted_turns reaches target_turns:
-  // a turn t changes phase_sum by t weight_sum and phase_moment by t
+  // bins and step their moments with the segment's. At segment_close and in
+  // MERGE they take the segment's sums, including the segment's step of
+  // this cycle. Otherwise they move by one turn a cycle, all their
+  // unwrapped phases at once, until shifted_turns reaches target_turns: a
+  // turn t changes phase_sum by t weight_sum and phase_moment by t
   // weight_moment, taken after this cycle's step.
+  //
+  // The segment's registered sums are taken rather than its next values,
+  // which holds because the bin at the sums in those cycles has zero
+  // weight. Each update is gated operands reduced by carry-save rows to one
+  // carry-propagate add; chained adds missed setup at ss by 5.3 ns on the
+  // tree's estimates.
   logic signed [5:0]  target_turns;        // turns the bins before the gap move down
   logic signed [5:0]  shifted_turns;
+  logic signed [5:0]  target_turns_next;
+  logic signed [5:0]  shifted_turns_next;
+  logic               turn_down;           // shifted_turns < target_turns, registered
+  logic               turn_up;
+  logic               absorb;
   logic               shift_down;
   logic               shift_up;
-  logic [35:0]        before_moment_stepped;
-  logic signed [51:0] before_turn_sum;
-  logic signed [61:0] before_turn_moment;
+  logic               step_before;         // the moments step and the turn takes the step's term
+  logic [35:0]        moment_sum;          // weight_moment operands
+  logic [35:0]        moment_carry;
+  logic [45:0]        moment2_sum;
+  logic [45:0]        moment2_carry;
+  logic [51:0]        phase_sum_sum;
+  logic [51:0]        phase_sum_carry;
+  logic [61:0]        phase_moment_sum;
+  logic [61:0]        phase_moment_carry;
 
-  assign shift_down = !segment_close && shifted_turns < target_turns;
-  assign shift_up = !segment_close && shifted_turns > target_turns;
-  assign before_moment_stepped = before_weight_moment + (moment_step ? 36'(before_weight_sum) : 36'd0);
-  assign before_turn_sum = $signed({10'd0, before_weight_sum, 16'd0});
-  assign before_turn_moment = $signed({10'd0, before_moment_stepped, 16'd0});
+  assign absorb = segment_close || state == MERGE;
+  assign shift_down = turn_down && !absorb;
+  assign shift_up = turn_up && !absorb;
+  assign step_before = moment_step;
+
+  function automatic logic [2 * 62 - 1:0] save3 (input logic [61:0] a, input logic [61:0] b, input logic [61:0] c);
+    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
+
+  always_comb begin
+    logic [61:0] row0, row1, row2, row3, row4, level_sum, level_carry;
+    logic [61:0] turn_weight;              // weight_sum one turn up, or its ones' complement down
+    logic [61:0] turn_moment;
+
+    // weight_moment: B.WM, its step, and the segment's with its step
+    {level_sum, level_carry} = save3(62'(before_weight_moment),
+                                     step_before ? 62'(before_weight_sum) : 62'd0,
+                                     absorb ? 62'(weight_moment) : 62'd0);
+    {level_sum, level_carry} = save3(level_sum, level_carry,
+                                     absorb && step_before ? 62'(weight_sum) : 62'd0);
+    moment_sum = level_sum[35:0];
+    moment_carry = level_carry[35:0];
+
+    // weight_moment2
+    {level_sum, level_carry} = save3(62'(before_weight_moment2),
+                                     step_before ? 62'(before_weight_moment) : 62'd0,
+                                     absorb ? 62'(weight_moment2) : 62'd0);
+    {level_sum, level_carry} = save3(level_sum, level_carry,
+                                     absorb && step_before ? 62'(weight_moment) : 62'd0);
+    moment2_sum = level_sum[45:0];
+    moment2_carry = level_carry[45:0];
+
+    // phase_sum: B.PS and the segment's, or one turn of B.WS; a turn down
+    // adds the ones' complement and 2^16
+    turn_weight = {10'd0, before_weight_sum, 16'd0};
+    row0 = 62'($signed(before_phase_sum));
+    row1 = '0;
+    row2 = '0;
+    if (absorb) begin
+      row1 = 62'($signed(phase_sum));
+    end else if (shift_down) begin
+      row1 = ~turn_weight & ~62'hFFFF;
+      row2 = 62'h10000;
+    end else if (shift_up) begin
+      row1 = turn_weight;
+    end
+    {level_sum, level_carry} = save3(row0, row1, row2);
+    phase_sum_sum = level_sum[51:0];
+    phase_sum_carry = level_carry[51:0];
+
+    // phase_moment: B.PM and its step, then the segment's with its step, or
+    // one turn of B.WM and of its step
+    turn_moment = {10'd0, before_weight_moment, 16'd0};
+    row0 = 62'(before_phase_moment);
+    row1 = step_before ? 62'($signed(before_phase_sum)) : 62'd0;
+    row2 = '0;
+    row3 = '0;
+    row4 = '0;
+    if (absorb) begin
+      row2 = 62'(phase_moment);
+      row3 = step_before ? 62'($signed(phase_sum)) : 62'd0;
+    end else if (shift_down) begin
+      row2 = ~turn_moment & ~62'hFFFF;
+      row3 = step_before ? ~turn_weight & ~62'hFFFF : 62'd0;
+      row4 = step_before ? 62'h20000 : 62'h10000;
+    end else if (shift_up) begin
+      row2 = turn_moment;
+      row3 = step_before ? turn_weight : 62'd0;
+    end
+    {level_sum, level_carry} = save3(row0, row1, row2);
+    {level_sum, level_carry} = save3(level_sum, level_carry, row3);
+    {level_sum, level_carry} = save3(level_sum, level_carry, row4);
+    phase_moment_sum = level_sum;
+    phase_moment_carry = level_carry;
+  end
 
   always_ff @(posedge clk) begin
     if (term_valid && term_first) begin
@@ -416,30 +506,12 @@ module fit (
       before_weight_moment <= '0;
       before_weight_moment2 <= '0;
       before_phase_moment <= '0;
-    end else if (segment_close) begin
-      before_weight_sum <= before_weight_sum + weight_sum_next;
-      before_phase_sum <= before_phase_sum + phase_sum_next;
-      before_weight_moment <= before_moment_stepped + weight_moment_next;
-      before_weight_moment2 <= before_weight_moment2 + (moment_step ? 46'(before_weight_moment) : 46'd0)
-                               + weight_moment2_next;
-      before_phase_moment <= before_phase_moment + (moment_step ? 62'(before_phase_sum) : 62'sd0)
-                             + phase_moment_next;
     end else begin
-      before_weight_moment <= before_moment_stepped;
-      if (moment_step) begin
-        before_weight_moment2 <= before_weight_moment2 + 46'(before_weight_moment);
-      end
-      if (shift_down) begin
-        before_phase_sum <= before_phase_sum - before_turn_sum;
-        before_phase_moment <= before_phase_moment + (moment_step ? 62'(before_phase_sum) : 62'sd0)
-                               - before_turn_moment;
-      end else if (shift_up) begin
-        before_phase_sum <= before_phase_sum + before_turn_sum;
-        before_phase_moment <= before_phase_moment + (moment_step ? 62'(before_phase_sum) : 62'sd0)
-                               + before_turn_moment;
-      end else if (moment_step) begin
-        before_phase_moment <= before_phase_moment + 62'(before_phase_sum);
-      end
+      before_weight_sum <= before_weight_sum + (absorb ? weight_sum : 26'd0);
+      before_weight_moment <= moment_sum + moment_carry;
+      before_weight_moment2 <= moment2_sum + moment2_carry;
+      before_phase_sum <= $signed(phase_sum_sum + phase_sum_carry);
+      before_phase_moment <= $signed(phase_moment_sum + phase_moment_carry);
     end
   end
 
@@ -649,6 +721,8 @@ module fit (
   logic               segment_ready;       // the last segment solve holds every bin of the open segment
   logic [69:0]        best_den;
   logic signed [11:0] best_slope;
+  logic               segment_judged;      // one cycle after segment_done
+  logic               segment_better;      // the last segment solve's D exceeds best_den
   logic               decide_request;
   logic               decide_choose;
   logic signed [11:0] decide_slope;
@@ -663,7 +737,27 @@ module fit (
   assign decide_product = decide_slope * $signed({1'b0, gap_distance});
   assign decide_rest = gap_delta - decide_predicted[15:0];
   assign decide_turn_offset = 26'(decide_predicted) + 26'($signed(decide_rest)) - 26'($signed(gap_delta));
-  assign decide_busy = decide_request || decide_choose || decide_predict;
+  assign decide_busy = segment_judged || decide_request || decide_choose || decide_predict;
+
+  // The shift's direction is registered, so that the turn count's compare
+  // stays out of the before sums' adds.
+  always_comb begin
+    target_turns_next = target_turns;
+    shifted_turns_next = shifted_turns;
+    if ((in_valid && first_pending) || long_gap_anchor) begin
+      target_turns_next = '0;
+      shifted_turns_next = '0;
+    end else begin
+      if (decide_predict) begin
+        target_turns_next = 6'(decide_turn_offset >>> 16);
+      end
+      if (shift_down) begin
+        shifted_turns_next = shifted_turns + 6'sd1;
+      end else if (shift_up) begin
+        shifted_turns_next = shifted_turns - 6'sd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -671,39 +765,33 @@ module fit (
       before_valid <= 1'b0;
       segment_ready <= 1'b0;
       segment_close <= 1'b0;
+      segment_judged <= 1'b0;
       decide_request <= 1'b0;
       decide_choose <= 1'b0;
       decide_predict <= 1'b0;
       target_turns <= '0;
       shifted_turns <= '0;
+      turn_down <= 1'b0;
+      turn_up <= 1'b0;
     end else begin
+      target_turns <= target_turns_next;
+      shifted_turns <= shifted_turns_next;
+      turn_down <= shifted_turns_next < target_turns_next;
+      turn_up <= shifted_turns_next > target_turns_next;
       segment_close <= segment_end;
-      decide_request <= segment_done && (gap_pending || end_segment);
+      segment_judged <= segment_done;
+      decide_request <= segment_judged && gap_pending;
       decide_choose <= decide_request;
       decide_predict <= decide_choose;
       if (in_valid && first_pending) begin
         gap_pending <= 1'b0;
         before_valid <= 1'b0;
         segment_ready <= 1'b0;
-        target_turns <= '0;
-        shifted_turns <= '0;
       end else begin
         if (long_gap_anchor) begin
           gap_pending <= 1'b1;
-          target_turns <= '0;
-          shifted_turns <= '0;
-        end else begin
-          if (segment_end) begin
-            gap_pending <= 1'b0;
-          end
-          if (decide_predict) begin
-            target_turns <= 6'(decide_turn_offset >>> 16);
-          end
-          if (shift_down) begin
-            shifted_turns <= shifted_turns + 6'sd1;
-          end else if (shift_up) begin
-            shifted_turns <= shifted_turns - 6'sd1;
-          end
+        end else if (segment_end) begin
+          gap_pending <= 1'b0;
         end
         if (segment_close) begin
           before_valid <= 1'b1;
@@ -721,7 +809,7 @@ module fit (
     if (in_valid && first_pending) begin
       best_den <= '0;
       best_slope <= '0;
-    end else if (segment_close && segment_ready && segment_den > best_den) begin
+    end else if (segment_close && segment_ready && segment_better) begin
       best_den <= segment_den;
       best_slope <= segment_slope;
     end
@@ -735,8 +823,11 @@ module fit (
     if (segment_done) begin
       segment_slope <= segment_zero_slope ? 12'sd0 : limited_slope;
     end
+    if (segment_judged) begin
+      segment_better <= segment_den > best_den;
+    end
     if (decide_request) begin
-      decide_slope <= segment_den > best_den ? segment_slope : best_slope;
+      decide_slope <= segment_better ? segment_slope : best_slope;
     end
     if (decide_choose) begin
       decide_predicted <= 21'((23'sd2 - decide_product) >>> 2);
@@ -834,6 +925,9 @@ module fit (
           end
         end
         MERGE: begin
+          state <= TOTAL;
+        end
+        TOTAL: begin
           state <= WEIGHT;
         end
         default: begin

@@ -174,8 +174,9 @@ module bin_path_tb;
   // SEGMENTS
   // When the bin LONG_GAP past the anchor enters, the open segment passes to
   // the before sums, so by then its segment solve, the decision on the gap
-  // in front of it and the before sums' turns must have ended. The fit
-  // relies on this and does not wait. Sampled at the falling edge, where
+  // in front of it and the before sums' turns must have ended, and the bin
+  // at the sums must have zero weight. The fit relies on this and does not
+  // wait. Sampled at the falling edge, where
   // the fit's inputs and state for the next edge are set.
   localparam int LONG_GAP = 128;
   int segment_ends = 0;
@@ -198,6 +199,10 @@ module bin_path_tb;
               $sformatf("case %0d: a segment ends without its solve", current_case));
         check(!dut.fit_unit.decide_busy && dut.fit_unit.shifted_turns == dut.fit_unit.target_turns,
               $sformatf("case %0d: a segment ends while its gap's turns are still moving", current_case));
+      end
+      if (dut.fit_unit.segment_close || dut.fit_unit.state == dut.fit_unit.MERGE) begin
+        check(!dut.fit_unit.term_valid || dut.fit_unit.term_weight == 0,
+              $sformatf("case %0d: a bin with weight reaches the sums as they pass to the before sums", current_case));
       end
       if (dut.fit_unit.gap_solve && dut.fit_unit.in_anchor) begin
         anchor_stops++;
