@@ -403,13 +403,17 @@ module fit (
   // which holds because the bin at the sums in those cycles has zero
   // weight. Each update is gated operands reduced by carry-save rows to one
   // carry-propagate add; chained adds missed setup at ss by 5.3 ns on the
-  // tree's estimates.
+  // tree's estimates. phase_moment takes its part of a turn one cycle late,
+  // from the registered weight_moment, which then holds the stepped value
+  // that the turn needs; the step in between takes phase_sum with the turn.
   logic signed [5:0]  target_turns;        // turns the bins before the gap move down
   logic signed [5:0]  shifted_turns;
   logic signed [5:0]  target_turns_next;
   logic signed [5:0]  shifted_turns_next;
   logic               turn_down;           // shifted_turns < target_turns, registered
   logic               turn_up;
+  logic               moment_turn_down;    // phase_moment's part of the last cycle's turn
+  logic               moment_turn_up;
   logic               absorb;
   logic               shift_down;
   logic               shift_up;
@@ -433,7 +437,7 @@ module fit (
   endfunction
 
   always_comb begin
-    logic [61:0] row0, row1, row2, row3, row4, level_sum, level_carry;
+    logic [61:0] row0, row1, row2, row3, level_sum, level_carry;
     logic [61:0] turn_weight;              // weight_sum one turn up, or its ones' complement down
     logic [61:0] turn_moment;
 
@@ -474,27 +478,23 @@ module fit (
     phase_sum_carry = level_carry[51:0];
 
     // phase_moment: B.PM and its step, then the segment's with its step, or
-    // one turn of B.WM and of its step
+    // the last cycle's turn of B.WM
     turn_moment = {10'd0, before_weight_moment, 16'd0};
     row0 = 62'(before_phase_moment);
     row1 = step_before ? 62'($signed(before_phase_sum)) : 62'd0;
     row2 = '0;
     row3 = '0;
-    row4 = '0;
     if (absorb) begin
       row2 = 62'(phase_moment);
       row3 = step_before ? 62'($signed(phase_sum)) : 62'd0;
-    end else if (shift_down) begin
+    end else if (moment_turn_down) begin
       row2 = ~turn_moment & ~62'hFFFF;
-      row3 = step_before ? ~turn_weight & ~62'hFFFF : 62'd0;
-      row4 = step_before ? 62'h20000 : 62'h10000;
-    end else if (shift_up) begin
+      row3 = 62'h10000;
+    end else if (moment_turn_up) begin
       row2 = turn_moment;
-      row3 = step_before ? turn_weight : 62'd0;
     end
     {level_sum, level_carry} = save3(row0, row1, row2);
     {level_sum, level_carry} = save3(level_sum, level_carry, row3);
-    {level_sum, level_carry} = save3(level_sum, level_carry, row4);
     phase_moment_sum = level_sum;
     phase_moment_carry = level_carry;
   end
@@ -666,8 +666,8 @@ module fit (
   // its denominator are the segment's fit; a zero denominator gives a zero
   // slope. During a gap it starts at gap_start and takes at most 82 cycles
   // (36 MULTIPLY, 1 MAGNITUDE, up to 11 NORMALIZE and 34 DIVIDE), so it
-  // ends by the bin 90 past the anchor. The decision then takes three
-  // cycles and the before sums at most 16 more, so both end before the bin
+  // ends by the bin 90 past the anchor. The decision then takes five
+  // cycles and the before sums at most 19 more, so both end before the bin
   // LONG_GAP past the anchor enters.
   localparam int PREDICT_LIMIT = 2047;
   logic signed [31:0] solved_delay;
@@ -728,6 +728,8 @@ module fit (
   logic signed [11:0] decide_slope;
   logic               decide_predict;
   logic signed [20:0] decide_predicted;
+  logic               decide_apply;
+  logic signed [5:0]  decide_turns;
   logic [15:0]        decide_rest;
   logic signed [25:0] decide_turn_offset;
   logic               decide_busy;
@@ -737,7 +739,8 @@ module fit (
   assign decide_product = decide_slope * $signed({1'b0, gap_distance});
   assign decide_rest = gap_delta - decide_predicted[15:0];
   assign decide_turn_offset = 26'(decide_predicted) + 26'($signed(decide_rest)) - 26'($signed(gap_delta));
-  assign decide_busy = segment_judged || decide_request || decide_choose || decide_predict;
+  assign decide_busy = segment_judged || decide_request || decide_choose || decide_predict || decide_apply
+                       || moment_turn_down || moment_turn_up;
 
   // The shift's direction is registered, so that the turn count's compare
   // stays out of the before sums' adds.
@@ -748,8 +751,8 @@ module fit (
       target_turns_next = '0;
       shifted_turns_next = '0;
     end else begin
-      if (decide_predict) begin
-        target_turns_next = 6'(decide_turn_offset >>> 16);
+      if (decide_apply) begin
+        target_turns_next = decide_turns;
       end
       if (shift_down) begin
         shifted_turns_next = shifted_turns + 6'sd1;
@@ -769,6 +772,9 @@ module fit (
       decide_request <= 1'b0;
       decide_choose <= 1'b0;
       decide_predict <= 1'b0;
+      decide_apply <= 1'b0;
+      moment_turn_down <= 1'b0;
+      moment_turn_up <= 1'b0;
       target_turns <= '0;
       shifted_turns <= '0;
       turn_down <= 1'b0;
@@ -783,6 +789,9 @@ module fit (
       decide_request <= segment_judged && gap_pending;
       decide_choose <= decide_request;
       decide_predict <= decide_choose;
+      decide_apply <= decide_predict;
+      moment_turn_down <= shift_down;
+      moment_turn_up <= shift_up;
       if (in_valid && first_pending) begin
         gap_pending <= 1'b0;
         before_valid <= 1'b0;
@@ -831,6 +840,9 @@ module fit (
     end
     if (decide_choose) begin
       decide_predicted <= 21'((23'sd2 - decide_product) >>> 2);
+    end
+    if (decide_predict) begin
+      decide_turns <= 6'(decide_turn_offset >>> 16);
     end
   end
 
