@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import itertools
 import math
 import os
 import random
@@ -250,7 +251,7 @@ def check_band(table):
         for shape in make_cases.BAND_SHAPES:
             for seed in BAND_SEEDS:
                 for turn in BAND_TURNS:
-                    ref, fb = make_cases.band_pair(seed, shape, turn, delay)
+                    ref, fb = make_cases.band_pair(seed, make_cases.BAND_SHAPES[shape], turn, delay)
                     solution = make_cases.measure(ref, fb, table)
                     errors.append(float("inf") if solution["delay"] is None else solution["delay"] / 65536 - delay)
         errors = np.abs(np.array(errors))
@@ -262,6 +263,69 @@ def check_band(table):
     check("fit delay, band-limited noise", wrong == 0,
           "%d blocks, %d shapes, delays %s, %d off by more than %g samples (worst %.4f)" % (
               blocks, len(make_cases.BAND_SHAPES), " ".join("%g" % d for d in BAND_DELAYS), wrong, SLIP_LIMIT, worst))
+
+
+# Carriers and bins at different levels, built as the band-limited blocks.
+# The weaker part stands 128 bins or more from the rest of the signal, so the
+# turn across that gap is decided by the stronger fit. Each class takes its
+# noise draws at every receiver phase of BAND_TURNS and at each of its
+# delays, and every block must measure within SLIP_LIMIT. The two bins sit
+# at f and f + 2 for every even f from -500 to -442, with TWO_BIN_DRAWS
+# draws at each level of TWO_BIN_LEVELS. A turn taken from the two bins'
+# own fit is wrong in only a few draws in a hundred, so the class needs
+# this many to see it.
+UNEVEN_SEEDS = range(1, 21)
+TWO_BIN_FIRST = range(-500, -441, 2)
+TWO_BIN_LEVELS = (0.2, 0.3, 0.4, 0.5)
+TWO_BIN_DRAWS = 2
+UNEVEN_CLASSES = {
+    "weak carrier": ([(seed, make_cases.carriers((241, 359, 1.0), (-359, -241, level)))
+                      for level in (0.3, 0.5) for seed in UNEVEN_SEEDS],
+                     (1.25, 1.5, -1.25, -1.5), 0.0),
+    "three carriers": ([(seed, make_cases.carriers((-409, -391, 0.3), (-29, 29, 1.0), (381, 419, 0.5)))
+                        for seed in UNEVEN_SEEDS],
+                       (1.5, -1.5), make_cases.NOISE),
+    "two bins": ([(seed, make_cases.two_bins(first, level)) for seed, (first, level, _) in
+                  enumerate(itertools.product(TWO_BIN_FIRST, TWO_BIN_LEVELS, range(TWO_BIN_DRAWS)), 1)],
+                 (0.25, -0.5), make_cases.NOISE),
+}
+
+
+def draw_errors(seed, shape, delays, noise, table):
+    """Measurement errors in samples of one noise draw, by delay."""
+    errors = {delay: [] for delay in delays}
+    reference = None
+    for delay in delays:
+        for turn in BAND_TURNS:
+            ref, fb = make_cases.band_pair(seed, shape, turn, delay, noise)
+
+            # the reference does not depend on the delay or the phase
+            if reference is None:
+                reference = make_cases.spectrum_bins(ref, table)
+            measured = model.fit(reference, make_cases.spectrum_bins(fb, table))["delay"]
+            errors[delay].append(float("inf") if measured is None else abs(measured / 65536 - delay))
+    return errors
+
+
+def check_uneven(table):
+    for name, (draws, delays, noise) in UNEVEN_CLASSES.items():
+        errors = {delay: [] for delay in delays}
+        for seed, shape in draws:
+            for delay, values in draw_errors(seed, shape, delays, noise, table).items():
+                errors[delay] += values
+
+        wrong = 0
+        worst = 0.0
+        for delay in delays:
+            values = np.array(errors[delay])
+            print("FIGURE fit_%s_%g %d of %d blocks off by more than %g samples, worst %.4f" % (
+                name.replace(" ", "_"), delay, (values > SLIP_LIMIT).sum(), len(values), SLIP_LIMIT, values.max()))
+            wrong += (values > SLIP_LIMIT).sum()
+            worst = max(worst, values.max())
+        check("fit delay, " + name, wrong == 0,
+              "%d blocks, %d draws, %g rms receiver noise, delays %s, %d off by more than %g samples (worst %.4f)" % (
+                  sum(len(v) for v in errors.values()), len(draws), noise, " ".join("%g" % d for d in delays),
+                  wrong, SLIP_LIMIT, worst))
 
 
 # EQUALIZE AND OUTPUT
@@ -353,6 +417,7 @@ def main():
     check_division()
     check_fit(table, args.hold_delay)
     check_band(table)
+    check_uneven(table)
     check_equalize()
     check_alignment(table)
     check_cases(args.cases, table)

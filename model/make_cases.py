@@ -94,7 +94,8 @@ def comb_pair(seed, delay):
 
 # Band-limited blocks: complex Gaussian noise in a band of bins, every other
 # bin zero, one period long, and its circular delay turned by a receiver
-# phase; each signal scaled to a largest component of BAND_PEAK.
+# phase; each signal scaled to a largest component of BAND_PEAK. A shape
+# gives each bin's amplitude by frequency.
 BAND_PEAK = 20000.0
 BAND_DELAY = 0.25              # samples
 BAND_SHAPES = {
@@ -104,15 +105,29 @@ BAND_SHAPES = {
 }
 
 
-def band_pair(seed, shape, turn, delay=BAND_DELAY):
-    """Band of noise and its copy delayed and turned by turn (in turns)."""
+def carriers(*bands):
+    """Shape of carriers given as (first bin, last bin, amplitude)."""
+    return lambda f: sum(np.where((f >= first) & (f <= last), level, 0.0) for first, last, level in bands)
+
+
+def two_bins(first, level):
+    """Bins first and first + 2 at level beside a band from f = 0 to 299."""
+    return carriers((first, first, level), (first + 2, first + 2, level), (0, 299, 1.0))
+
+
+def band_pair(seed, shape, turn, delay=BAND_DELAY, noise=0.0):
+    """Band of noise and its copy delayed and turned by turn (in turns), plus receiver noise on the copy."""
     rng = np.random.default_rng(seed)
     index = np.arange(model.POINTS)
     f = np.where(index >= model.POINTS // 2, index - model.POINTS, index)
-    spectrum = (rng.standard_normal(model.POINTS) + 1j * rng.standard_normal(model.POINTS)) * BAND_SHAPES[shape](f)
+    spectrum = (rng.standard_normal(model.POINTS) + 1j * rng.standard_normal(model.POINTS)) * shape(f)
     ref = np.fft.ifft(spectrum)
     fb = np.fft.ifft(spectrum * np.exp(1j * (-2 * np.pi * f * delay / model.POINTS + 2 * np.pi * turn)))
-    return tuple(quantize(x * BAND_PEAK / np.max(np.abs(np.concatenate([x.real, x.imag])))) for x in (ref, fb))
+    ref, fb = (x * BAND_PEAK / np.max(np.abs(np.concatenate([x.real, x.imag]))) for x in (ref, fb))
+    if noise:
+        receiver = np.random.default_rng(seed + 1000000)
+        fb = fb + noise * (receiver.standard_normal(model.POINTS) + 1j * receiver.standard_normal(model.POINTS))
+    return quantize(ref), quantize(fb)
 
 
 def half_turn_steps(solution):
@@ -372,9 +387,27 @@ def band(table):
     for shape, seed, delay in (("two carriers", 2, BAND_DELAY), ("across the block end", 3, BAND_DELAY),
                                ("across the block end", 3, 0.75), ("two carriers", 2, 1.25),
                                ("two carriers", 4, -1.5)):
-        ref, fb = band_pair(seed, shape, 12 / 16, delay)
+        ref, fb = band_pair(seed, BAND_SHAPES[shape], 12 / 16, delay)
         blocks.append({"ref": ref, "fb": fb, "delay": delay,
                        "note": "band noise seed %d, %s, receiver phase 12/16 turn" % (seed, shape)})
+    return unity_coefficients(), blocks
+
+
+def weak_bins(table):
+    # Two bins at f = -480 and -478, far below a band from f = 0 to 299, with
+    # receiver noise. At these seeds and phases the fit over the two bins
+    # alone is far enough off to take the long gap a turn wrong, so the turn
+    # must come from the band's own fit.
+    blocks = []
+    for seed, level, turn, delay in ((192, 0.3, 0, 0.25), (192, 0.3, 9, -0.5),
+                                     (176, 0.5, 9, 0.25), (29, 0.2, 3, -0.5)):
+        ref, fb = band_pair(seed, two_bins(-480, level), turn / 16, delay, NOISE)
+        measured = measure(ref, fb, table)["delay"] / 65536
+        if abs(measured - delay) > TOLERANCE:
+            raise SystemExit("weak_bins: seed %d measures %.5f samples for %g" % (seed, measured, delay))
+        blocks.append({"ref": ref, "fb": fb, "delay": delay,
+                       "note": "band noise seed %d, two bins at %.1f of the band, receiver phase %d/16 turn"
+                               % (seed, level, turn)})
     return unity_coefficients(), blocks
 
 
@@ -388,6 +421,7 @@ CASES = {
     "limits": limits,
     "slip": slip,
     "band": band,
+    "weak_bins": weak_bins,
 }
 
 

@@ -1665,7 +1665,7 @@ module aligner_tb;
     endcase
 
     case (test)
-      "workload", "stalls", "zero_den", "unity":
+      "workload", "stalls", "zero_den", "unity", "weak_bins":
         run_case(test, gap_percent, ready, continuous, wind_down);
       "band": begin
         run_case("band", gap_percent, ready, continuous, wind_down);
