@@ -45,8 +45,8 @@ File                      Contents
 ========================  ==============================================================
 ``b1.patch``              RTL: ``fit.sv``, ``bin_path.sv``, ``regs.sv``, ``aligner.sv``
 ``b1_doc.patch``          STATUS bit 5 in the interface, the weight rule in the specification
-``b1_model.patch``        weight rule in the model, and the ``threshold`` case in the vectors
-``b1_tb.patch``           top-level bench: FIT_INVALID and the threshold case (below)
+``b1_model.patch``        weight rule in the model, the ``threshold`` and ``weak_carrier`` cases
+``b1_tb.patch``           top-level bench: FIT_INVALID and both cases (below)
 ``b1_unit.patch``         bin path bench: ``fit_invalid`` equals ``fit_den_zero`` in every cycle
 ``b1_design.json``        B1's design for its sign-off: the patched RTL, bench and cases
 ``b1_eco.tcl``            the ECO on A0's routed database
@@ -68,6 +68,16 @@ bins 40 and 41, whose cross-spectrum magnitudes the model puts exactly at
 their weight), and block 1 has D = 0 (the strong bin alone is weighted),
 sets the flag and keeps the delay. Block 1 is then run again and a core
 reset after its solve clears the flag.
+
+The ``band`` run follows its own case with ``weak_carrier``: noise in the
+bins from f = 241 to 359 and from f = -359 to -241, with the lower carrier
+at 0.3 of the other's amplitude in block 0 and at 0.5 in block 1, delayed
+by 1.25 samples and turned by a receiver phase, with no receiver noise. In
+both blocks the weight mask leaves the weak carrier a single weighted
+bin, so the turn across the long gap between the carriers rests on the
+strong carrier's fit. DELAY must read the model's value, which is within
+0.01 samples of 1.25. The case script stops when a block keeps more or
+fewer weighted bins below f = 0, or when the model measures it wrong.
 
 Running it
 ----------

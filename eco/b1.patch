@@ -62,10 +62,10 @@
    output logic [31:0] delay,               // Q16.16
  
    output logic        busy
-@@ -58,6 +59,12 @@
+@@ -64,6 +65,12 @@
    logic               gap_start;
-   logic               gap_done;
-   logic signed [11:0] gap_slope;
+   logic               segment_end;         // the bin at the input is LONG_GAP past the anchor
+   logic               long_gap_anchor;     // an anchor LONG_GAP or more past the last one
 +  logic               weight_kept;         // magnitude of 256 or more
 +
 +  // Bins under 256 get no weight. Only the low byte is masked, because the
@@ -74,17 +74,17 @@
 +  assign weight_kept = in_magnitude[15:8] != '0;
  
    assign in_anchor = in_valid && (first_pending || in_magnitude != 16'd0);
-   always_comb begin
-@@ -111,7 +118,7 @@
+   assign segment_end = in_valid && !first_pending && distance == 10'(LONG_GAP);
+@@ -94,7 +101,7 @@
      end
  
      step_anchor <= in_magnitude != 16'd0;
 -    step_weight <= in_magnitude;
 +    step_weight <= {in_magnitude[15:8], in_magnitude[7:0] & {8{weight_kept}}};
      step_phase <= in_phase;
-     step_predicted <= predicted;
      step_delta <= in_phase - phase_anchor;
-@@ -663,6 +670,12 @@
+   end
+@@ -985,6 +992,12 @@
      endcase
    end
  

@@ -64,6 +64,7 @@
       "+test=zero_den +seed=5",
       "+test=unity +seed=6",
       "+test=band +seed=11",
+      "+test=weak_bins +seed=12",
       "+test=regs +seed=7",
       "+test=capture +seed=8",
       "+test=reset_core +seed=9",

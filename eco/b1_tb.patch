@@ -92,12 +92,12 @@
      for (int k = 0; k < 256; k++) begin
        if (twiddle_table[k] !== table_words[k]) begin
          write_word(twiddle_address(k), table_words[k]);
-@@ -1661,8 +1691,13 @@
+@@ -1665,10 +1695,16 @@
      endcase
  
      case (test)
--      "workload", "stalls", "zero_den", "unity":
-+      "workload", "stalls", "unity":
+-      "workload", "stalls", "zero_den", "unity", "weak_bins":
++      "workload", "stalls", "unity", "weak_bins":
          run_case(test, gap_percent, ready, continuous, wind_down);
 +      "zero_den": begin
 +        run_case(test, gap_percent, ready, continuous, wind_down);
@@ -106,4 +106,7 @@
 +      end
        "band": begin
          run_case("band", gap_percent, ready, continuous, wind_down);
++        run_case("weak_carrier", gap_percent, ready, continuous, wind_down);
          run_two_bin_block();
+       end
+       "sweep": begin

@@ -1,6 +1,6 @@
 --- a/tests/unit/bin_path_tb.sv
 +++ b/tests/unit/bin_path_tb.sv
-@@ -24,6 +24,7 @@
+@@ -25,6 +25,7 @@
    logic [31:0] spec_fb;
    logic        fit_done;
    logic        fit_den_zero;
@@ -8,7 +8,7 @@
    logic [31:0] delay;
    logic        equalize_phase;
    logic        eq_valid;
-@@ -148,6 +149,10 @@
+@@ -149,6 +150,10 @@
        first_eq_cycle = cycle;
      end
      if (reset_n) begin
