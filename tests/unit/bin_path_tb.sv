@@ -185,6 +185,10 @@ module bin_path_tb;
   int block_end_stops = 0;
   int end_decisions = 0;
   bit gap_solve_previous = 1'b0;
+  bit long_gap_seen = 1'b0;          // a segment has ended on a long gap in this block
+  logic [3:0] fit_state_previous;
+  int merges = 0;
+  int straight_solves = 0;
 
   always @(negedge clk) begin
     if (reset_n) begin
@@ -214,8 +218,26 @@ module bin_path_tb;
         end_decisions++;
       end
       check(!(fit_done && gap_solve_previous), $sformatf("case %0d: fit_done at the end of a segment solve", current_case));
+
+      // merge only after a long gap
+      if (dut.fit_unit.in_valid && dut.fit_unit.first_pending) begin
+        long_gap_seen = 1'b0;
+      end
+      if (dut.fit_unit.segment_end) begin
+        long_gap_seen = 1'b1;
+      end
+      if (dut.fit_unit.state == dut.fit_unit.MERGE) begin
+        merges++;
+        check(long_gap_seen, $sformatf("case %0d: the fit enters MERGE in a block without a long gap", current_case));
+      end
+      if (fit_state_previous == dut.fit_unit.FLUSH && !long_gap_seen) begin
+        straight_solves++;
+        check(dut.fit_unit.state == dut.fit_unit.WEIGHT,
+              $sformatf("case %0d: a block without a long gap does not go from FLUSH straight to WEIGHT", current_case));
+      end
     end
     gap_solve_previous = dut.fit_unit.gap_solve;
+    fit_state_previous = dut.fit_unit.state;
   end
 
   // STIMULUS
@@ -358,6 +380,9 @@ module bin_path_tb;
     check(anchor_stops > 0, "no segment solve was stopped by an anchor");
     check(block_end_stops > 0, "no segment solve was stopped by the block end");
     check(end_decisions > 0, "no long gap was decided at the block end");
+    $display("merges of the before sums: %0d, blocks without a long gap: %0d", merges, straight_solves);
+    check(merges > 0, "no block merged its before sums");
+    check(straight_solves > 0, "no block went without a long gap");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0) begin
       $display("UNIT PASS");

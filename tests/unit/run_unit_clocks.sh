@@ -24,16 +24,24 @@ files=$(python3 -c "import json; print(' '.join(json.load(open('$root/design.jso
 # Every run of design.json with the gated clock checks on
 python3 -c "import json; print('\n'.join(json.load(open('$root/design.json'))['bench']['plusargs']))" > "$out/runs.txt"
 failed=0
+solves=0
 while read -r args; do
   log="$out/$(echo "$args" | tr -d '+' | tr ' =' '_-').log"
   (cd "$root" && "$out/obj/aligner_tb" +unit_clocks $args +period_ns=12 > "$log" 2>&1) || true
-  if grep -q '^BENCH PASS$' "$log" && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
-    echo "PASS  $args"
-  else
+  checked=$(sed -n 's/^UNIT CLOCKS equalize rule over \([0-9]*\) solves$/\1/p' "$log")
+  solves=$((solves + ${checked:-0}))
+  if ! grep -q '^BENCH PASS$' "$log" || grep -q 'BENCH FAIL\|%Error' "$log"; then
     echo "FAIL  $args ($(grep -m 1 ERROR "$log" || tail -n 1 "$log"))"
     failed=1
+  elif test -z "$checked"; then
+    echo "FAIL  $args (no count from the equalize rule)"
+    failed=1
+  else
+    echo "PASS  $args (solves checked: $checked)"
   fi
 done < "$out/runs.txt"
 
+# A rule that saw no solve has checked nothing
 test "$(wc -l < "$out/runs.txt")" -gt 0
+test $solves -gt 0 || { echo "FAIL  no run reached fit_done with the equalize rule bound"; failed=1; }
 test $failed -eq 0 && echo "UNIT PASS"
