@@ -114,7 +114,8 @@ signoff: flow-finish xcheck
 # The core reset's register (design review W8) added by eco/a0_reset_eco.tcl
 # to a routed database whose RTL lacks it: run A18's, the base variant built
 # by `make flow-finish` at commit 527f73e (scripts/a0_reset_build.sh builds
-# it in a worktree). The ECO writes the flow variant reset of the same work
+# it in a worktree). These targets run at commit 7cfdf2d, whose RTL differs
+# from A18's by the register alone; the present RTL is laid out whole. The ECO writes the flow variant reset of the same work
 # folder, and the flow's final steps write its netlist and GDS. Its
 # reference netlist for equivalence is the synthesis of rtl/.
 RESET_RESULTS = $(FLOW_WORK)/results/sky130hd/aligner/reset

@@ -119,7 +119,7 @@ the first placement. They stay listed until they are fixed or accepted.
        The B1 weight threshold zeroes weights only, so it does not cure
        this.
      - Bins without signal fixed by the anchored unwrap, and gaps whose
-       phase change passes half a turn by the predicted step (reviews
+       phase change passes half a turn by the segment rule (reviews
        below). Weak bins with signal open, range stated in the specification
        (Fit). ``make model-check`` counts a block as slipped when it is
        more than 0.01 samples off, on full-band noise with seeds 7000 to
@@ -160,21 +160,30 @@ the first placement. They stay listed until they are fixed or accepted.
        product below 2^30, so mutant 9 survives.
      - Accepted, no test can reach it.
    * - W5
-     - Mutant 110 holds the CORDIC clock gate open while the core is idle,
-       and mutant 103 keeps the equalize pass's gate shut for the three
-       cycles between the solve and its first bin (numbers of the draw on
-       843918c, which follow the RTL). Neither changes a port,
-       so no bench run of the sign-off can catch them, since its design
-       check fails a bench that reaches inside the design.
-     - Accepted for the sign-off count (18 of 20 in control, bar 14). The
-       own check ``sh tests/unit/run_unit_clocks.sh`` runs every bench run
-       with a monitor on each clock gate cell: gated clocks must be still
-       while the core is idle, and one must run in every cycle of a block.
-       It passes on the RTL and fails on copies of the RTL that carry
-       either change. With the monitor bound in the bench (working tree of
-       commit c51951d), ``signoff run signoff/aligner.toml --only
+     - Some mutants change no port, so no bench run of the sign-off can
+       catch them, since its design check fails a bench that reaches
+       inside the design. On the draw of the present RTL (``make
+       ci-signoff`` at 2373967) two survive: the sequencer sets
+       ``equalize_phase`` in the solve's cycles without ``fit_done``, so
+       the equalize pass's clock gate opens during the solve (survivor
+       105, control), and the fit sets ``before_valid`` at a block's first
+       bin, so a block without a long gap passes through MERGE and TOTAL,
+       two cycles later with the same delay (survivor 23). On the draw on
+       843918c the two were clock-gate enables as well (103 and 110).
+     - Accepted for the sign-off count (29 of 30, 19 of 20 in control,
+       bars 26 and 14). Own checks catch both. ``sh
+       tests/unit/run_unit_clocks.sh`` runs every bench run with a monitor
+       on each clock gate cell (gated clocks still while the core is idle,
+       one running in every cycle of a block) and, on the RTL, with a rule
+       that the equalize pass's clock is still from a block's first
+       spectrum bin through the edge that takes ``fit_done``. The bin
+       path unit bench (``make unit``) checks that MERGE comes only in a
+       block in which a segment ended on a long gap. Each check passes on
+       the RTL and fails on a copy that carries its change. With the clock
+       monitor bound in the bench (working tree of commit c51951d),
+       ``signoff run signoff/aligner.toml --only
        lock,design,bench,mutants`` caught 30 of 30 and 20 of 20 mutants,
-       and ``design`` failed on ``bench/inside``, so the monitor stays out
+       and ``design`` failed on ``bench/inside``, so the monitors stay out
        of the sign-off bench.
    * - W6
      - The same-row assertion of the bank wrapper fires in every cycle
@@ -185,19 +194,20 @@ the first placement. They stay listed until they are fixed or accepted.
        assertion still fires after reset when a bank's write port is wired
        to its read port.
    * - W7
-     - A weak, narrow carrier before a long gap gives the predicted step a
-       slope from a few bins. With receiver noise that slope can be far
-       off, and the step across the gap then slips a turn at small delays
+     - A weak, narrow carrier before a long gap gave the predicted step a
+       slope from a few bins. With receiver noise that slope could be far
+       off, and the step across the gap then slipped a turn at small delays
        that the anchored rule measured right. Example: noise on even bins,
        a carrier at f = -480 and -478 at 0.2 of the level of a band from
        f = 0 to 299, delay 0.25 samples, receiver phase 0.375 turn, 4 rms
        of receiver noise, seed 24. The partial fit over two bins (magnitudes
-       22 and 1, D = 88) reads -0.92 samples, and the block measures
-       0.21204 samples.
-     - Open, outside the signals of the 0.01-sample figure (specification,
-       Fit). Stepping B1 is not affected in the cases tried, since its
-       weight mask leaves such bins out of the partial fit. Counts and the
-       threshold that was tried are in the review of the predicted unwrap.
+       22 and 1, D = 88) read -0.92 samples, and the block measured
+       0.21204 samples. In stepping B1 a weak carrier often keeps a single
+       weighted bin, so the fit before the gap had D = 0 and the whole step
+       was taken modulo a turn.
+     - Mended by the segment rule (review of the segment unwrap): the
+       gap's turn is decided once the bins on both sides are summed, by the
+       fit with the larger D.
    * - W8
      - The AXI slave's ready enable (``axi_slave/core_open``, on
        ``axi_clk``) sampled the first stage of the core reset
@@ -498,3 +508,76 @@ bin:
        pipeline stage), and copies of three moments for the solver (144
        flops). In a generic mapping the fit unit with the multiplier grew
        from 9,824 to 11,026 gates (0b057b8)
+
+Review of the segment unwrap
+----------------------------
+
+The predicted step took its slope from the fit over the bins before a long
+gap only. Where that fit had D = 0 the whole step was taken modulo a turn,
+and where it rested on a few weak bins its slope could be off by more than
+512 / g samples (W7). The specification (Fit) now unwraps every bin from its
+anchor modulo a turn, splits the block into segments at gaps of 128 bins or
+more, and decides each long gap's turn when the segment after it is
+complete, by the fit with the larger D: the segment's own, or the best
+segment fit before the gap. The bins before the gap then move by the turns
+that the predicted step takes beyond the step modulo a turn. A turn added to
+every bin leaves N unchanged, so moving the bins before the gap down by n
+turns measures the same delay as moving every later bin up by n. We worked these cases through
+the new rule with the model (``make model-check``, and the same check on
+B1's patched model) and with the bin path's unit bench against the model.
+The counts for the predicted step come from the model of commit 7cfdf2d,
+with and without B1's weight rule:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Result
+   * - Band-limited noise, the three shapes of the specification at 0.25,
+       0.75, 1.0, 1.25, 1.5, -0.75 and -1.5 samples (seeds 1 to 12, six
+       receiver phases, 1,512 blocks)
+     - none off by more than 0.01 samples, as with the predicted step
+   * - Full-band noise, seeds 7000 to 7039
+     - unchanged: 0 of 160 slips up to 1.5 samples, 11 of 80 at 8 and 69
+       of 80 at 32 (W1)
+   * - Two carriers of 119 bins at f = +300 and -300, the one at -300 at
+       0.3 and 0.5 of the other's amplitude, at 1.25, 1.5, -1.25 and -1.5
+       samples, 20 noise draws at six receiver phases (960 blocks)
+     - A0: none off (``make model-check``, fit delay, weak carrier), as
+       with the predicted step. B1: none off; the predicted step with B1's
+       weight rule had 102 off, by up to 1.45 samples
+   * - Three carriers (19 bins at f = -400 at 0.3, 59 at f = 0 at 1.0, 39
+       at f = +400 at 0.5), 4 rms of receiver noise, at 1.5 and -1.5
+       samples (240 blocks)
+     - A0: none off (fit delay, three carriers), as before. B1: none off;
+       the predicted step had 32 off, by up to 2.57 samples
+   * - Two bins at f and f + 2 for every even f from -500 to -442, at 0.2,
+       0.3, 0.4 and 0.5 of a band from f = 0 to 299, 4 rms of receiver
+       noise, at 0.25 and -0.5 samples (2,880 blocks)
+     - none off in either stepping (fit delay, two bins). The predicted
+       step had 11 off in A0, by up to 0.136 samples (W7), and none in B1
+   * - The unit bench's 27 cases (among them the band across the block
+       end, two carriers and single bins in segment solves)
+     - RTL equal to the model in every delay; at every segment end the
+       segment's solve, the decision and the turns had ended (25 segment
+       ends, 6 of them with turns, 5 decisions at the block end)
+   * - Segment solve time, worst normalization
+     - 82 cycles from eight bins past the anchor, five for the decision,
+       at most 18 turns and one more for phase_moment's part: 106 cycles
+       against the 120 before the bin 128 past the anchor enters; the unit
+       bench checks at every segment end that all of it has ended
+   * - Solve phase
+     - at the block's end the last segment's solve, decision and turns
+       come before the solve of the block: at most 210 cycles, up to 110
+       more than a block without a long gap, inside both cycle limits
+   * - Stepping B1
+     - the weight mask acts on the weight, so each segment fit is over the
+       weighted bins only and a weak carrier with one weighted bin has
+       D = 0; the fit after the gap then decides
+   * - RTL cost
+     - a second set of the five sums for the bins before the segment (222
+       flops) with their merge and turn adders, two 70-bit denominators and
+       two 12-bit slopes for the decision, the gap's distance and step,
+       and two 6-bit turn counts; the predicted step's slope, product
+       register and prediction pipeline are gone

@@ -124,10 +124,14 @@ Offset   Name               Access  Reset        Fields
 =======  =================  ======  ===========  =============================================================
 
 DELAY is within 0.01 samples of the true delay in at least 39 of 40 blocks
-of full-band noise and in every block of band-limited noise (one band, or
-carriers with empty bins between them) at any receiver phase, for delays of
-up to 1.5 samples in magnitude. The specification (Fit) defines both signals. Signal level, receiver
-noise and a circular or streaming delay all change the figure.
+of full-band noise and in every block of band-limited noise at any receiver
+phase, for delays of up to 1.5 samples in magnitude. Band-limited noise is
+one band, or carriers with empty bins between them, at one level or at
+different levels (a carrier at 0.3 of another's amplitude, or two bins at
+0.2 of a band's), with up to 4 rms of receiver noise per component where
+the specification (Fit) gives it. The specification (Fit) defines these
+signals and the delays checked for each. Signal level, receiver noise and
+a circular or streaming delay all change the figure.
 
 CTRL.START reads 0. Writing 1 to it while idle arms a capture. CTRL.CONTINUOUS
 re-arms the capture at the end of every block while it is set.

@@ -26,15 +26,16 @@ ARMED         wait for the first cycle in which both stream valids are high     
 CAPTURE       512 stream words from each signal into its banks                  512                 512
 FORWARD       ten forward transform stages on each signal                       5,200               10,400
 SPECTRUM      cross-spectrum, CORDIC vectoring and fit sums, one bin a cycle    about 1,070         about 1,070
-SOLVE         fit numerator and denominator, normalization, division            at most 100         at most 100
+SOLVE         last segment's fit and turns, then the solve of the block         at most 210         at most 210
 EQUALIZE      phase ramp, CORDIC rotation, equalizer multiply, write-back       about 1,070         about 1,070
 INVERSE       ten inverse transform stages on each signal                       5,200               10,400
 OUTPUT        1,024 aligned pairs on the east port                              about 1,030         about 1,030
 ============  ================================================================  ==================  ===================
 
 From the last capture sample to the last aligned output this is about 13,670
-cycles with two butterfly units, inside the limit of 15,000, and about 24,070
-with one, inside 25,000. The bench measures the figure with ``out_ready``
+cycles with two butterfly units and about 24,070 with one, and up to 110 more
+when a long gap lies before the last segment (Fit), inside the limits of
+15,000 and 25,000. The bench measures the figure with ``out_ready``
 held high. A pair leaves in every cycle in which ``out_ready`` is high.
 
 Number formats
@@ -232,28 +233,41 @@ The fit takes the bins in frequency order f = -512 to 511. The wrapped phase
 is unwrapped from an anchor a, the last bin with signal:
 
 * u(-512) = p(-512) sign-extended, and bin -512 is the first anchor,
-* u(f) = u(a) + P + sext16(p(f) - p(a) - P), 26 bits signed, wrapping at
-  2^26,
+* u(f) = u(a) + sext16(p(f) - p(a)), 26 bits signed, wrapping at 2^26,
 * bin f becomes the anchor when m(f) >= 1.
-
-P is the phase change predicted over the distance g = f - a:
-
-* P = 0 for g < 128, and also when the fit over the bins up to the anchor
-  has D = 0,
-* otherwise s = (d_a + 128) >>> 8, limited to -2047 and 2047, and
-  P = (2 - s g) >>> 2, where d_a is the delay that the solve below gives on
-  the sums over the bins up to the anchor (Q16.16), so s is that delay in
-  1/256 sample.
 
 A bin without signal carries no phase, so it takes its place relative to the
 anchor and does not move it. Across g empty bins a delay of tau samples turns
 the phase by -64 g tau phase units, which passes half a turn at
-abs(tau) = 512 / g. The prediction takes that change at the slope measured
-so far, and only its error is taken modulo a turn. Below 128 bins the change
-stays under half a turn up to 4 samples, so P is left at zero there. The
-fit measures d_a with its own solver during the gap, starting eight bins
-past the anchor, and the next anchor or the block's last bin stops that
-solve. It ends within 82 cycles, well before bin a + 128.
+abs(tau) = 512 / g. Below 128 bins the change stays under half a turn up to
+4 samples, so the step modulo a turn is right there. A gap of 128 bins or
+more from the anchor is a long gap, and its turn is decided once the bins on
+both sides of it have been summed:
+
+* A long gap ends a segment. A segment is complete when the bin 128 past its
+  last anchor enters, or at the block's last bin.
+* Each segment has its own fit, the solve below over the sums of its own
+  bins, with delay d (0 for N = 0) and denominator D.
+* When a segment that follows a long gap is complete, the fit with the larger
+  D gives the slope: the segment's own, or the best fit before the gap (the
+  segment fit with the largest D among the segments before it, the earlier
+  one on a tie). The slope is s = (d + 128) >>> 8, limited to -2047 and
+  2047, in 1/256 sample, and s = 0 when that D is 0.
+* Over the gap from anchor a to the segment's first bin b, with g = b - a
+  and delta = p(b) - p(a) modulo 2^16, the predicted step is
+  P = (2 - s g) >>> 2 and the step is P + sext16(delta - P). It differs from
+  the step modulo a turn by n = (P + sext16(delta - P) - sext16(delta)) / 2^16
+  turns, and every bin before the gap moves down by n turns: Sp and S1p of
+  those bins change by -2^16 n S0 and -2^16 n S1.
+
+The fit measures a segment's fit with its own solver during the gap after the
+segment's last anchor, starting eight bins past it, and the next anchor or the
+block's last bin stops that solve. It ends within 82 cycles and the decision
+within five more. The sums before the gap then take one turn a cycle, at most
+18, so all of it ends before the bin 120 past the anchor. At the block's end
+the last segment is solved, decided and added to the sums before it, and the
+solve of the block follows, so the fit ends at most 210 cycles after the last
+bin's sums.
 
 With weight w = m and x = f, the fit accumulates exact sums
 
@@ -299,6 +313,14 @@ as the model check measures it:
   turned by a receiver phase (0 to 15/16 turn in steps of 3/16), and each
   is scaled to a largest component of 20,000. The model check takes the
   delays 0.25, 0.75, 1.0, 1.25, 1.5, -0.75 and -1.5 samples.
+* Carriers at different levels, built the same way, in every block at any
+  receiver phase: the two carriers with the one at f = -300 at 0.3 or 0.5
+  of the other's amplitude, at 1.25, 1.5, -1.25 and -1.5 samples; three
+  carriers (19 bins at f = -400 at 0.3, 59 bins at f = 0 at 1.0, 39 bins at
+  f = +400 at 0.5) with 4 rms of receiver noise per component, at 1.5 and
+  -1.5 samples; and two bins at f and f + 2 (f from -500 to -442) at 0.2 to
+  0.5 of a band from f = 0 to 299, with 4 rms of receiver noise, at 0.25
+  and -0.5 samples.
 
 Signal level, receiver noise and a circular or streaming delay all change
 the figure.

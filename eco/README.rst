@@ -44,7 +44,7 @@ Files
 File                      Contents
 ========================  ==============================================================
 ``b1.patch``              RTL: ``fit.sv``, ``bin_path.sv``, ``regs.sv``, ``aligner.sv``
-``b1_doc.patch``          STATUS bit 5 in the interface, the weight rule in the specification
+``b1_doc.patch``          STATUS bit 5 in the interface, the weight rule and B1's delay figure in the specification
 ``b1_model.patch``        weight rule in the model, the ``threshold`` and ``weak_carrier`` cases
 ``b1_tb.patch``           top-level bench: FIT_INVALID and both cases (below)
 ``b1_unit.patch``         bin path bench: ``fit_invalid`` equals ``fit_den_zero`` in every cycle
@@ -52,7 +52,7 @@ File                      Contents
 ``b1_eco.tcl``            the ECO on A0's routed database
 ``netlist.tcl``           netlist queries that both ECOs use: names, Liberty functions, taps
 ``a0_reset_eco.tcl``      stepping A0's own ECO: the core reset's register on run A18's
-                          database (``make a0-reset``, run A18R)
+                          database (``make a0-reset`` at commit 7cfdf2d, run A18R)
 ``spare_report.tcl``      spare cells used and free, by kind and region, of a database
 ``xor_base_layers.py``    XOR of two GDS over every layer through li1
 ``move_one_cell.py``      a copy of a GDS with one cell moved, for the XOR's own test
@@ -85,22 +85,23 @@ Running it
 All targets run from the repository root, as ``make -f eco/b1.mk TARGET``,
 at two threads. ``make -f eco/b1.mk b1`` runs them in the order below.
 
-=================  ==================================================================
-Target             Does
-=================  ==================================================================
-``b1-unit``        bin path bench on the patched RTL, with vectors from the patched model
-``b1-bench``       every run of the top-level bench, with cases from the patched model
-``b1-lock``        ``signoff run signoff/aligner_b1.toml`` with ``--only lock,design``
-                   and with ``--only bench``
-``b1-xor-test``    the XOR on A0 against itself (must pass) and against a copy with one
-                   cell moved (must fail)
-``b1-eco``         ``b1_eco.tcl`` on ``A0_DB`` (A0's ``6_final.odb``), writing
-                   ``6_1_fill.odb`` of the variant ``b1`` in ``build/eco-work``
-``b1-finish``      the flow's ``do-6_report`` and ``do-gds`` on that database
-``b1-spares``      the spare report of A0 and of B1
-``b1-xor``         the XOR of A0's and B1's GDS
-``b1-synth``       synthesis of the patched RTL, the reference netlist for equivalence
-=================  ==================================================================
+==================  ==================================================================
+Target              Does
+==================  ==================================================================
+``b1-model-check``  the model check on the patched model, with B1's cases (not in ``b1``)
+``b1-unit``         bin path bench on the patched RTL, with vectors from the patched model
+``b1-bench``        every run of the top-level bench, with cases from the patched model
+``b1-lock``         ``signoff run signoff/aligner_b1.toml`` with ``--only lock,design``
+                    and with ``--only bench``
+``b1-xor-test``     the XOR on A0 against itself (must pass) and against a copy with one
+                    cell moved (must fail)
+``b1-eco``          ``b1_eco.tcl`` on ``A0_DB`` (A0's ``6_final.odb``), writing
+                    ``6_1_fill.odb`` of the variant ``b1`` in ``build/eco-work``
+``b1-finish``       the flow's ``do-6_report`` and ``do-gds`` on that database
+``b1-spares``       the spare report of A0 and of B1
+``b1-xor``          the XOR of A0's and B1's GDS
+``b1-synth``        synthesis of the patched RTL, the reference netlist for equivalence
+==================  ==================================================================
 
 The ECO script
 --------------

@@ -18,7 +18,7 @@ ECO_ROUTE_END_ITERATION ?= 4
 B1_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(ECO_WORK) FLOW_VARIANT=b1 NUM_CORES=2 MACRO_VIEWS=$(CURDIR)/$(ECO_WORK)/macros
 
-.PHONY: b1 b1-rtl b1-doc b1-model b1-cases b1-unit b1-bench b1-lock b1-views b1-synth
+.PHONY: b1 b1-rtl b1-doc b1-model b1-cases b1-model-check b1-unit b1-bench b1-lock b1-views b1-synth
 .PHONY: b1-eco b1-finish b1-spares b1-xor b1-xor-test
 
 b1: b1-unit b1-bench b1-lock b1-xor-test b1-eco b1-finish b1-spares b1-xor
@@ -45,6 +45,9 @@ b1-model:
 
 b1-cases: b1-model
 	python3 $(B1_WORK)/model/make_cases.py --out $(B1_WORK)/tests/cases > $(B1_WORK)/cases.log
+
+b1-model-check: b1-cases
+	python3 $(B1_WORK)/model/check_model.py --cases $(B1_WORK)/tests/cases
 
 # BENCHES
 

@@ -27,23 +27,25 @@ DRC, LVS, slack, clocks, electrical, the die-area goal), each in
 Release 1.0 was commit 477a2e0 (runs A4 and B1R, `runs/release-1.0.rst`)
 on the 20% outline.
 
-Since release 1.1 the RTL mends five faults. Run A18 laid out the first
-four, and its sign-off failed crossings on the core reset synchronizer
-that one of the mends fed (design review W8). The fifth mend, the core's
-reset from a register after the synchronizer (commit b3f7e66), is laid out
-by an ECO on A18's routed database: run A18R, stepping A0 as it stands
-(Status). Layout figures below are A18R's where it gives them, and name
+Since release 1.1 the RTL mends six faults. Run A18 laid out the first
+four, and run A18R added the fifth, the core's reset from a register after
+its synchronizer (commit b3f7e66), by an ECO on A18's routed database. The
+sixth, the segment rule of the fit's unwrap (commits 0ca2469, 5cf944d and
+0908959; design review, review of the segment unwrap), changes the fit unit
+too much for an ECO, so run A19 lays the present RTL out again with the
+flow of `make signoff` (Status). A19 has not been signed off yet, so the
+layout figures below are still A18R's, of the RTL of b3f7e66, and name
 their run.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Block pair, last capture sample to last output, two butterfly units | at most 15,000 cycles | 13,639 cycles | run A18R sign-off (RTL of b3f7e66) |
-| Bench runs on the RTL | every run passes | 11 runs, 15 of 15 items | run A18R sign-off (RTL of b3f7e66) |
-| Line and branch coverage | 90% each | 99.41% and 97.14% | run A18R sign-off (RTL of b3f7e66) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 (survivors 103 and 110, design review W5) | run A18R sign-off (RTL of b3f7e66) |
-| Cells | about 38,000 estimated, about 42,000 placed | 51,265 standard cells after synthesis (0.509 mm2); 64,791 placed cells in the routed block as sign-off counts them (scan, spares, tree and repair buffers included), 719,843 um2 | runs F2 (synthesis, 7444c4f) and A7 (sign-off, 8398a82) |
+| Block pair, last capture sample to last output, two butterfly units | at most 15,000 cycles | 13,639 cycles | `make ci-signoff` at 2373967 (RTL of 0908959) |
+| Bench runs on the RTL | every run passes | 12 runs, 16 of 16 items | `make ci-signoff` at 2373967 (RTL of 0908959) |
+| Line and branch coverage | 90% each | 99.71% and 97.67% | `make ci-signoff` at 2373967 (RTL of 0908959) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (survivors 23 and 105, design review W5) | `make ci-signoff` at 2373967 (RTL of 0908959) |
+| Cells | about 38,000 estimated, about 42,000 placed | 57,564 standard cells after synthesis of the present RTL (run A19, 0908959); 51,265 at RTL freeze (0.509 mm2); 64,791 placed cells in the routed block as sign-off counts them (scan, spares, tree and repair buffers included), 719,843 um2 | runs A19 and F2 (synthesis, 7444c4f) and A7 (sign-off, 8398a82) |
 | Utilization at floorplan, plan's definition | 44% starting utilization | 23.1% on the outline grown by 35% (558,981 um2 of cells after scan replacement and 3% for spares over 2,490,106 um2); 44.0% on the frozen outline did not route | run a35k, floorplan check, 0f9adbf |
 | Die area and aspect | at most 3,440,000 um2, 1.98 to 2.02 | 4,639,850 um2, 2.00 (3046.12 by 1523.20 um), a listed miss; 4,124,996 um2 in runs A4 and A5 | run a35k, 0f9adbf |
 | Macro area | at least 2,000,000 um2 | 2,000,951 um2 | run J2 |
@@ -92,15 +94,17 @@ Neither stepping is signed off. Only `SIGNOFF PASS` from the installed
 `signoff` command signs a level off; no check of the project stands in for
 one of its checks, and no row of `signoff/pending` has a 'tool:' reason.
 
-**RTL of stepping A0.** The RTL of commit b3f7e66 mends five faults of
-release 1.1's RTL, each with a test that fails on the RTL before it
+**RTL of stepping A0.** The present RTL mends six faults of release 1.1's
+RTL, each with a test that fails on the RTL before it
 (`runs/a14-design-fixes.rst`, `runs/a15-predicted-unwrap.rst`,
-`runs/a18r-reset-eco.rst`):
+`runs/a18r-reset-eco.rst`, `runs/a19-segment-unwrap.rst`):
 
 - the fit unit unwraps each bin's phase from the anchor, the last bin with
-  signal, and predicts the step across a gap of 128 bins or more from the
-  delay of the fit over the bins up to the anchor (band-limited blocks
-  were measured up to 1.7 samples wrong),
+  signal (band-limited blocks were measured up to 1.7 samples wrong),
+- a gap of 128 bins or more ends a segment, and its turn is decided once
+  the segment after it is summed, by the fit with the larger denominator,
+  the segment's own or the best one before the gap (a weak carrier before
+  a long gap slipped a turn: bench run `weak_bins`, B1's `weak_carrier`),
 - STATUS returns the value before or after a discarded capture,
 - the AXI readies are low from the fifth clk edge of a core reset: the
   ready enable samples the core reset synchronizer's second stage, and the
@@ -108,13 +112,27 @@ release 1.1's RTL, each with a test that fails on the RTL before it
   the reset at the fourth edge (W8; 99f607b sampled the first stage,
   which failed sign-off's crossings check).
 
-On this RTL the bench passes 15 of 15 runs, the unit benches pass, and the
-model check measures 1,512 band-limited blocks at seven delays up to 1.5
-samples within 0.01 samples and full-band noise with 0 of 160 slips up to
-1.5 samples. B1's patches apply to it, and `b1-unit`, `b1-bench` and
-`b1-lock` pass in run B1A18R.
+On this RTL the sign-off bench passes 16 of 16 items (12 runs), the unit
+benches and the gated-clock check pass, and `make model-check` measures
+within 0.01 samples 1,512 band-limited blocks at seven delays up to 1.5
+samples, 960 blocks of two carriers at different levels, 240 of three
+carriers and 2,880 of two bins beside a band, with full-band noise at 0 of
+160 slips up to 1.5 samples. The same check on B1's patched model measures
+the carrier classes within 0.01 samples as well. B1's patches apply to it,
+and `b1-unit`, `b1-bench` and `b1-lock` pass. The segment rule grew the
+fit unit from 85,985 to 127,506 um2 in synthesis (57,564 standard cells in
+all, against 52,957).
 
-**Layout of stepping A0.** Run A18 laid out the RTL of 99f607b: `make
+**Layout of stepping A0.** Run A19 lays out the present RTL: `make
+flow-finish` on a clean checkout of commit 0908959, the flow of `make
+signoff` (`runs/a19-segment-unwrap.rst`). Two earlier tries of the segment
+rule stopped before routing: A19a (0ca2469) in the clock tree step, whose
+repair held setup at -4.28 ns at ss on the fit's before sums, and A19b
+(5cf944d) after synthesis, on a timing report of its netlist. A19's stages
+and figures are recorded in `runs/a19-segment-unwrap.rst`.
+
+The layout figures below and in the targets table are of the RTL of b3f7e66.
+Run A18 laid out the RTL of 99f607b: `make
 signoff` on a clean checkout of commit a7f8838, brought to 527f73e after
 the detailed placement (`runs/a15-predicted-unwrap.rst`). Its clock tree
 step took 24 min, its global route ended with 0 overflow and setup
@@ -157,7 +175,8 @@ drop 1.15%, hold +0.018 ns at ff, 76,067 placed cells, 790,418 um2 of
 cells, the clk and axi_clk register means 64 ps apart at ss and 24 ps at
 ff on the extraction.
 
-**Stepping B1.** Run B1A18R is B1 on A18R's database (`make signoff-b1
+**Stepping B1.** B1 on A19's database (`make signoff-b1`) waits for A19's
+route and sign-off. Run B1A18R is B1 on A18R's database (`make signoff-b1
 A0_VARIANT=reset` at 9312068; `runs/a18r-reset-eco.rst`). B1's patches
 apply to the present RTL, and its unit bench, its 11 bench runs and its
 sign-off's lock, design and bench pass. The ECO finds every tap and builds
@@ -182,6 +201,10 @@ first try).
 
 Open (each in `signoff/pending` or `doc/design_review.rst`):
 
+- stepping A0 of the present RTL: run A19's route, its sign-off and the
+  own checks on it, then B1 on its database (`make signoff-b1`) and B1's
+  sign-off; until then neither stepping has a layout of the present RTL
+  that is signed off
 - B1 (run B1A18R): the route of the change leaves 561 router violations
   on its 132 nets in the control box after four passes, still falling
   (2,315 to 746 in all); the XOR through li1 finds 30 li1 polygons at the
@@ -205,10 +228,9 @@ Open (each in `signoff/pending` or `doc/design_review.rst`):
   readies, and an access accepted at its fourth edge is answered SLVERR
   (W8)
 - W1: full-band noise slips a turn above 1.5 samples of delay (11 of 80
-  blocks at 8 samples, 69 of 80 at 32); W5: two clock-gate mutants that
-  only an own check catches; W7: a weak, narrow carrier before a long gap
-  can slip the predicted step at small delays (21 of 1,440 blocks in the
-  review's sweep, against none with the anchored rule)
+  blocks at 8 samples, 69 of 80 at 32); W5: mutants that leave every port
+  unchanged (a clock gate's enable, the fit's path through MERGE in a
+  block without a long gap), which only own checks catch
 
 ## RTL freeze
 
@@ -233,6 +255,7 @@ Late changes, each with its reason:
 | 6bd252e, ce500f1 | the fit unit unwraps each bin's phase from the last bin with signal; the sequencer drives `capture_error` from its condition; the AXI ready enable also samples the core reset synchronizer's first stage | a band-limited block at most receiver phases measured the delay up to 1.7 samples wrong (design review W1); STATUS read idle without CAPTURE_ERROR for one clk cycle after a discard; the readies stayed high for one or two clk edges after the core took a reset |
 | 0b057b8, e3b20ab, 99f607b | from 128 bins past the anchor the fit predicts the unwrap's step from the delay of the fit over the bins up to the anchor, measured by its own solver during the gap (144 flops of moment copies, a distance counter, a product register built by steps and one more pipeline stage) | across a gap of G empty bins the anchored unwrap slipped a turn from 512 / G samples of delay: the band across the block end from 0.64 samples, the two carriers from 1.07 (design review, review of the predicted unwrap) |
 | b3f7e66 | the core's reset comes from a register after the core reset synchronizer, and the AXI ready enable samples the synchronizer's second stage; the readies' rule moves to the fifth clk edge | sign-off's crossings check failed the synchronizer of `rst_n` on run A18, since the ready enable sampled its first stage (design review W8) |
+| 0ca2469, 5cf944d, 0908959 | the fit unwraps every bin from its anchor modulo a turn, and decides each long gap's turn once the segment after it is summed, by the fit with the larger denominator (a second set of the five sums, the segment solve during the gap, a five-cycle decision and one turn a cycle of the sums before the gap) | the predicted step took a long gap's turn from the fit before the gap alone, which slipped a turn after a weak carrier (design review W7; in B1 up to 1.45 samples on two carriers at different levels) |
 
 ## Checks
 
@@ -276,12 +299,12 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the sky130A kit in
 | `make own-checks` | scan shift, spares, clocks (ss and ff), floorplan and the four-state check on the final database and netlist |
 | `make clock-pin-skew` | after a sign-off run: the skew between the `clk` and `axi_clk` pins that the paths between them tolerate, each way, from their worst setup and hold slack in `func` at ss and ff |
 | `make layout-picture` | `runs/layout.png` from the final GDS |
-| `make signoff` | the whole flow to GDS from `rtl/`, the full sign-off run (recorded in `runs/signoff.csv`) and the own checks; fails when any of them fails (about five hours; not run on the RTL of b3f7e66, whose stepping A0 is run A18R) |
-| `make a0-reset`, `make signoff-a0-reset` | on a build whose base variant is run A18's database (built at 527f73e): the synthesis of `rtl/`, the core reset's ECO (`eco/a0_reset_eco.tcl`) and the final steps as the variant `reset`; then its whole sign-off (recorded in `runs/signoff.csv`) and the own checks |
-| `sh scripts/a0_reset_build.sh` | stepping A0 as it stands from committed files: the base variant built in a worktree of 527f73e, then `make a0-reset signoff-a0-reset` (about six hours) |
+| `make signoff` | the whole flow to GDS from `rtl/`, the full sign-off run (recorded in `runs/signoff.csv`) and the own checks; fails when any of them fails (about five hours; run A19 runs its flow part) |
+| `make a0-reset`, `make signoff-a0-reset` | at commit 7cfdf2d, on a build whose base variant is run A18's database (built at 527f73e): the synthesis of `rtl/`, the core reset's ECO (`eco/a0_reset_eco.tcl`) and the final steps as the variant `reset`; then its whole sign-off and the own checks (run A18R) |
+| `sh scripts/a0_reset_build.sh` | at commit 7cfdf2d: run A18R from committed files, the base variant built in a worktree of 527f73e, then `make a0-reset signoff-a0-reset` (about six hours) |
 | `make handoff` | the hand-off views under `build/handoff/` (`doc/integration.rst`) |
 | `make -f eco/b1.mk b1` | the stepping B1 patches, ECO, XOR and spare report on the routed A0 database (`eco/README.rst`) |
-| `make signoff-b1` | after `make signoff` (or `A0_VARIANT=reset` after `make a0-reset`): `make -k -f eco/b1.mk b1` on that A0 database, the synthesis of the patched RTL and B1's whole sign-off, recorded in `runs/signoff.csv` (about two hours) |
+| `make signoff-b1` | after `make signoff` (or, at commit 7cfdf2d, `A0_VARIANT=reset` after `make a0-reset`): `make -k -f eco/b1.mk b1` on that A0 database, the synthesis of the patched RTL and B1's whole sign-off, recorded in `runs/signoff.csv` (about two hours) |
 
 Kept outside the build and CI: `scripts/rename_clashing_nets.tcl`
 renames nets that share a name with an SRAM clock lead or a port, on
@@ -289,10 +312,11 @@ databases built before commit 6a55841 (run A10's of ef8b7c7, A11's
 placement k1; the flow names them apart since), and the repair
 round on a routed database, `make flow-eco` (`flow/eco.tcl`, runs at the
 present commit, not part of `flow-finish`; `runs/t2-clock-trim.rst`). The
-core reset's ECO (`make a0-reset`, `eco/a0_reset_eco.tcl`) runs at the
-present commit on run A18's database, built at commit 527f73e; a layout
-of the present RTL by `make signoff` has no need of it, and it is not
-part of `make signoff` or CI.
+core reset's ECO (`make a0-reset`, `make signoff-a0-reset`,
+`eco/a0_reset_eco.tcl`, `scripts/a0_reset_build.sh`) runs at commit
+7cfdf2d on run A18's database, built at commit 527f73e. The present RTL
+has the reset register, so its layout by `make signoff` has no need of
+the ECO, and it is not part of `make signoff` or CI.
 
 Every result is rebuilt from the committed files into `build/`. The
 sign-off configuration judges the base variant that `make` builds, or
