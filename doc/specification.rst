@@ -466,8 +466,8 @@ Die                         3046.12 x 1523.20 um, 4.6398 mm2, aspect 2.000
 Core                        3013.00 x 1490.56 um at (16.56, 16.32), 548 rows of 2.72 um
 Macros                      9 x (397.50 x 479.78) + 683.10 x 416.54 = 2,000,951 um2
 Core less macros            4,491,057 - 2,000,951 = 2,490,106 um2
-Cells at floorplan          558,981 um2 with scan (run a35k)
-Utilization                 1.03 x 558,981 / 2,490,106 = 23.1%, planned 23.1 +- 1 (run a35k)
+Cells at floorplan          617,089 um2 with scan (CI placement of commit 75d088d); 558,981 in run a35k
+Utilization                 1.03 x 617,089 / 2,490,106 = 25.5%, planned 25.5 +- 1; 23.1% in run a35k
 South row                   4 x 397.50 + 683.10 = 2,273.10 um of macros, 739.90 um of gaps
 North row                   5 x 397.50 = 1,987.50 um of macros, 1,025.50 um of gaps
 Central channel             1020.68 - 498.14 = 522.54 um high

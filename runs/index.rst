@@ -778,3 +778,33 @@ Standard-cell area is from synthesis, before scan replacement.
      - router 746 after four passes, 561 on the change's 132 nets; sign-off 192 shorts; DRC 165; LVS 22 shorts; 585 antenna nets; 120 li1 changes
      - 65 spares used for the change
      - ``a18r-reset-eco.rst``
+   * - A19a
+     - 0ca2469 (segment unwrap), ``make flow-finish`` on a clean checkout
+     - clock tree step, stopped there
+     - -4.283 after 2,530 passes of the tree step's repair (2,524 endpoints; fit ``before_phase_moment[60]``; -5.299 before)
+     - -412.2
+     - not recorded
+     - not routed
+     - not routed
+     - fit unit 147,899 um2, 60,833 cells in all (synthesis)
+     - ``a19-segment-unwrap.rst``
+   * - A19b
+     - 5cf944d (before sums by carry-save rows), ``make flow-finish`` on a clean checkout
+     - global placement, stopped after a timing report of its synthesized netlist
+     - -4.70 on the synthesized netlist, ideal clocks, no wires (fit ``turn_up``)
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - fit unit 126,529 um2, 57,188 cells in all (synthesis)
+     - ``a19-segment-unwrap.rst``
+   * - A19
+     - 0908959 (decision stage, late turn of phase_moment), ``make flow-finish`` on a clean checkout
+     - running
+     - see the record
+     - see the record
+     - see the record
+     - see the record
+     - see the record
+     - fit unit 127,506 um2, 57,564 cells in all (synthesis)
+     - ``a19-segment-unwrap.rst``

@@ -70,8 +70,9 @@ set counted [expr {$spares ? $cell_area : 1.03 * $cell_area}]
 set utilization [expr {100 * $counted / $free_area}]
 
 # The outline grown by 35% in area from the 44% outline of the requirements
-# plans 23.1% (specification, Sizes); the 44% is a listed miss.
-set planned 23.1
+# plans 25.5% for the present RTL (specification, Sizes); the 44% is a
+# listed miss.
+set planned 25.5
 verdict [expr {abs($utilization - $planned) <= 1}] utilization [format "%.1f%% (%.1f +- 1, requirement 44) from %.0f um2 of cells%s over %.0f um2" \
   $utilization $planned $cell_area [expr {$spares ? " with $spares spares" : " and 3% for spares"}] $free_area]
 

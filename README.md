@@ -46,7 +46,7 @@ their run.
 | Line and branch coverage | 90% each | 99.71% and 97.67% | `make ci-signoff` at 2373967 (RTL of 0908959) |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (survivors 23 and 105, design review W5) | `make ci-signoff` at 2373967 (RTL of 0908959) |
 | Cells | about 38,000 estimated, about 42,000 placed | 57,564 standard cells after synthesis of the present RTL (run A19, 0908959); 51,265 at RTL freeze (0.509 mm2); 64,791 placed cells in the routed block as sign-off counts them (scan, spares, tree and repair buffers included), 719,843 um2 | runs A19 and F2 (synthesis, 7444c4f) and A7 (sign-off, 8398a82) |
-| Utilization at floorplan, plan's definition | 44% starting utilization | 23.1% on the outline grown by 35% (558,981 um2 of cells after scan replacement and 3% for spares over 2,490,106 um2); 44.0% on the frozen outline did not route | run a35k, floorplan check, 0f9adbf |
+| Utilization at floorplan, plan's definition | 44% starting utilization | 25.5% on the outline grown by 35% for the present RTL (617,089 um2 of cells after scan replacement and 3% for spares over 2,490,106 um2); 23.1% at RTL freeze; 44.0% on the frozen outline did not route | floorplan check in CI at 75d088d; run a35k, 0f9adbf |
 | Die area and aspect | at most 3,440,000 um2, 1.98 to 2.02 | 4,639,850 um2, 2.00 (3046.12 by 1523.20 um), a listed miss; 4,124,996 um2 in runs A4 and A5 | run a35k, 0f9adbf |
 | Macro area | at least 2,000,000 um2 | 2,000,951 um2 | run J2 |
 | Global route on met1 to met4 | no overflow | 0 after the tree and 0 after repair on the route (A7; placement at 0.50); 1,963 on the 20% outline (A2, A4, A5); at the 44% outline 39,020 (J0) and 12,312 on the first floorplan (A1) | run A7, 8398a82; runs A5 (adac9d3), J0 (79eb409), A1 |
