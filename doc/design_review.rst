@@ -563,8 +563,8 @@ with and without B1's weight rule:
        segment's solve, the decision and the turns had ended (25 segment
        ends, 6 of them with turns, 5 decisions at the block end)
    * - Segment solve time, worst normalization
-     - 82 cycles from eight bins past the anchor, five for the decision,
-       at most 18 turns and one more for phase_moment's part: 106 cycles
+     - 82 cycles from eight bins past the anchor, six for the decision,
+       at most 18 turns and one more for phase_moment's part: 107 cycles
        against the 120 before the bin 128 past the anchor enters; the unit
        bench checks at every segment end that all of it has ended
    * - Solve phase

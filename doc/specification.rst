@@ -263,7 +263,7 @@ both sides of it have been summed:
 The fit measures a segment's fit with its own solver during the gap after the
 segment's last anchor, starting eight bins past it, and the next anchor or the
 block's last bin stops that solve. It ends within 82 cycles and the decision
-within five more. The sums before the gap then take one turn a cycle, at most
+within six more. The sums before the gap then take one turn a cycle, at most
 18, so all of it ends before the bin 120 past the anchor. At the block's end
 the last segment is solved, decided and added to the sums before it, and the
 solve of the block follows, so the fit ends at most 210 cycles after the last

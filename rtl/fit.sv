@@ -666,7 +666,7 @@ module fit (
   // its denominator are the segment's fit; a zero denominator gives a zero
   // slope. During a gap it starts at gap_start and takes at most 82 cycles
   // (36 MULTIPLY, 1 MAGNITUDE, up to 11 NORMALIZE and 34 DIVIDE), so it
-  // ends by the bin 90 past the anchor. The decision then takes five
+  // ends by the bin 90 past the anchor. The decision then takes six
   // cycles and the before sums at most 19 more, so both end before the bin
   // LONG_GAP past the anchor enters.
   localparam int PREDICT_LIMIT = 2047;
@@ -728,18 +728,18 @@ module fit (
   logic signed [11:0] decide_slope;
   logic               decide_predict;
   logic signed [20:0] decide_predicted;
+  logic               decide_count;
   logic               decide_apply;
   logic signed [5:0]  decide_turns;
-  logic [15:0]        decide_rest;
+  logic [15:0]        decide_rest;         // delta - P modulo a turn
   logic signed [25:0] decide_turn_offset;
   logic               decide_busy;
 
   logic signed [22:0] decide_product;      // s g
 
   assign decide_product = decide_slope * $signed({1'b0, gap_distance});
-  assign decide_rest = gap_delta - decide_predicted[15:0];
   assign decide_turn_offset = 26'(decide_predicted) + 26'($signed(decide_rest)) - 26'($signed(gap_delta));
-  assign decide_busy = segment_judged || decide_request || decide_choose || decide_predict || decide_apply
+  assign decide_busy = segment_judged || decide_request || decide_choose || decide_predict || decide_count || decide_apply
                        || moment_turn_down || moment_turn_up;
 
   // The shift's direction is registered, so that the turn count's compare
@@ -772,6 +772,7 @@ module fit (
       decide_request <= 1'b0;
       decide_choose <= 1'b0;
       decide_predict <= 1'b0;
+      decide_count <= 1'b0;
       decide_apply <= 1'b0;
       moment_turn_down <= 1'b0;
       moment_turn_up <= 1'b0;
@@ -789,7 +790,8 @@ module fit (
       decide_request <= segment_judged && gap_pending;
       decide_choose <= decide_request;
       decide_predict <= decide_choose;
-      decide_apply <= decide_predict;
+      decide_count <= decide_predict;
+      decide_apply <= decide_count;
       moment_turn_down <= shift_down;
       moment_turn_up <= shift_up;
       if (in_valid && first_pending) begin
@@ -842,6 +844,9 @@ module fit (
       decide_predicted <= 21'((23'sd2 - decide_product) >>> 2);
     end
     if (decide_predict) begin
+      decide_rest <= gap_delta - decide_predicted[15:0];
+    end
+    if (decide_count) begin
       decide_turns <= 6'(decide_turn_offset >>> 16);
     end
   end
