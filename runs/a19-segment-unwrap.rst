@@ -76,11 +76,35 @@ Standard cells, whole design              52,957      60,833      57,188      57
 
 The synthesized netlist has no buffering, and on 0908959 the worst fit
 endpoints hang on one unbuffered net of fanout 68 (8.04 ns of its 15.75),
-the segment solve's load, which the flow's repair buffers as it does the
-same net of A18's RTL.
+the segment solve's load. After the tree step's repair in run A19c no
+``bit_index`` endpoint failed.
 
-Run A19 (0908959)
+Run A19c (0908959)
+------------------
+
+``make flow-finish`` on a clean checkout of 0908959. The tree step took 39
+min (24 in run A18) and its repair ended at -0.446 ns (769 endpoints, TNS
+-13.8 ns; A18: -0.004 ns on 13). On the tree step's database with placement
+estimates at ss the failing endpoints spread over the design: the
+equalizer's ``coef_line`` (61), the butterflies (49), the reference banks'
+read data (55), the reference capture (30), the fit's solver copies
+``sum_bits`` and ``moment_bits`` (20), the before sums (12) and
+``decide_turns`` (5). The global route had no overflow, and its repair
+took setup from -1.06 to -1.001 ns, 47 endpoints and TNS -8.9 ns, the
+worst on the turn count:
+
+.. code-block:: text
+
+   final | 5 | 722 | 127 | 10 | 333 | +0.1% | -1.001 | -76.1 | -8.9 | 47 | bin_path/fit_unit/decide_turns\[5\]$_DFFE_PP_/D
+
+The turn count took the 16-bit rest of the step and the 26-bit turn offset
+in one cycle from ``gap_delta``. Commit 8d3a2b7 registers the rest first,
+and the decision takes six cycles. The run was stopped before the detailed
+route; its folder is kept as ``/var/cache/aligner-a19-0908959``.
+
+Run A19 (8d3a2b7)
 -----------------
 
-``make flow-finish`` on a clean checkout of 0908959, build folder
-``/var/cache/aligner-a19``.
+``make flow-finish`` on a clean checkout of 8d3a2b7, build folder
+``/var/cache/aligner-a19``. Synthesis: fit unit 126,621 um2, 57,271 standard
+cells in all.

@@ -798,13 +798,23 @@ Standard-cell area is from synthesis, before scan replacement.
      - not routed
      - fit unit 126,529 um2, 57,188 cells in all (synthesis)
      - ``a19-segment-unwrap.rst``
-   * - A19
+   * - A19c
      - 0908959 (decision stage, late turn of phase_moment), ``make flow-finish`` on a clean checkout
+     - global route with repair, stopped there
+     - -1.001 after repair on the global route's estimates (47 endpoints; fit ``decide_turns[5]``; -1.06 before); -0.45 after the tree step (769 endpoints)
+     - -8.9 after repair (-66.4 before)
+     - -0.05 before repair (estimates)
+     - 0
+     - not routed
+     - fit unit 127,506 um2, 57,564 cells in all (synthesis); the tree step took 39 min
+     - ``a19-segment-unwrap.rst``
+   * - A19
+     - 8d3a2b7 (turn count in two stages), ``make flow-finish`` on a clean checkout
      - running
      - see the record
      - see the record
      - see the record
      - see the record
      - see the record
-     - fit unit 127,506 um2, 57,564 cells in all (synthesis)
+     - fit unit 126,621 um2, 57,271 cells in all (synthesis)
      - ``a19-segment-unwrap.rst``

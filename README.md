@@ -30,8 +30,8 @@ on the 20% outline.
 Since release 1.1 the RTL mends six faults. Run A18 laid out the first
 four, and run A18R added the fifth, the core's reset from a register after
 its synchronizer (commit b3f7e66), by an ECO on A18's routed database. The
-sixth, the segment rule of the fit's unwrap (commits 0ca2469, 5cf944d and
-0908959; design review, review of the segment unwrap), changes the fit unit
+sixth, the segment rule of the fit's unwrap (commits 0ca2469, 5cf944d,
+0908959 and 8d3a2b7; design review, review of the segment unwrap), changes the fit unit
 too much for an ECO, so run A19 lays the present RTL out again with the
 flow of `make signoff` (Status). A19 has not been signed off yet, so the
 layout figures below are still A18R's, of the RTL of b3f7e66, and name
@@ -45,7 +45,7 @@ their run.
 | Bench runs on the RTL | every run passes | 12 runs, 16 of 16 items | `make ci-signoff` at 2373967 (RTL of 0908959) |
 | Line and branch coverage | 90% each | 99.71% and 97.67% | `make ci-signoff` at 2373967 (RTL of 0908959) |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (survivors 23 and 105, design review W5) | `make ci-signoff` at 2373967 (RTL of 0908959) |
-| Cells | about 38,000 estimated, about 42,000 placed | 57,564 standard cells after synthesis of the present RTL (run A19, 0908959); 51,265 at RTL freeze (0.509 mm2); 64,791 placed cells in the routed block as sign-off counts them (scan, spares, tree and repair buffers included), 719,843 um2 | runs A19 and F2 (synthesis, 7444c4f) and A7 (sign-off, 8398a82) |
+| Cells | about 38,000 estimated, about 42,000 placed | 57,271 standard cells after synthesis of the present RTL (run A19, 8d3a2b7); 51,265 at RTL freeze (0.509 mm2); 64,791 placed cells in the routed block as sign-off counts them (scan, spares, tree and repair buffers included), 719,843 um2 | runs A19 and F2 (synthesis, 7444c4f) and A7 (sign-off, 8398a82) |
 | Utilization at floorplan, plan's definition | 44% starting utilization | 25.5% on the outline grown by 35% for the present RTL (617,089 um2 of cells after scan replacement and 3% for spares over 2,490,106 um2); 23.1% at RTL freeze; 44.0% on the frozen outline did not route | floorplan check in CI at 75d088d; run a35k, 0f9adbf |
 | Die area and aspect | at most 3,440,000 um2, 1.98 to 2.02 | 4,639,850 um2, 2.00 (3046.12 by 1523.20 um), a listed miss; 4,124,996 um2 in runs A4 and A5 | run a35k, 0f9adbf |
 | Macro area | at least 2,000,000 um2 | 2,000,951 um2 | run J2 |
@@ -120,15 +120,17 @@ carriers and 2,880 of two bins beside a band, with full-band noise at 0 of
 160 slips up to 1.5 samples. The same check on B1's patched model measures
 the carrier classes within 0.01 samples as well. B1's patches apply to it,
 and `b1-unit`, `b1-bench` and `b1-lock` pass. The segment rule grew the
-fit unit from 85,985 to 127,506 um2 in synthesis (57,564 standard cells in
-all, against 52,957).
+fit unit from 85,985 to 126,621 um2 in synthesis (57,271 standard cells in
+all, against 52,957; run A19).
 
 **Layout of stepping A0.** Run A19 lays out the present RTL: `make
-flow-finish` on a clean checkout of commit 0908959, the flow of `make
-signoff` (`runs/a19-segment-unwrap.rst`). Two earlier tries of the segment
-rule stopped before routing: A19a (0ca2469) in the clock tree step, whose
-repair held setup at -4.28 ns at ss on the fit's before sums, and A19b
-(5cf944d) after synthesis, on a timing report of its netlist. A19's stages
+flow-finish` on a clean checkout of commit 8d3a2b7, the flow of `make
+signoff` (`runs/a19-segment-unwrap.rst`). Three earlier tries of the
+segment rule stopped before the detailed route: A19a (0ca2469) in the
+clock tree step, whose repair held setup at -4.28 ns at ss on the fit's
+before sums; A19b (5cf944d) after synthesis, on a timing report of its
+netlist; and A19c (0908959) after the global route (no overflow), whose
+repair left setup at -1.001 ns on the fit's turn count and 47 endpoints. A19's stages
 and figures are recorded in `runs/a19-segment-unwrap.rst`.
 
 The layout figures below and in the targets table are of the RTL of b3f7e66.
@@ -255,7 +257,7 @@ Late changes, each with its reason:
 | 6bd252e, ce500f1 | the fit unit unwraps each bin's phase from the last bin with signal; the sequencer drives `capture_error` from its condition; the AXI ready enable also samples the core reset synchronizer's first stage | a band-limited block at most receiver phases measured the delay up to 1.7 samples wrong (design review W1); STATUS read idle without CAPTURE_ERROR for one clk cycle after a discard; the readies stayed high for one or two clk edges after the core took a reset |
 | 0b057b8, e3b20ab, 99f607b | from 128 bins past the anchor the fit predicts the unwrap's step from the delay of the fit over the bins up to the anchor, measured by its own solver during the gap (144 flops of moment copies, a distance counter, a product register built by steps and one more pipeline stage) | across a gap of G empty bins the anchored unwrap slipped a turn from 512 / G samples of delay: the band across the block end from 0.64 samples, the two carriers from 1.07 (design review, review of the predicted unwrap) |
 | b3f7e66 | the core's reset comes from a register after the core reset synchronizer, and the AXI ready enable samples the synchronizer's second stage; the readies' rule moves to the fifth clk edge | sign-off's crossings check failed the synchronizer of `rst_n` on run A18, since the ready enable sampled its first stage (design review W8) |
-| 0ca2469, 5cf944d, 0908959 | the fit unwraps every bin from its anchor modulo a turn, and decides each long gap's turn once the segment after it is summed, by the fit with the larger denominator (a second set of the five sums, the segment solve during the gap, a six-cycle decision and one turn a cycle of the sums before the gap) | the predicted step took a long gap's turn from the fit before the gap alone, which slipped a turn after a weak carrier (design review W7; in B1 up to 1.45 samples on two carriers at different levels) |
+| 0ca2469, 5cf944d, 0908959, 8d3a2b7 | the fit unwraps every bin from its anchor modulo a turn, and decides each long gap's turn once the segment after it is summed, by the fit with the larger denominator (a second set of the five sums, the segment solve during the gap, a six-cycle decision and one turn a cycle of the sums before the gap) | the predicted step took a long gap's turn from the fit before the gap alone, which slipped a turn after a weak carrier (design review W7; in B1 up to 1.45 samples on two carriers at different levels) |
 
 ## Checks
 
