@@ -163,7 +163,7 @@ the first placement. They stay listed until they are fixed or accepted.
      - Some mutants change no port, so no bench run of the sign-off can
        catch them, since its design check fails a bench that reaches
        inside the design. On the draw of the present RTL (``make
-       ci-signoff`` at 2373967) two survive: the sequencer sets
+       ci-signoff`` at 8d3a2b7) two survive: the sequencer sets
        ``equalize_phase`` in the solve's cycles without ``fit_done``, so
        the equalize pass's clock gate opens during the solve (survivor
        105, control), and the fit sets ``before_valid`` at a block's first

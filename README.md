@@ -41,10 +41,10 @@ their run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Block pair, last capture sample to last output, two butterfly units | at most 15,000 cycles | 13,639 cycles | `make ci-signoff` at 2373967 (RTL of 0908959) |
-| Bench runs on the RTL | every run passes | 12 runs, 16 of 16 items | `make ci-signoff` at 2373967 (RTL of 0908959) |
-| Line and branch coverage | 90% each | 99.71% and 97.67% | `make ci-signoff` at 2373967 (RTL of 0908959) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (survivors 23 and 105, design review W5) | `make ci-signoff` at 2373967 (RTL of 0908959) |
+| Block pair, last capture sample to last output, two butterfly units | at most 15,000 cycles | 13,639 cycles | `make ci-signoff` at 8d3a2b7 |
+| Bench runs on the RTL | every run passes | 12 runs, 16 of 16 items | `make ci-signoff` at 8d3a2b7 |
+| Line and branch coverage | 90% each | 99.71% and 97.68% | `make ci-signoff` at 8d3a2b7 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (survivors 23 and 105, design review W5) | `make ci-signoff` at 8d3a2b7 |
 | Cells | about 38,000 estimated, about 42,000 placed | 57,271 standard cells after synthesis of the present RTL (run A19, 8d3a2b7); 51,265 at RTL freeze (0.509 mm2); 64,791 placed cells in the routed block as sign-off counts them (scan, spares, tree and repair buffers included), 719,843 um2 | runs A19 and F2 (synthesis, 7444c4f) and A7 (sign-off, 8398a82) |
 | Utilization at floorplan, plan's definition | 44% starting utilization | 25.5% on the outline grown by 35% for the present RTL (617,089 um2 of cells after scan replacement and 3% for spares over 2,490,106 um2); 23.1% at RTL freeze; 44.0% on the frozen outline did not route | floorplan check in CI at 75d088d; run a35k, 0f9adbf |
 | Die area and aspect | at most 3,440,000 um2, 1.98 to 2.02 | 4,639,850 um2, 2.00 (3046.12 by 1523.20 um), a listed miss; 4,124,996 um2 in runs A4 and A5 | run a35k, 0f9adbf |
