@@ -117,8 +117,8 @@ benches and the gated-clock check pass, and `make model-check` measures
 within 0.01 samples 1,512 band-limited blocks at seven delays up to 1.5
 samples, 960 blocks of two carriers at different levels, 240 of three
 carriers and 2,880 of two bins beside a band, with full-band noise at 0 of
-160 slips up to 1.5 samples. The same check on B1's patched model measures
-the carrier classes within 0.01 samples as well. B1's patches apply to it,
+160 slips up to 1.5 samples. The same check on B1's patched model (`make
+-f eco/b1.mk b1-model-check`) passes every class as well. B1's patches apply to it,
 and `b1-unit`, `b1-bench` and `b1-lock` pass. The segment rule grew the
 fit unit from 85,985 to 126,621 um2 in synthesis (57,271 standard cells in
 all, against 52,957; run A19).
@@ -180,8 +180,8 @@ ff on the extraction.
 **Stepping B1.** B1 on A19's database (`make signoff-b1`) waits for A19's
 route and sign-off. Run B1A18R is B1 on A18R's database (`make signoff-b1
 A0_VARIANT=reset` at 9312068; `runs/a18r-reset-eco.rst`). B1's patches
-apply to the present RTL, and its unit bench, its 11 bench runs and its
-sign-off's lock, design and bench pass. The ECO finds every tap and builds
+of that commit applied to the RTL of b3f7e66, and its unit bench, its 11
+bench runs and its sign-off's lock, design and bench passed. The ECO finds every tap and builds
 the change from 65 spares within 220 um; the simulation of its new gates
 passes on 6,144 patterns. Its route of the 132 touched nets in the control
 box ends its four passes at 746 router violations, 561 of them on those
