@@ -107,4 +107,31 @@ Run A19 (8d3a2b7)
 
 ``make flow-finish`` on a clean checkout of 8d3a2b7, build folder
 ``/var/cache/aligner-a19``. Synthesis: fit unit 126,621 um2, 57,271 standard
-cells in all.
+cells in all. The tree step's repair ended at
+-0.734 ns on ``bin_path/fit_unit/before_phase_moment[61]`` (1,047
+endpoints, TNS -92.8 ns), against A19c's -0.446 ns on 769 endpoints:
+
+.. code-block:: text
+
+   final | 4 | 561 | 145 | 15 | 187 | +0.1% | -0.734 | -75.2 | -92.8 | 1047 | bin_path/fit_unit/before_phase_moment\[61\]$_SDFF_PP0_/D
+
+The global route had no overflow. Before its repair, setup on its
+estimates was -1.29 ns (TNS -121.0 ns) and hold -0.01 ns; the repair ended
+at -0.881 ns on the same before sum, 54 endpoints and TNS -17.6 ns, and
+hold at +0.100 ns:
+
+.. code-block:: text
+
+   final | 14 | 602 | 164 | 11 | 333 | +0.1% | -0.881 | -81.3 | -17.6 | 54 | bin_path/fit_unit/before_phase_moment\[61\]$_SDFF_PP0_/D
+
+The global route's database (``5_1_grt.odb``) is saved. The detailed route
+(about three hours on fourteen threads in run A18) had not run when the
+session's work was landed; ``make flow-resume`` and ``make signoff`` in a
+checkout of these flow inputs continue from it.
+
+Not run yet on A19: the detailed route, the final steps, the sign-off, the
+own checks and B1 on its database. Setup at ss will be judged on the
+sign-off's extraction; on the global route's estimates the before sums'
+update (two carry-save rows and a 62-bit add in one cycle) is the worst
+path, where A18's worst was the equalizer's product at -0.886 ns on the
+extraction.

@@ -810,11 +810,11 @@ Standard-cell area is from synthesis, before scan replacement.
      - ``a19-segment-unwrap.rst``
    * - A19
      - 8d3a2b7 (turn count in two stages), ``make flow-finish`` on a clean checkout
-     - running
-     - see the record
-     - see the record
-     - see the record
-     - see the record
-     - see the record
+     - global route with repair (database saved); detailed route not run yet
+     - -0.881 after repair on the global route's estimates (54 endpoints; fit ``before_phase_moment[61]``; -1.29 before); -0.734 after the tree step (1,047 endpoints)
+     - -17.6 after repair (-121.0 before)
+     - +0.100 after repair (-0.01 before, estimates)
+     - 0
+     - not routed
      - fit unit 126,621 um2, 57,271 cells in all (synthesis)
      - ``a19-segment-unwrap.rst``

@@ -130,8 +130,12 @@ segment rule stopped before the detailed route: A19a (0ca2469) in the
 clock tree step, whose repair held setup at -4.28 ns at ss on the fit's
 before sums; A19b (5cf944d) after synthesis, on a timing report of its
 netlist; and A19c (0908959) after the global route (no overflow), whose
-repair left setup at -1.001 ns on the fit's turn count and 47 endpoints. A19's stages
-and figures are recorded in `runs/a19-segment-unwrap.rst`.
+repair left setup at -1.001 ns on the fit's turn count and 47 endpoints.
+A19 has reached its global route, with no overflow and, after repair on
+the global route's estimates, setup at -0.881 ns at ss on 54 endpoints (the
+worst on the fit's before sums, `before_phase_moment[61]`) and hold at
++0.100 ns. Its database is saved; the detailed route, the final steps and
+the sign-off have not run (`runs/a19-segment-unwrap.rst`).
 
 The layout figures below and in the targets table are of the RTL of b3f7e66.
 Run A18 laid out the RTL of 99f607b: `make
