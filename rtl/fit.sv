@@ -807,7 +807,10 @@ module fit (
         if (segment_close) begin
           before_valid <= 1'b1;
         end
-        if (in_anchor || segment_close) begin
+        // An anchor in the cycle of segment_end is the next segment's
+        // first bin: the closing segment's solve stays ready for
+        // segment_close.
+        if ((in_anchor && !segment_end) || segment_close) begin
           segment_ready <= 1'b0;
         end else if (segment_done) begin
           segment_ready <= 1'b1;
