@@ -84,7 +84,7 @@
      step_phase <= in_phase;
      step_delta <= in_phase - phase_anchor;
    end
-@@ -990,6 +997,12 @@
+@@ -993,6 +1000,12 @@
      endcase
    end
  

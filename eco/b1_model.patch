@@ -41,7 +41,7 @@
  def unity(table):
      ref, fb, seed = clean_noise(800, 0.0, False, table)
      return unity_coefficients(), [{"ref": ref, "fb": fb, "delay": 0.0, "note": "noise seed %d" % seed}]
-@@ -411,17 +426,40 @@
+@@ -459,18 +474,41 @@
      return unity_coefficients(), blocks
  
  
@@ -78,6 +78,7 @@
      "slip": slip,
      "band": band,
      "weak_bins": weak_bins,
+     "gap_edge": gap_edge,
 +    "weak_carrier": weak_carrier,
  }
  

@@ -92,7 +92,7 @@
      for (int k = 0; k < 256; k++) begin
        if (twiddle_table[k] !== table_words[k]) begin
          write_word(twiddle_address(k), table_words[k]);
-@@ -1665,10 +1695,16 @@
+@@ -1665,11 +1695,17 @@
      endcase
  
      case (test)
@@ -106,6 +106,7 @@
 +      end
        "band": begin
          run_case("band", gap_percent, ready, continuous, wind_down);
+         run_case("gap_edge", gap_percent, ready, continuous, wind_down);
 +        run_case("weak_carrier", gap_percent, ready, continuous, wind_down);
          run_two_bin_block();
        end

@@ -411,6 +411,54 @@ def weak_bins(table):
     return unity_coefficients(), blocks
 
 
+def gap_pair(seed, bands, singles, delay, turn):
+    """Noise bands and single bins of amplitude 2 at random phases, and their
+    circular delay turned by turn (in turns), each scaled to a largest
+    component of BAND_PEAK, without receiver noise."""
+    rng = np.random.default_rng(seed)
+    index = np.arange(model.POINTS)
+    f = np.where(index >= model.POINTS // 2, index - model.POINTS, index)
+    spectrum = np.zeros(model.POINTS, complex)
+    for first, last in bands:
+        inside = (f >= first) & (f <= last)
+        spectrum[inside] = rng.standard_normal(inside.sum()) + 1j * rng.standard_normal(inside.sum())
+    for bin_f in singles:
+        spectrum[bin_f % model.POINTS] = 2 * np.exp(2j * np.pi * rng.uniform())
+    ref = np.fft.ifft(spectrum)
+    fb = np.fft.ifft(spectrum * np.exp(1j * (-2 * np.pi * f * delay / model.POINTS + 2 * np.pi * turn)))
+    ref, fb = (x * BAND_PEAK / np.max(np.abs(np.concatenate([x.real, x.imag]))) for x in (ref, fb))
+    return quantize(ref), quantize(fb)
+
+
+def gap_edge(table):
+    # A segment whose next anchor lies exactly LONG_GAP bins past its last
+    # anchor is complete, and its fit is among the segments before every
+    # later long gap. Each block has a band, a single bin LONG_GAP bins past
+    # the band's last bin, and a single bin after a later long gap that is
+    # wrong modulo a turn at the block's delay, so the later gap's turn must
+    # come from the band's fit. A block whose anchors do not lie so, or that
+    # measures wrong in the model, stops the script.
+    blocks = []
+    for seed, band, singles, delay, turn in ((21, (-512, -313), (-185, 450), 1.5, 5),
+                                             (22, (-512, -313), (-185, 450), -1.5, 11),
+                                             (23, (-400, -201), (-73, 300), 2.0, 2),
+                                             (24, (-300, -101), (27, 500), -1.25, 14)):
+        ref, fb = gap_pair(seed, [band], singles, delay, turn / 16)
+        solution = measure(ref, fb, table)
+        anchors = [f for f, _ in model.frequency_order()
+                   if solution["magnitude"][f + model.POINTS // 2] >= model.UNWRAP_THRESHOLD]
+        last = max(f for f in anchors if f <= band[1])
+        after = [f for f in anchors if f > last]
+        measured = 0.0 if solution["delay"] is None else solution["delay"] / 65536
+        if after[:2] != list(singles) or singles[0] - last != model.LONG_GAP or abs(measured - delay) > TOLERANCE:
+            raise SystemExit("gap_edge: seed %d has anchors %s after f = %d and measures %.5f samples for %g"
+                             % (seed, after[:3], last, measured, delay))
+        blocks.append({"ref": ref, "fb": fb, "delay": delay,
+                       "note": "band noise seed %d, f = %d to %d, bins at f = %d and %d, receiver phase %d/16 turn"
+                               % (seed, band[0], band[1], singles[0], singles[1], turn)})
+    return unity_coefficients(), blocks
+
+
 CASES = {
     "workload": workload,
     "stalls": stalls,
@@ -422,6 +470,7 @@ CASES = {
     "slip": slip,
     "band": band,
     "weak_bins": weak_bins,
+    "gap_edge": gap_edge,
 }
 
 

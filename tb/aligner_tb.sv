@@ -1669,6 +1669,7 @@ module aligner_tb;
         run_case(test, gap_percent, ready, continuous, wind_down);
       "band": begin
         run_case("band", gap_percent, ready, continuous, wind_down);
+        run_case("gap_edge", gap_percent, ready, continuous, wind_down);
         run_two_bin_block();
       end
       "sweep": begin
