@@ -557,6 +557,14 @@ with and without B1's weight rule:
        noise, at 0.25 and -0.5 samples (2,880 blocks)
      - none off in either stepping (fit delay, two bins). The predicted
        step had 11 off in A0, by up to 0.136 samples (W7), and none in B1
+   * - A segment whose next anchor lies exactly 128 bins past its last
+       anchor, so that the anchor enters in the cycle that completes the
+       segment: a 200-bin band, a single bin 128 bins past it and a single
+       bin after a later long gap, at 1.5, -1.5, 2.0 and -1.25 samples
+       (bench case ``gap_edge``, four blocks)
+     - the segment's fit joins the best fit before every later long gap,
+       and the anchor starts the next segment; RTL equal to the model in
+       both steppings (bench run ``band``, B1's bench)
    * - The unit bench's 27 cases (among them the band across the block
        end, two carriers and single bins in segment solves)
      - RTL equal to the model in every delay; at every segment end the
