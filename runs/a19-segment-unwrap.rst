@@ -135,3 +135,8 @@ sign-off's extraction; on the global route's estimates the before sums'
 update (two carry-save rows and a 62-bit add in one cycle) is the worst
 path, where A18's worst was the equalizer's product at -0.886 ns on the
 extraction.
+
+The build machine was replaced before the next session, and A19's build
+folder with its saved global route went with it; A19 was never routed.
+Run A20 (``runs/a20-gap-edge.rst``) lays out the RTL again with the mend of
+239502e.

@@ -810,7 +810,7 @@ Standard-cell area is from synthesis, before scan replacement.
      - ``a19-segment-unwrap.rst``
    * - A19
      - 8d3a2b7 (turn count in two stages), ``make flow-finish`` on a clean checkout
-     - global route with repair (database saved); detailed route not run yet
+     - global route with repair; its saved database was lost with the build machine, never routed (run A20 replaces it)
      - -0.881 after repair on the global route's estimates (54 endpoints; fit ``before_phase_moment[61]``; -1.29 before); -0.734 after the tree step (1,047 endpoints)
      - -17.6 after repair (-121.0 before)
      - +0.100 after repair (-0.01 before, estimates)
@@ -818,3 +818,13 @@ Standard-cell area is from synthesis, before scan replacement.
      - not routed
      - fit unit 126,621 um2, 57,271 cells in all (synthesis)
      - ``a19-segment-unwrap.rst``
+   * - A20
+     - 239502e (an anchor in the cycle of ``segment_end`` keeps the closing segment's fit), ``make flow-finish`` on a clean checkout
+     - global route with repair; detailed route started
+     - -0.83 after repair on the global route's estimates (fit ``before_weight_moment[33]`` at the repair's 0.2 ns margin; -1.36 before); -0.775 after the tree step (1,199 endpoints)
+     - -19.7 after repair (-367.7 before)
+     - +0.09 after repair (-0.11 before, estimates)
+     - 6 markers of one track before repair (allowed by ``GRT_REPAIR_MAX_MARKERS=6``), 0 after
+     - not routed yet
+     - fit unit 127,880 um2, 57,791 cells in all with the ten SRAMs (synthesis)
+     - ``a20-gap-edge.rst``

@@ -1,0 +1,91 @@
+Run A20: the segment at the edge of a long gap, laid out from the RTL
+===================================================================
+
+The segment rule (specification, Fit) completes a segment when the bin 128
+past its last anchor enters, and that bin can itself carry signal: it is
+then the next segment's first anchor. In the RTL of 8d3a2b7 that anchor
+cleared ``segment_ready`` in the cycle of ``segment_end``, so at
+``segment_close`` the closed segment's fit never reached ``best_den`` and
+``best_slope``. A later long gap was then decided from D = 0 on both
+sides, with slope zero, and its step was taken modulo a turn. Commit
+239502e clears ``segment_ready`` on an anchor only outside the cycle of
+``segment_end``. No other path of the fit takes such an anchor wrongly:
+``gap_pending`` is set by the new long gap's anchor ahead of its clear at
+``segment_end``, the before sums take the closed segment at
+``segment_close`` while the new anchor is still seven stages from the
+sums, and the decision and the turns of the closed segment end before the
+bin 128 past its anchor (design review, review of the segment unwrap).
+
+RTL and benches
+---------------
+
+* Case ``gap_edge`` (``model/make_cases.py``): four blocks of a 200-bin
+  noise band, a single bin of amplitude 2 exactly 128 bins past the band's
+  last bin, and a single bin after a later long gap that is wrong modulo a
+  turn at the block's delay; 1.5, -1.5, 2.0 and -1.25 samples, no receiver
+  noise. The generator stops when a block's anchors do not lie so or the
+  model measures it more than 0.01 samples off. Bench run ``band`` runs it.
+
+  .. code-block:: text
+
+     8d3a2b7:  FAIL  bench  15 of 16 items passed
+               fail run/test=band,seed=11: BENCH FAIL, after: ERROR at cycle 97272: block 0:
+               DELAY read 0000b137 while processing, neither fffe8001 before nor 00017fff after the solve
+     239502e:  PASS  bench  16 of 16 items passed, 21 s
+
+* B1 (``make -f eco/b1.mk b1-bench``, B1's cases made by B1's model):
+  over the fit of 8d3a2b7 run ``band`` fails with DELAY 0x00009ead (0.62
+  samples for 1.5); over 239502e every run passes, and ``b1-lock`` passes.
+  B1's patches of the model and the bench were made again against the new
+  case (46d14ac).
+* ``sh .ci/run`` on a clean clone of 46d14ac with an empty HOME passed.
+
+Layout (run A20)
+----------------
+
+``make flow-finish`` on a clean checkout of 239502e, build folder
+``/var/cache/aligner-a20``; the checkout was brought to c06f6c4 (bench,
+cases, B1 patches and documents only) before the global route. Run A19's
+saved global route (8d3a2b7) was lost with its build machine and was never
+routed; A20 replaces it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Figures
+   * - synthesis to detailed placement
+     - 13 min
+     - fit unit 127,880 um2 in synthesis (A19: 126,621)
+   * - clock tree with trim and SRAM leads
+     - 17 min
+     - repair ended at -0.775 ns on 1,199 endpoints (TNS -194.1 ns), the
+       worst on ``before_weight_moment[33]`` (A19: -0.734 ns, 1,047)
+   * - global route
+     - 21 min
+     - 6 overflow markers, each one track over on the vertical layers, in
+       a strip at the control box's north edge (x 1,636 to 1,828 um, y
+       1,049 to 1,070 um; nets of the equalizer, eq_coef, regs and the AXI
+       slave). Setup -1.36 ns at ss on estimates (TNS -367.7 ns), hold
+       -0.11 ns. The step stops on any overflow before repair (A19 had
+       none)
+       none). Six markers of one track each lie within what the detailed
+       router resolves, and another placement would have cost the session,
+       so the step ran again with ``GRT_REPAIR_MAX_MARKERS=6`` (the route
+       and its repair allow that many)
+   * - global route again, with repair
+     - 1 h 10 min (repair_design 23 min, repair_timing about 45 min)
+     - the same 6 markers before repair and 0 overflow after it. Setup
+       -0.83 ns at ss on estimates (TNS -19.7 ns; the repair's own figure
+       -0.788 ns at its 0.2 ns margin, worst ``before_weight_moment[33]``),
+       hold +0.09 ns; 6,904 antenna diodes
+   * - antenna repair on the global route
+     - over an hour
+     - 712 jumpers on 661 nets, 6,904 diodes; the repair's incremental route
+       of the changed nets ran on one thread in FastRoute's maze stage for
+       over an hour (A18's whole global route step took 31 min)
+
+Own checks before the detailed route: the floorplan check passes at 25.6%
+(25.5 +- 1 planned) on A20's floorplan and placement, and the four-state
+check passes on the RTL and on A20's synthesized netlist.

@@ -27,25 +27,27 @@ DRC, LVS, slack, clocks, electrical, the die-area goal), each in
 Release 1.0 was commit 477a2e0 (runs A4 and B1R, `runs/release-1.0.rst`)
 on the 20% outline.
 
-Since release 1.1 the RTL mends six faults. Run A18 laid out the first
+Since release 1.1 the RTL mends seven faults. Run A18 laid out the first
 four, and run A18R added the fifth, the core's reset from a register after
 its synchronizer (commit b3f7e66), by an ECO on A18's routed database. The
 sixth, the segment rule of the fit's unwrap (commits 0ca2469, 5cf944d,
-0908959 and 8d3a2b7; design review, review of the segment unwrap), changes the fit unit
-too much for an ECO, so run A19 lays the present RTL out again with the
-flow of `make signoff` (Status). A19 has not been signed off yet, so the
-layout figures below are still A18R's, of the RTL of b3f7e66, and name
-their run.
+0908959 and 8d3a2b7; design review, review of the segment unwrap), and the
+seventh, a segment whose next anchor lies exactly 128 bins past its last
+(239502e), change the fit unit too much for an ECO, so run A20 lays the
+present RTL out again with the flow of `make signoff` (Status). The
+present RTL has no finished layout yet: the last layout that finished is
+run A18R's, of the RTL of commit b3f7e66, and the layout figures below are
+A18R's and name their run.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Block pair, last capture sample to last output, two butterfly units | at most 15,000 cycles | 13,639 cycles | `make ci-signoff` at 8d3a2b7 |
-| Bench runs on the RTL | every run passes | 12 runs, 16 of 16 items | `make ci-signoff` at 8d3a2b7 |
-| Line and branch coverage | 90% each | 99.71% and 97.68% | `make ci-signoff` at 8d3a2b7 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (survivors 23 and 105, design review W5) | `make ci-signoff` at 8d3a2b7 |
-| Cells | about 38,000 estimated, about 42,000 placed | 57,271 standard cells after synthesis of the present RTL (run A19, 8d3a2b7); 51,265 at RTL freeze (0.509 mm2); 64,791 placed cells in the routed block as sign-off counts them (scan, spares, tree and repair buffers included), 719,843 um2 | runs A19 and F2 (synthesis, 7444c4f) and A7 (sign-off, 8398a82) |
+| Block pair, last capture sample to last output, two butterfly units | at most 15,000 cycles | 13,639 cycles | `make ci-signoff` at 46d14ac (CI) |
+| Bench runs on the RTL | every run passes | 12 runs, 16 of 16 items | `make ci-signoff` at 46d14ac (CI) |
+| Line and branch coverage | 90% each | 99.71% and 97.68% | `make ci-signoff` at 46d14ac (CI) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (survivors 23 and 105, design review W5) | `make ci-signoff` at 46d14ac (CI) |
+| Cells | about 38,000 estimated, about 42,000 placed | 57,791 cells after synthesis of the present RTL, the ten SRAMs among them (run A20, 239502e); 51,265 at RTL freeze (0.509 mm2); 64,791 placed cells in the routed block as sign-off counts them (scan, spares, tree and repair buffers included), 719,843 um2 | runs A20 and F2 (synthesis, 7444c4f) and A7 (sign-off, 8398a82) |
 | Utilization at floorplan, plan's definition | 44% starting utilization | 25.5% on the outline grown by 35% for the present RTL (617,089 um2 of cells after scan replacement and 3% for spares over 2,490,106 um2); 23.1% at RTL freeze; 44.0% on the frozen outline did not route | floorplan check in CI at 75d088d; run a35k, 0f9adbf |
 | Die area and aspect | at most 3,440,000 um2, 1.98 to 2.02 | 4,639,850 um2, 2.00 (3046.12 by 1523.20 um), a listed miss; 4,124,996 um2 in runs A4 and A5 | run a35k, 0f9adbf |
 | Macro area | at least 2,000,000 um2 | 2,000,951 um2 | run J2 |
@@ -94,10 +96,11 @@ Neither stepping is signed off. Only `SIGNOFF PASS` from the installed
 `signoff` command signs a level off; no check of the project stands in for
 one of its checks, and no row of `signoff/pending` has a 'tool:' reason.
 
-**RTL of stepping A0.** The present RTL mends six faults of release 1.1's
+**RTL of stepping A0.** The present RTL mends seven faults of release 1.1's
 RTL, each with a test that fails on the RTL before it
 (`runs/a14-design-fixes.rst`, `runs/a15-predicted-unwrap.rst`,
-`runs/a18r-reset-eco.rst`, `runs/a19-segment-unwrap.rst`):
+`runs/a18r-reset-eco.rst`, `runs/a19-segment-unwrap.rst`,
+`runs/a20-gap-edge.rst`):
 
 - the fit unit unwraps each bin's phase from the anchor, the last bin with
   signal (band-limited blocks were measured up to 1.7 samples wrong),
@@ -105,6 +108,10 @@ RTL, each with a test that fails on the RTL before it
   the segment after it is summed, by the fit with the larger denominator,
   the segment's own or the best one before the gap (a weak carrier before
   a long gap slipped a turn: bench run `weak_bins`, B1's `weak_carrier`),
+- a segment whose next anchor lies exactly 128 bins past its last anchor
+  joins the best fit before every later long gap (a later long gap was
+  decided with slope zero, 0.69 samples for 1.5: bench case `gap_edge` in
+  run `band`, in both steppings),
 - STATUS returns the value before or after a discarded capture,
 - the AXI readies are low from the fifth clk edge of a core reset: the
   ready enable samples the core reset synchronizer's second stage, and the
@@ -120,22 +127,27 @@ carriers and 2,880 of two bins beside a band, with full-band noise at 0 of
 160 slips up to 1.5 samples. The same check on B1's patched model (`make
 -f eco/b1.mk b1-model-check`) passes every class as well. B1's patches apply to it,
 and `b1-unit`, `b1-bench` and `b1-lock` pass. The segment rule grew the
-fit unit from 85,985 to 126,621 um2 in synthesis (57,271 standard cells in
-all, against 52,957; run A19).
+fit unit from 85,985 to 127,880 um2 in synthesis (57,791 cells in all with
+the ten SRAMs; run A20).
 
-**Layout of stepping A0.** Run A19 lays out the present RTL: `make
-flow-finish` on a clean checkout of commit 8d3a2b7, the flow of `make
-signoff` (`runs/a19-segment-unwrap.rst`). Three earlier tries of the
-segment rule stopped before the detailed route: A19a (0ca2469) in the
-clock tree step, whose repair held setup at -4.28 ns at ss on the fit's
-before sums; A19b (5cf944d) after synthesis, on a timing report of its
-netlist; and A19c (0908959) after the global route (no overflow), whose
-repair left setup at -1.001 ns on the fit's turn count and 47 endpoints.
-A19 has reached its global route, with no overflow and, after repair on
-the global route's estimates, setup at -0.881 ns at ss on 54 endpoints (the
-worst on the fit's before sums, `before_phase_moment[61]`) and hold at
-+0.100 ns. Its database is saved; the detailed route, the final steps and
-the sign-off have not run (`runs/a19-segment-unwrap.rst`).
+**Layout of stepping A0.** Run A20 lays out the present RTL: `make
+flow-finish` on a clean checkout of commit 239502e, the flow of `make
+signoff` (`runs/a20-gap-edge.rst`). Its synthesis has the fit unit at
+127,880 um2 (85,985 before the segment rule), the floorplan check passes
+at 25.6% and the four-state check passes on its synthesized netlist. The
+tree step's repair ended at -0.775 ns at ss on 1,199 endpoints. Its first
+global route left 6 overflow markers of one track each at the control
+box's north edge, where A19's had none, and the step stopped on them; run
+again with repair allowed on up to six markers, it ended with no overflow
+after repair, setup -0.83 ns at ss on the estimates (TNS -19.7 ns, the
+worst on the fit's before sums) and hold +0.09 ns. The antenna repair's
+incremental route after it took over an hour. The detailed route, the
+final steps, A0's sign-off, the own checks on the final database and B1
+on it had not run when this state was written; until they have, the
+present RTL has no finished layout. Run A19 (8d3a2b7, the segment rule
+without the mend) reached its global route, but its build folder was lost
+with its machine and it was never routed; runs A19a to A19c were stopped
+earlier (`runs/a19-segment-unwrap.rst`).
 
 The layout figures below and in the targets table are of the RTL of b3f7e66.
 Run A18 laid out the RTL of 99f607b: `make
@@ -181,8 +193,10 @@ drop 1.15%, hold +0.018 ns at ff, 76,067 placed cells, 790,418 um2 of
 cells, the clk and axi_clk register means 64 ps apart at ss and 24 ps at
 ff on the extraction.
 
-**Stepping B1.** B1 on A19's database (`make signoff-b1`) waits for A19's
-route and sign-off. Run B1A18R is B1 on A18R's database (`make signoff-b1
+**Stepping B1.** B1 on A20's database (`make signoff-b1`) waits for A20's
+route and sign-off. On the present RTL B1's patches apply, and `b1-unit`
+(231,508 checks), `b1-bench` (16 of 16 items, B1's cases made by B1's
+model, `gap_edge` among them) and `b1-lock` pass. Run B1A18R is B1 on A18R's database (`make signoff-b1
 A0_VARIANT=reset` at 9312068; `runs/a18r-reset-eco.rst`). B1's patches
 of that commit applied to the RTL of b3f7e66, and its unit bench, its 11
 bench runs and its sign-off's lock, design and bench passed. The ECO finds every tap and builds
@@ -207,7 +221,7 @@ first try).
 
 Open (each in `signoff/pending` or `doc/design_review.rst`):
 
-- stepping A0 of the present RTL: run A19's route, its sign-off and the
+- stepping A0 of the present RTL: run A20's detailed route, its sign-off and the
   own checks on it, then B1 on its database (`make signoff-b1`) and B1's
   sign-off; until then neither stepping has a layout of the present RTL
   that is signed off
@@ -223,7 +237,10 @@ Open (each in `signoff/pending` or `doc/design_review.rst`):
   `flow-finish`
 - setup and slew: A18R setup -0.886 ns at ss on 49 endpoints (the
   equalizer's `product_high` to `equalized_im`), 860 slew misses at ss;
-  no repair on the routed database
+  no repair on the routed database. On A20's global route the worst path
+  is the fit's before sums (-0.83 ns at ss on estimates: two carry-save
+  rows and a 62-bit add in one cycle); if sign-off keeps it, those sums
+  need a further pipeline stage and another layout
 - clock trees: port skew 0.675 ns on `clk` at ss, clock slew at tt; the
   clk and axi_clk means 151 ps apart at ss on A18's tree-step estimates
   (limit 50), the AXI chain being chosen before the tree step's repair
@@ -261,6 +278,7 @@ Late changes, each with its reason:
 | 6bd252e, ce500f1 | the fit unit unwraps each bin's phase from the last bin with signal; the sequencer drives `capture_error` from its condition; the AXI ready enable also samples the core reset synchronizer's first stage | a band-limited block at most receiver phases measured the delay up to 1.7 samples wrong (design review W1); STATUS read idle without CAPTURE_ERROR for one clk cycle after a discard; the readies stayed high for one or two clk edges after the core took a reset |
 | 0b057b8, e3b20ab, 99f607b | from 128 bins past the anchor the fit predicts the unwrap's step from the delay of the fit over the bins up to the anchor, measured by its own solver during the gap (144 flops of moment copies, a distance counter, a product register built by steps and one more pipeline stage) | across a gap of G empty bins the anchored unwrap slipped a turn from 512 / G samples of delay: the band across the block end from 0.64 samples, the two carriers from 1.07 (design review, review of the predicted unwrap) |
 | b3f7e66 | the core's reset comes from a register after the core reset synchronizer, and the AXI ready enable samples the synchronizer's second stage; the readies' rule moves to the fifth clk edge | sign-off's crossings check failed the synchronizer of `rst_n` on run A18, since the ready enable sampled its first stage (design review W8) |
+| 239502e | an anchor in the cycle of `segment_end` no longer clears `segment_ready`, so a segment whose next anchor lies exactly 128 bins past its last joins the best fit | a later long gap was decided with slope zero (0.69 samples for 1.5 in A0, 0.62 in B1, bench case `gap_edge`) |
 | 0ca2469, 5cf944d, 0908959, 8d3a2b7 | the fit unwraps every bin from its anchor modulo a turn, and decides each long gap's turn once the segment after it is summed, by the fit with the larger denominator (a second set of the five sums, the segment solve during the gap, a six-cycle decision and one turn a cycle of the sums before the gap) | the predicted step took a long gap's turn from the fit before the gap alone, which slipped a turn after a weak carrier (design review W7; in B1 up to 1.45 samples on two carriers at different levels) |
 
 ## Checks
@@ -305,7 +323,7 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the sky130A kit in
 | `make own-checks` | scan shift, spares, clocks (ss and ff), floorplan and the four-state check on the final database and netlist |
 | `make clock-pin-skew` | after a sign-off run: the skew between the `clk` and `axi_clk` pins that the paths between them tolerate, each way, from their worst setup and hold slack in `func` at ss and ff |
 | `make layout-picture` | `runs/layout.png` from the final GDS |
-| `make signoff` | the whole flow to GDS from `rtl/`, the full sign-off run (recorded in `runs/signoff.csv`) and the own checks; fails when any of them fails (about five hours; run A19 runs its flow part) |
+| `make signoff` | the whole flow to GDS from `rtl/`, the full sign-off run (recorded in `runs/signoff.csv`) and the own checks; fails when any of them fails (about six hours on this machine's run A20: 13 min to the placement, 17 min for the tree, 1 h 30 min for the global route with its repair, then the detailed route and about an hour of sign-off) |
 | `make a0-reset`, `make signoff-a0-reset` | at commit 7cfdf2d, on a build whose base variant is run A18's database (built at 527f73e): the synthesis of `rtl/`, the core reset's ECO (`eco/a0_reset_eco.tcl`) and the final steps as the variant `reset`; then its whole sign-off and the own checks (run A18R) |
 | `sh scripts/a0_reset_build.sh` | at commit 7cfdf2d: run A18R from committed files, the base variant built in a worktree of 527f73e, then `make a0-reset signoff-a0-reset` (about six hours) |
 | `make handoff` | the hand-off views under `build/handoff/` (`doc/integration.rst`) |
