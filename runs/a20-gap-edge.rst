@@ -72,8 +72,9 @@ routed; A20 replaces it.
        none)
        none). Six markers of one track each lie within what the detailed
        router resolves, and another placement would have cost the session,
-       so the step ran again with ``GRT_REPAIR_MAX_MARKERS=6`` (the route
-       and its repair allow that many)
+       so the step ran again with ``GRT_REPAIR_MAX_MARKERS=6`` (repair
+       runs on a route with up to that many markers), which
+       ``flow/flow.mk`` now sets for ``make flow-route``
    * - global route again, with repair
      - 1 h 10 min (repair_design 23 min, repair_timing about 45 min)
      - the same 6 markers before repair and 0 overflow after it. Setup
