@@ -58,9 +58,20 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
     error "global route: $markers overflow markers (at most $repair_limit allowed); repair on the route needs a route without overflow"
   }
   set incremental_args [expr {$markers > 0 ? "-allow_congestion" : ""}]
+  # An incremental route writes its markers to the first route's report, not
+  # to the file that -end_incremental names (run A20: the files named there
+  # were never written, congestion.rpt was rewritten by the last incremental
+  # route, and the count read 0 for its 20 markers). The first route's
+  # report is kept as congestion_first_route.rpt, each incremental route
+  # starts without the reports, and the markers after repair are counted
+  # from both.
+  set repair_reports [list $report $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt]
   repair_design_helper
   global_route -start_incremental
   detailed_placement
+  if {[file exists $report]} {
+    file rename -force $report $::env(REPORTS_DIR)/congestion_first_route.rpt
+  }
   global_route -end_incremental {*}$incremental_args -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
   estimate_parasitics -global_routing
@@ -69,13 +80,20 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
   source $::env(FLOW_DIR)/port_buffers.tcl
   source $::env(FLOW_DIR)/spare_clocks.tcl
   detailed_placement
+  foreach file $repair_reports {
+    file delete -force $file
+  }
   global_route -end_incremental {*}$incremental_args -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min
   report_tns
-  puts "global route: [overflow_markers $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt] overflow markers after repair"
+  set after 0
+  foreach file $repair_reports {
+    incr after [overflow_markers $file]
+  }
+  puts "global route: $after overflow markers after repair"
 }
 
 # The antenna repair of the POST hook inserted 7,793 diodes in run A1 and

@@ -77,7 +77,13 @@ routed; A20 replaces it.
        ``flow/flow.mk`` now sets for ``make flow-route``
    * - global route again, with repair
      - 1 h 10 min (repair_design 23 min, repair_timing about 45 min)
-     - the same 6 markers before repair and 0 overflow after it. Setup
+     - the same 6 markers before repair, and 20 after it (one track each,
+       19 in the control box's strip at x 1,615 to 1,842 um, y 1,021 to
+       1,070 um, one at the north edge at x 1,891 um), which the step
+       printed as 0: it counted a report that the incremental route does
+       not write, and the last incremental route had rewritten
+       ``congestion.rpt`` instead (``flow/global_route.tcl`` now counts
+       both). Setup
        -0.83 ns at ss on estimates (TNS -19.7 ns; the repair's own figure
        -0.788 ns at its 0.2 ns margin, worst ``before_weight_moment[33]``),
        hold +0.09 ns; 6,904 antenna diodes

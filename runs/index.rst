@@ -824,7 +824,7 @@ Standard-cell area is from synthesis, before scan replacement.
      - -0.83 after repair on the global route's estimates (fit ``before_weight_moment[33]`` at the repair's 0.2 ns margin; -1.36 before); -0.775 after the tree step (1,199 endpoints)
      - -19.7 after repair (-367.7 before)
      - +0.09 after repair (-0.11 before, estimates)
-     - 6 markers of one track before repair (allowed by ``GRT_REPAIR_MAX_MARKERS=6``), 0 after
+     - 6 markers of one track before repair (allowed by ``GRT_REPAIR_MAX_MARKERS=6``), 20 after
      - not routed yet
      - fit unit 127,880 um2, 57,791 cells in all with the ten SRAMs (synthesis)
      - ``a20-gap-edge.rst``

@@ -51,7 +51,7 @@ A18R's and name their run.
 | Utilization at floorplan, plan's definition | 44% starting utilization | 25.5% on the outline grown by 35% for the present RTL (617,089 um2 of cells after scan replacement and 3% for spares over 2,490,106 um2); 23.1% at RTL freeze; 44.0% on the frozen outline did not route | floorplan check in CI at 75d088d; run a35k, 0f9adbf |
 | Die area and aspect | at most 3,440,000 um2, 1.98 to 2.02 | 4,639,850 um2, 2.00 (3046.12 by 1523.20 um), a listed miss; 4,124,996 um2 in runs A4 and A5 | run a35k, 0f9adbf |
 | Macro area | at least 2,000,000 um2 | 2,000,951 um2 | run J2 |
-| Global route on met1 to met4 | no overflow | 0 after the tree and 0 after repair on the route (A7; placement at 0.50); 1,963 on the 20% outline (A2, A4, A5); at the 44% outline 39,020 (J0) and 12,312 on the first floorplan (A1) | run A7, 8398a82; runs A5 (adac9d3), J0 (79eb409), A1 |
+| Global route on met1 to met4 | no overflow | present RTL: 6 markers of one track after the tree and 20 after repair on the route (A20); 0 after the tree and 0 after repair on the route (A7; placement at 0.50); 1,963 on the 20% outline (A2, A4, A5); at the 44% outline 39,020 (J0) and 12,312 on the first floorplan (A1) | run A20, 239502e; run A7, 8398a82; runs A5 (adac9d3), J0 (79eb409), A1 |
 | Setup and hold, extracted parasitics, both modes | no violation | setup -0.886 ns at ss (49 of 18,145 endpoints, the equalizer's `product_high` to `equalized_im`), +3.46 ns at tt, +4.31 ns at ff; hold +0.018 ns at ff, +0.130 ns at ss; shift mode setup +2.30 ns at ss | run A18R sign-off |
 | SRAM clock 0 to 300 ps after its capture flops, with hold and 50 ps (R8) | every macro, ss and ff | routed: 10 of 10 at ss, 9 of 10 at ff (fb_bank2 6 ps against 15); every macro inside at both corners on A18's tree-step estimates | run A18R, `make clock-check` on its sign-off extraction |
 | clk and axi_clk mean insertion | within 50 ps | routed: 64 ps apart at ss and 24 ps at ff; `clk` skew 1,083 ps at ss and 333 ps at ff against 360 (own check); on A18's tree-step estimates 151 and 40 ps | run A18R, `make clock-check` on its sign-off extraction |
@@ -138,10 +138,11 @@ at 25.6% and the four-state check passes on its synthesized netlist. The
 tree step's repair ended at -0.775 ns at ss on 1,199 endpoints. Its first
 global route left 6 overflow markers of one track each at the control
 box's north edge, where A19's had none, and the step stopped on them; run
-again with repair allowed on up to six markers, it ended with no overflow
-after repair, setup -0.83 ns at ss on the estimates (TNS -19.7 ns, the
-worst on the fit's before sums) and hold +0.09 ns. The antenna repair's
-incremental route after it took over an hour. The detailed route, the
+again with repair allowed on up to six markers, it ended with 20 markers
+of one track after repair, setup -0.83 ns at ss on the estimates (TNS
+-19.7 ns, the worst on the fit's before sums) and hold +0.09 ns. The
+antenna repair's incremental route after it ran for over an hour in the
+global router's maze stage under that overflow. The detailed route, the
 final steps, A0's sign-off, the own checks on the final database and B1
 on it had not run when this state was written; until they have, the
 present RTL has no finished layout. Run A19 (8d3a2b7, the segment rule
