@@ -96,3 +96,22 @@ routed; A20 replaces it.
 Own checks before the detailed route: the floorplan check passes at 25.6%
 (25.5 +- 1 planned) on A20's floorplan and placement, and the four-state
 check passes on the RTL and on A20's synthesized netlist.
+
+Where the overflow lies
+-----------------------
+
+On A20's tree-step database (``4_cts.odb``) the markers' strip, x 1,615
+to 1,842 um and y 1,021 to 1,070 um, is the south mouth of the north
+row's channel between ``twiddle`` (east edge 1,596.3 um) and ``fb_bank0``
+(west edge 1,883.2 um), both with their bottom edges at y 1,020.7 um; the
+cells there fill 5,077 of its 15,000 um2 (404 cells). Every marker is
+vertical congestion of one track, on nets of the equalizer, eq_coef, the
+register file and the AXI slave that turn into the channel. The floorplan
+check gives that channel 287.0 um for 226 wires against at least
+250.0 um, the smallest margin of the ten channels. The one marker at
+x 1,891 um, y 1,497 to 1,504 um lies inside ``fb_bank0``'s outline at its
+top edge, where the capacity is zero. A19's placement of the segment rule
+without the mend routed there without overflow; A20's differs by the
+synthesis of one changed condition. Read, not tried: a wider
+twiddle/fb_bank0 channel would take the strip's demand; that is a
+floorplan change and needs a new placement.
