@@ -65,8 +65,8 @@ routed; A20 replaces it.
    * - global route
      - 21 min
      - 6 overflow markers, each one track over on the vertical layers, in
-       a strip at the control box's north edge (x 1,636 to 1,828 um, y
-       1,049 to 1,070 um; nets of the equalizer, eq_coef, regs and the AXI
+       a strip at the south mouth of the twiddle/fb_bank0 channel (x 1,636
+       to 1,828 um, y 1,049 to 1,070 um; nets of the equalizer, eq_coef, regs and the AXI
        slave). Setup -1.36 ns at ss on estimates (TNS -367.7 ns), hold
        -0.11 ns. The step stops on any overflow before repair (A19 had
        none)
@@ -78,7 +78,7 @@ routed; A20 replaces it.
    * - global route again, with repair
      - 1 h 10 min (repair_design 23 min, repair_timing about 45 min)
      - the same 6 markers before repair, and 20 after it (one track each,
-       19 in the control box's strip at x 1,615 to 1,842 um, y 1,021 to
+       19 in the channel mouth's strip at x 1,615 to 1,842 um, y 1,021 to
        1,070 um, one at the north edge at x 1,891 um), which the step
        printed as 0: it counted a report that the incremental route does
        not write, and the last incremental route had rewritten
@@ -88,10 +88,14 @@ routed; A20 replaces it.
        -0.788 ns at its 0.2 ns margin, worst ``before_weight_moment[33]``),
        hold +0.09 ns; 6,904 antenna diodes
    * - antenna repair on the global route
-     - over an hour
+     - not ended
      - 712 jumpers on 661 nets, 6,904 diodes; the repair's incremental route
-       of the changed nets ran on one thread in FastRoute's maze stage for
-       over an hour (A18's whole global route step took 31 min)
+       of the changed nets ran on one thread in FastRoute's maze stage
+       (``mazeRouteMSMD`` under ``updateDirtyRoutes`` in a stack read by
+       gdb) from 17:06 and had not ended at 19:20, when this record was
+       written (A18's whole global route step took 31 min). The detailed
+       route, the final steps, the sign-off, the own checks on the final
+       database and B1 on it have not run
 
 Own checks before the detailed route: the floorplan check passes at 25.6%
 (25.5 +- 1 planned) on A20's floorplan and placement, and the four-state

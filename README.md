@@ -136,16 +136,20 @@ signoff` (`runs/a20-gap-edge.rst`). Its synthesis has the fit unit at
 127,880 um2 (85,985 before the segment rule), the floorplan check passes
 at 25.6% and the four-state check passes on its synthesized netlist. The
 tree step's repair ended at -0.775 ns at ss on 1,199 endpoints. Its first
-global route left 6 overflow markers of one track each at the control
-box's north edge, where A19's had none, and the step stopped on them; run
+global route left 6 overflow markers of one track each, where A19's had
+none, and the step stopped on them; run
 again with repair allowed on up to six markers, it ended with 20 markers
 of one track after repair, setup -0.83 ns at ss on the estimates (TNS
 -19.7 ns, the worst on the fit's before sums) and hold +0.09 ns. The
-antenna repair's incremental route after it ran for over an hour in the
-global router's maze stage under that overflow. The detailed route, the
-final steps, A0's sign-off, the own checks on the final database and B1
-on it had not run when this state was written; until they have, the
-present RTL has no finished layout. Run A19 (8d3a2b7, the segment rule
+antenna repair's incremental route after it (6,904 diodes) ran for over
+two hours on one thread in the global router's maze stage under that
+overflow and had not ended when this state was written. The detailed
+route, the final steps, A0's sign-off, the own checks on the final
+database and B1 on it have not run, so the present RTL has no finished
+layout. The overflow lies at the south mouth of the north row's channel
+between `twiddle` and `fb_bank0`, the channel with the least margin in
+the floorplan check; a wider channel, and with it a new placement, is the
+step read but not tried (`runs/a20-gap-edge.rst`). Run A19 (8d3a2b7, the segment rule
 without the mend) reached its global route, but its build folder was lost
 with its machine and it was never routed; runs A19a to A19c were stopped
 earlier (`runs/a19-segment-unwrap.rst`).
@@ -222,7 +226,9 @@ first try).
 
 Open (each in `signoff/pending` or `doc/design_review.rst`):
 
-- stepping A0 of the present RTL: run A20's detailed route, its sign-off and the
+- stepping A0 of the present RTL: a global route without overflow (A20's
+  left 20 markers after repair, and its antenna repair's route did not
+  end), then the detailed route, its sign-off and the
   own checks on it, then B1 on its database (`make signoff-b1`) and B1's
   sign-off; until then neither stepping has a layout of the present RTL
   that is signed off
