@@ -69,7 +69,6 @@ routed; A20 replaces it.
        to 1,828 um, y 1,049 to 1,070 um; nets of the equalizer, eq_coef, regs and the AXI
        slave). Setup -1.36 ns at ss on estimates (TNS -367.7 ns), hold
        -0.11 ns. The step stops on any overflow before repair (A19 had
-       none)
        none). Six markers of one track each lie within what the detailed
        router resolves, and another placement would have cost the session,
        so the step ran again with ``GRT_REPAIR_MAX_MARKERS=6`` (repair
@@ -83,10 +82,9 @@ routed; A20 replaces it.
        printed as 0: it counted a report that the incremental route does
        not write, and the last incremental route had rewritten
        ``congestion.rpt`` instead (``flow/global_route.tcl`` now counts
-       both). Setup
-       -0.83 ns at ss on estimates (TNS -19.7 ns; the repair's own figure
+       both). Setup -0.83 ns at ss on estimates (TNS -19.7 ns; the repair's own figure
        -0.788 ns at its 0.2 ns margin, worst ``before_weight_moment[33]``),
-       hold +0.09 ns; 6,904 antenna diodes
+       hold +0.09 ns
    * - antenna repair on the global route
      - not ended
      - 712 jumpers on 661 nets, 6,904 diodes; the repair's incremental route
@@ -108,9 +106,10 @@ On A20's tree-step database (``4_cts.odb``) the markers' strip, x 1,615
 to 1,842 um and y 1,021 to 1,070 um, is the south mouth of the north
 row's channel between ``twiddle`` (east edge 1,596.3 um) and ``fb_bank0``
 (west edge 1,883.2 um), both with their bottom edges at y 1,020.7 um; the
-cells there fill 5,077 of its 15,000 um2 (404 cells). Every marker is
-vertical congestion of one track, on nets of the equalizer, eq_coef, the
-register file and the AXI slave that turn into the channel. The floorplan
+cells there fill 5,077 of its 15,000 um2 (404 cells). Each of the first
+route's six markers is vertical congestion of one track, on nets of the
+equalizer, eq_coef, the register file and the AXI slave that turn into
+the channel; after repair 19 of the 20 are vertical and one horizontal. The floorplan
 check gives that channel 287.0 um for 226 wires against at least
 250.0 um, the smallest margin of the ten channels. The one marker at
 x 1,891 um, y 1,497 to 1,504 um lies inside ``fb_bank0``'s outline at its
