@@ -63,9 +63,10 @@ ROUTE_RESULTS = $(FLOW_WORK)/results/sky130hd/aligner/$(FLOW_VARIANT)
 # the router repeats its result exactly only at a fixed thread count.
 ROUTE_CORES = 14
 # Repair on the global route runs on a route that keeps at most this many
-# overflow markers (flow/global_route.tcl). Run A20's first route left six
-# of one track each at the control box's north edge, none after repair.
-export GRT_REPAIR_MAX_MARKERS ?= 6
+# overflow markers (flow/global_route.tcl). None: on run A20's route with
+# six, repair left twenty, and the antenna repair's incremental route then
+# did not end in two hours or stopped with GRT-0232.
+export GRT_REPAIR_MAX_MARKERS ?= 0
 
 flow-route: flow-views
 	$(ORFS) cts

@@ -105,6 +105,26 @@ if {[info exists ::env(BAY_MOUTH_DENSITY)]} {
     [expr {[$twiddle xMax] / $um + 50}] $central_top] -max_density $::env(BAY_MOUTH_DENSITY)
 }
 
+# The bay's own south end, between twiddle and fb_bank0 above the mouth's
+# soft blockage, carries the bay's wires down to the central channel: the
+# AXI wires from the north edge and the port 0 wires of twiddle and
+# fb_bank0. Run A20's first global route left six markers of one track of
+# vertical overflow there (x 1,615 to 1,842 um, y 1,021 to 1,070 um, cells
+# at a third of the strip's area), and twenty after repair. BAY_SOUTH_CLEAR
+# (um above the north row's bottom edge) extends the mouth's soft blockage
+# into the bay that far, and BAY_SOUTH_DENSITY holds the next 100 um of
+# the bay to that density.
+if {[info exists ::env(BAY_SOUTH_CLEAR)]} {
+  set bay_west [expr {[$twiddle xMax] / $um}]
+  set bay_east [expr {[$fb0 xMin] / $um}]
+  set clear [expr {$central_top + $::env(BAY_SOUTH_CLEAR)}]
+  create_blockage -region [list [expr {$bay_west + 5}] [expr {$central_top + 20}] [expr {$bay_east - 5}] $clear] -soft
+  if {[info exists ::env(BAY_SOUTH_DENSITY)]} {
+    create_blockage -region [list $bay_west $clear $bay_east [expr {$clear + 100}]] -max_density $::env(BAY_SOUTH_DENSITY)
+  }
+  puts [format "bay south: clear from %.1f to %.1f um between x %.1f and %.1f um" [expr {$central_top + 20}] $clear $bay_west $bay_east]
+}
+
 # Below the bay mouth's box, the control box's north-east corner drew the
 # register file to the AXI bus's entry: 0.71 of a 120 by 100 um box in
 # cells on A10's clock tree (x 1,480 to 1,600 um, y 800 to 900 um), where
