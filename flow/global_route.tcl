@@ -59,12 +59,9 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
   }
   set incremental_args [expr {$markers > 0 ? "-allow_congestion" : ""}]
   # An incremental route writes its markers to the first route's report, not
-  # to the file that -end_incremental names (run A20: the files named there
-  # were never written, congestion.rpt was rewritten by the last incremental
-  # route, and the count read 0 for its 20 markers). The first route's
-  # report is kept as congestion_first_route.rpt, each incremental route
-  # starts without the reports, and the markers after repair are counted
-  # from both.
+  # to the file that -end_incremental names. The first route's report is
+  # kept as congestion_first_route.rpt, each incremental route starts
+  # without the reports, and the markers after repair are counted from both.
   set repair_reports [list $report $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt]
   repair_design_helper
   global_route -start_incremental
