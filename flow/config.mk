@@ -75,6 +75,14 @@ export BAY_MOUTH_DENSITY ?= 45
 # with 120 or more met1 and met2 guides from 21 to 6 (placement k1,
 # runs/a11-route-spots.rst).
 export CONTROL_CORNER_DENSITY ?= 40
+# The bay between twiddle and fb_bank0 meets the central channel through
+# its south end, where its AXI wires and the port 0 wires of both macros
+# turn into the channel. Cells placed there took the tracks that those
+# wires need: run A20's first global route left six markers of vertical
+# overflow at y 1,021 to 1,070 um. The bay's south 80 um are kept clear of
+# cells at global placement (flow/guides.tcl); run A21's first global route
+# on this floorplan ended without overflow.
+export BAY_SOUTH_CLEAR ?= 80
 
 # Gates whose outputs are constant leave the netlist before the floorplan's
 # tie repair (flow/constants.tcl): synthesis keeps the hierarchy, and run
