@@ -191,11 +191,12 @@ override export KLAYOUT_TECH_FILE = $(MACRO_VIEWS)/sky130hd.lyt
 # runs one iteration without margin (flow/route_post.tcl): five iterations
 # at a 30% margin inserted 8,649 to 1,277 diodes in each round on a35k
 # without converging (run a35kr).
-# Detailed routing left 64,446 violations after three passes of 13 minutes
-# in run A2, and run A2S stops it after five (21,394), with no antenna
-# repair after it, so that the stage ends within a session. Run A3 routes
-# A2's database with 20 passes on seven threads.
-export DETAILED_ROUTE_END_ITERATION ?= 15
+# The detailed route stops after its tenth pass, so that make signoff and
+# make signoff-b1 end within one working session: on run A18's placement
+# the route stood at 1,217 violations after ten passes and at 698 after
+# sixteen, which took 3 hours on fourteen threads. What the route leaves
+# is listed in the sign-off's pending rows.
+export DETAILED_ROUTE_END_ITERATION ?= 10
 # The repair round's detailed route (flow/eco.tcl) ends after pass 9: on
 # A12's route (run X1) it stood at 1,057 violations after pass 9 and at 959
 # after pass 15, and each late pass took 20 minutes to an hour (runs A13E
