@@ -75,8 +75,11 @@ proc value_of {inst iterm levels} {
   return [expr "([output_function $inst $iterm]) & 1"]
 }
 
+# Synthesis names the second stage after the port that it drives,
+# core_reset_sync/synced_n, where the RTL has that port (REGISTERED), and
+# second_stage where the A0 ECO added the register to a netlist without it.
 set stage_nets {}
-foreach net [q_tap core_reset_sync/second_stage] {
+foreach net [q_tap core_reset_sync/second_stage core_reset_sync/synced_n] {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "D"} continue
     set inst [$iterm getInst]
