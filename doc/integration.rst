@@ -105,19 +105,19 @@ from one PLL with their rising edges aligned at the block's pins, so that
 ``axi_clk`` rises with every other ``clk`` edge. Every path between the two
 domains is timed as synchronous, with no synchronizer, so any skew between
 the two pins adds directly to the setup and hold of those paths. On run
-A18R's sign-off extraction (``make clock-pin-skew``, function mode), the
-paths tolerate ``axi_clk`` lagging ``clk`` at the pins by up to 0.221 ns
-and leading it by up to 0.148 ns, both bound at ff by hold (at ss 0.892 and
-0.798 ns): ``regs/ack_rdata[31]`` to ``axi_slave/s_axi_rdata[31]`` (hold
-slack 0.221 ns at ff) and ``axi_slave/write_address[10]`` to
-``regs/coef_addr[8]`` (0.148 ns). The setup slack of the paths between the
-clocks is at least 3.427 ns at ss.
+A21's sign-off extraction (``make clock-pin-skew``, function mode), the
+paths tolerate ``axi_clk`` lagging ``clk`` at the pins by up to 0.168 ns
+and leading it by up to 0.194 ns, both bound at ff by hold (at ss 0.714 and
+0.950 ns): ``regs/ack_rdata[16]`` to ``axi_slave/s_axi_rdata[16]`` (hold
+slack 0.168 ns at ff) and ``axi_slave/req_wstrb[3]`` to
+``regs/coef_wmask[3]`` (0.194 ns). The setup slack of the paths between the
+clocks is at least 3.249 ns at ss.
 
 Inside the block, each clock has its own tree, and the trees are built to
 equal mean insertion at the registers. In scan shift, both clocks run at
 25 MHz (40 ns).
 
-Clock figures of run A7 on the routed database (mean and range of the
+Clock figures of run A21 on the routed database (mean and range of the
 registers' clock arrival from the project's clock check, ``make
 clock-check``, with the sign-off parasitics; the typical corner is not in
 that check):
@@ -125,8 +125,8 @@ that check):
 ==============  ===============================  ===============================
 Corner          ``clk`` arrival, mean (range)    ``axi_clk`` arrival, mean (range)
 ==============  ===============================  ===============================
-ss 1.60 V 100C  5.587 ns (4.894 to 6.504)        5.492 ns (5.190 to 5.814)
-ff 1.95 V -40C  1.953 ns (1.717 to 2.300)        1.917 ns (1.809 to 2.030)
+ss 1.60 V 100C  4.747 ns (4.260 to 5.454)        4.879 ns (4.594 to 5.253)
+ff 1.95 V -40C  1.747 ns (1.573 to 1.977)        1.731 ns (1.627 to 1.870)
 ==============  ===============================  ===============================
 
 The ``clk`` pin loads its driver with 0.29 pF at ss (run A7 sign-off, over

@@ -1,19 +1,19 @@
 name,figure,value
 aligner,bench_pair_cycles,13639
-aligner,cell_area_um2,790418
+aligner,cell_area_um2,846881
 aligner,core_area_um2,4.49106e+06
 aligner,die_area_um2,4.63985e+06
 aligner,die_aspect,1.99982
-aligner,excepted_endpoints,12
+aligner,excepted_endpoints,14
 aligner,exceptions,7
-aligner,hold_slack_ns,0.017598
+aligner,hold_slack_ns,0.032736
 aligner,max_delays_ns,36
 aligner,period_ns,12
-aligner,power_mw,132.701
-aligner,setup_slack_ns,-0.885947
-aligner,synth_cells,52948
-aligner,timed_endpoints,36898
-aligner,wire_length_um,4.56604e+06
+aligner,power_mw,132.474
+aligner,setup_slack_ns,-0.900961
+aligner,synth_cells,57781
+aligner,timed_endpoints,38930
+aligner,wire_length_um,4.58576e+06
 aligner_b1,bench_pair_cycles,13638
 aligner_b1,cell_area_um2,790418
 aligner_b1,core_area_um2,4.49106e+06
