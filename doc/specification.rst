@@ -486,7 +486,12 @@ of its bottom edge into its cell (1020.68 um, 6.10 um below the core's top
 edge). Where the bay meets the central channel, by twiddle's south-east
 corner, a 200 by 150 um box is held to 45% cell density: the AXI slave,
 the register file and the fit unit packed a 100 um bin there to 83%, and
-the router then detoured fit-unit nets by up to 1,200 um (run g35).
+the router then detoured fit-unit nets by up to 1,200 um (run g35). The
+bay's own south end, from its mouth up to 80 um above the north row's
+bottom edge, is kept clear of cells at global placement, across the bay's
+width: the bay's wires turn there into the central channel, and with a
+third of that strip in cells the global route after the tree left
+vertical overflow there (run A20; run A21 routes without it).
 
 Utilization is the standard-cell area at floorplan, after scan replacement
 and with 3% for spares, over the core less the macros. The die margin of at

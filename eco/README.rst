@@ -283,6 +283,24 @@ commit 9312068; run record of A18R in ``runs/``):
   check on A18's database (run B1A18) and on A18R's: the a22oi that builds
   ``flag_clear_7`` reached 0.77 ns at 109 um on placement estimates.
 
+Stepping A0 of run A21
+----------------------
+
+Run B1A21 (the steps of ``make signoff-b1`` on run A21's database, commit
+7f4c41b; ``runs/a21-bay-south.rst``), the layout of the present RTL:
+
+* the core reset multiplexer is found behind the register after the
+  synchronizer's second stage, which synthesis names
+  ``core_reset_sync/synced_n``, and every other tap is found; the spares
+  within 220 um build the change; the simulation of the new gates passes
+  on 6,144 patterns;
+* the route of the change leaves 866 router violations on its 135 nets
+  (2,848 in all, with A0's 2,336) after its four passes, which fell from
+  4,133 to 3,518, 3,333, 3,036 and 2,848; the script stops on its own
+  check;
+* the XOR through li1 finds 32 li1 polygons (the contact enclosures at the
+  spares' pins), and sign-off's frozen check 123 li1 changes.
+
 Not run
 -------
 

@@ -820,7 +820,7 @@ Standard-cell area is from synthesis, before scan replacement.
      - ``a19-segment-unwrap.rst``
    * - A20
      - 239502e (an anchor in the cycle of ``segment_end`` keeps the closing segment's fit), ``make flow-finish`` on a clean checkout
-     - global route with repair; detailed route started
+     - global route with repair; the antenna repair's incremental route did not end in two hours and was stopped, and the build folder was lost with its machine (run A21 replaces it)
      - -0.83 after repair on the global route's estimates (fit ``before_weight_moment[33]`` at the repair's 0.2 ns margin; -1.36 before); -0.775 after the tree step (1,199 endpoints)
      - -19.7 after repair (-367.7 before)
      - +0.09 after repair (-0.11 before, estimates)
@@ -828,3 +828,13 @@ Standard-cell area is from synthesis, before scan replacement.
      - not routed yet
      - fit unit 127,880 um2, 57,791 cells in all with the ten SRAMs (synthesis)
      - ``a20-gap-edge.rst``
+   * - A21
+     - fbbcf32 (the bay's south 80 um kept clear, ``BAY_SOUTH_CLEAR``; ten detailed route passes), ``make flow-cts``, the global route step and ``make signoff`` on a clean checkout
+     - sign-off
+     - -0.901 at sign-off (61 of 19,162 endpoints; fit ``sum_bits[35]`` to ``numerator[77]``); -1.07 after repair on the global route's estimates (-1.21 before); -0.664 after the tree step (261 endpoints)
+     - -24.29 at sign-off; -27.5 after repair on the global route (-70.4 before)
+     - +0.033 at sign-off (ff); +0.08 after repair on the global route's estimates
+     - 0 before and after repair on the global route
+     - 2,336 router markers after ten passes; sign-off: 1,605 router faults, 434 shorts, 355 DRC faults, 31 LVS shorts, 564 antenna nets
+     - 57,791 cells in all with the ten SRAMs (synthesis)
+     - ``a21-bay-south.rst``
